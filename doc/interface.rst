@@ -410,14 +410,24 @@ The header is sent as for a read. The home returns ``Comp``, which the adapter s
 Writes
 ~~~~~~
 
-1. The request is accepted into an entry and a buffer line is reserved. Its header goes to its ordering queue.
-2. The header leaves on the replay link, and the entry is freed.
-3. The home grants the write. For a copy-back the adapter then sends ``CompDBIDResp``, otherwise ``DBIDResp``. DBID is the line number. The port holds at most 4 open data transfers (granted writes and issued snoops whose data or response has not yet arrived). A grant that would exceed this waits.
-4. The requester sends two DAT flits with TxnID equal to the DBID. Each half is written into the buffer as it arrives.
-5. Once both halves are in, the port sends a write-data response with the line to the home. A partial write (WriteUniquePtl, WriteBackPtl, WriteNoSnpPtl) sends a second header word with the 64 byte enables.
-6. For a write that is not a copy-back, the home then sends ``Comp``, and the adapter forwards it. The line is freed once its data has left on the replay link.
+Full writes that are not copy-backs (WriteNoSnpFull, WriteUniqueFull) take one message to the home:
 
-The adapter never completes a write by itself. A copy-back's data is released only after the home has granted it, so the home orders the copy-back against its snoops.
+1. The request is accepted into an entry and a buffer line is reserved. Its header goes to its ordering queue.
+2. The adapter sends ``DBIDResp`` with DBID equal to the line number. The port holds at most 4 open data transfers (writes given a DBID and snoops issued whose data or response has not yet arrived). A ``DBIDResp`` that would exceed this waits.
+3. The requester sends two DAT flits with TxnID equal to the DBID. Each half is written into the buffer as it arrives.
+4. The header leaves on the replay link with its line once both halves are in, and not before. The entry and the line are then freed.
+5. The home sends ``Comp``, which the adapter forwards.
+
+Copy-backs (WriteBackFull, WriteBackPtl, WriteCleanFull, WriteEvictFull) and partial writes (WriteUniquePtl, WriteNoSnpPtl) take two messages, so that the home orders them before their data is released:
+
+1. The request is accepted into an entry and a buffer line is reserved. Its header goes to its ordering queue.
+2. The header leaves on the replay link without data, and the entry is freed.
+3. The home grants the write. For a copy-back the adapter then sends ``CompDBIDResp``, otherwise ``DBIDResp``, with DBID equal to the line number, within the limit of 4 open data transfers.
+4. The requester sends two DAT flits with TxnID equal to the DBID.
+5. Once both halves are in, the port sends a write-data response with the line to the home. A partial write adds a second header word with the 64 byte enables, which leaves right after the write data.
+6. The line is freed once its data has left. For a write that is not a copy-back, the home then sends ``Comp``, and the adapter forwards it.
+
+The adapter never completes a write by itself, and a copy-back's data is released only after the home has granted it.
 
 Snoops
 ~~~~~~
@@ -514,7 +524,7 @@ At most one message leaves per cycle. A request-class message spends a request c
      - Meaning
    * - 2:0
      - kind
-     - 0 read, 1 dataless, 2 write, 3 CompAck, 4 SnpResp, 5 SnpRespData, 6 write data, 7 byte enables of a partial write
+     - 0 read, 1 request without data (dataless, and the first message of a copy-back or partial write), 2 full write with its data, 3 CompAck, 4 SnpResp, 5 SnpRespData, 6 write data of a copy-back or partial write, 7 byte enables of a partial write
    * - 3
      - rsp_class
      - 1 for kinds 3 to 7
@@ -577,7 +587,7 @@ At most one message leaves per cycle. A request-class message spends a request c
      - the message refers to a line
    * - 117
      - map
-     - internal, 0 at the link
+     - reserved, 0 at the link
    * - 118
      - poison
      - data carries a parity error

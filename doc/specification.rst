@@ -54,6 +54,9 @@ Every spine signal is launched from a register in the partition and captured by 
    * - ``spn_up_hdr_valid``, ``spn_up_hdr``
      - 1, 119
      - one packed header word toward the port's queues; needs a header bus credit
+   * - ``spn_up_rdy_valid``, ``spn_up_rdy_entry``, ``spn_up_rdy_map``, ``spn_up_rdy_poison``
+     - 1, 5, 1, 1
+     - both halves of the full write in table entry ``entry`` are in the buffer, with the map bit and parity result of its line
 
 The partition owns the line map. Half 0 of line L is in word L of macro ``map[L]`` and half 1 in word L of the other macro. The first half of a line that arrives from DAT chooses the macro that the partition writes next, and the second half must go to the other one. A half that cannot be written in the current ``half_clk`` cycle waits in the partition's write queue of 4 half lines. Writes from the partition are never refused by the top. Lines returned by the home (``CompData``) are always written with ``map[L]`` = 0, so the partition clears ``map[L]`` when it reserves a line for a read.
 
@@ -74,7 +77,7 @@ Spine, top to partition (``half_clk``)
      - one message from the home for this port (``ntf_t``); a ``CompData`` line is already written when its message arrives
    * - ``spn_dn_drn_valid``, ``spn_dn_drn_rsp``, ``spn_dn_drn_entry``, ``spn_dn_drn_has_line``, ``spn_dn_drn_line``
      - 1, 1, 5, 1, 6
-     - one header word of this port has left on the replay link: a request frees its table entry, a response frees its line when it has one, and either class returns one header word credit
+     - one header word of this port has left on the replay link: a request frees its table entry, ``has_line`` says that the line's data left with it (the line is then free), and either class returns one header word credit
    * - ``spn_dn_hcrd``
      - 1
      - one header bus credit returned
@@ -176,4 +179,4 @@ Each macro takes one access per ``half_clk`` cycle. The controller serves, per m
 Header queues
 ~~~~~~~~~~~~~
 
-Each header SRAM (``fakeram_256x128``) holds the queues of four ports, 64 words each. A word holds a packed header (119 bits) and a 9-bit next pointer. Each non-empty queue keeps one reserved word at its tail: an enqueue writes the header into the reserved word with a pointer to a newly reserved word, and a dequeue reads the head word and frees it. A request header is dequeued only when the request it is tagged with has drained. The drain arbiter keeps, per port and entry, a pending bit and the generation of the header last enqueued from that entry.
+Each header SRAM (``fakeram_256x128``) holds the queues of four ports, 64 words each. A word holds a packed header (119 bits) and a 9-bit next pointer. Each non-empty queue keeps one reserved word at its tail: an enqueue writes the header into the reserved word with a pointer to a newly reserved word, and a dequeue reads the head word and frees it. A request header is dequeued only when the request it is tagged with has drained, and a full write (kind 2) only when its ready bit is set. The drain arbiter keeps, per port and entry, a pending bit, the generation of the header last enqueued from that entry, and the ready, map and poison bits that ``spn_up_rdy_*`` delivers. When lines are waiting, the drain sends one line every ``quarter_clk`` cycle without a gap.

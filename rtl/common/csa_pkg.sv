@@ -167,7 +167,7 @@ package csa_pkg;
 
   // Header word kinds
   localparam logic [2:0] HK_READ        = 3'd0;
-  localparam logic [2:0] HK_DATALESS    = 3'd1;
+  localparam logic [2:0] HK_NODATA      = 3'd1;
   localparam logic [2:0] HK_WRITE       = 3'd2;
   localparam logic [2:0] HK_COMPACK     = 3'd3;
   localparam logic [2:0] HK_SNPRESP     = 3'd4;

@@ -56,6 +56,10 @@ module csa_port
   output logic [5:0]   spn_up_rd_line,
   output logic         spn_up_hdr_valid,
   output logic [118:0] spn_up_hdr,
+  output logic         spn_up_rdy_valid,
+  output logic [4:0]   spn_up_rdy_entry,
+  output logic         spn_up_rdy_map,
+  output logic         spn_up_rdy_poison,
 
   // Spine from the top
   input  logic         spn_dn_rd_valid,
