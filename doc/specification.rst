@@ -23,7 +23,7 @@ Clocks, resets and test
      - the three synchronous clocks, rising edges aligned
    * - ``core_rst_n``, ``half_rst_n``, ``quarter_rst_n``
      - in
-     - domain resets from the top, synchronous to their own clocks, active low; each is registered twice more inside the partition in its own clock
+     - domain resets from the top, synchronous to their own clocks, active low; each is registered twice more inside the partition in its own clock. ``core_rst_n`` rises at a rising edge of ``quarter_clk``, so a counter cleared by it gives the phase of ``half_clk`` and ``quarter_clk`` in the ``core_clk`` domain
    * - ``test_mode``, ``scan_en``
      - in
      - test control
