@@ -177,7 +177,7 @@ Outbound direction:
 3. The adapter sends a flit only while it holds a credit of that channel.
 4. The adapter lowers ``txlinkactivereq`` when the port is disabled. The fabric then lowers ``txlinkactiveack``, and all credits that the adapter holds are void.
 
-A reset of the adapter lowers ``rxlinkactiveack``, ``txlinkactivereq``, every ``flitv`` and every ``lcrdv`` in the first cycle in which the reset is sampled, and keeps them low until the reset has been released. See `Reset of the adapter alone`_.
+A reset of the adapter lowers ``rxlinkactiveack``, ``txlinkactivereq``, every ``flitv`` and every ``lcrdv`` at most 5 cycles after the first cycle in which the reset is sampled, and keeps them low until the reset has been released. No flit is accepted from that cycle on. See `Reset of the adapter alone`_.
 
 Flit formats
 ~~~~~~~~~~~~
@@ -392,7 +392,7 @@ Link credit bounds
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
-The ``RetryAck`` store drains at least three flits in every four cycles while requests are being retried. A burst of retried requests at one per cycle therefore fills it by one record every four cycles, and the REQ credit bound holds for a retry burst of up to 64 requests. A longer burst is slowed by withheld REQ credits but loses nothing.
+While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, and the REQ credit bound holds for a retry burst of up to 32 requests. A longer burst is slowed by withheld REQ credits but loses nothing.
 
 Reads
 ~~~~~
@@ -718,9 +718,9 @@ Reset of the adapter alone
 
 - ``half_clk`` and ``quarter_clk`` finish their current high phase, stay low for at least 4 ``core_clk`` cycles, and then run again from a rising edge aligned to ``core_clk``. ``eib_clk`` never has a high or low phase shorter than 2.5 ns.
 - Every CHI port and both replay link directions are taken down as described above. Every credit held on either side is void.
-- The register port gives no acknowledge.
+- The register port starts no access. An acknowledge that was already on its way to ``reg_clk`` can still appear up to 3 ``reg_clk`` cycles after the reset is first sampled.
 
-After ``core_rst_n`` rises, the ``quarter_clk`` domain leaves reset first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
+After ``core_rst_n`` rises, the top's reset controller releases the ``quarter_clk`` domain first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. Each partition adds two stages in each domain. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 The fabric must treat the fall of ``rxlinkactiveack`` or ``txlinkactivereq`` outside its own deactivation as a reset of the adapter: it discards its credits for that direction, abandons every transaction outstanding at the adapter and re-activates the link. The EIB must do the same on the replay link, and the emulated home must abandon every transaction of the adapter.
 

@@ -10,7 +10,7 @@ package csa_pkg;
   localparam int LINE_W = 6;
   localparam int LINK_CREDITS = 8;
   localparam int RETRY_DEPTH = 16;
-  localparam int PCRD_DEPTH = 32;
+  localparam int PCRD_DEPTH = 64;
   localparam int SNP_DEPTH = 4;
   localparam int OPEN_DATA = 4;
   localparam int ORD_IDS = 16;
