@@ -14,3 +14,4 @@ help:
 -include flow/flow.mk
 -include tb/bench.mk
 -include models/model.mk
+-include tests/tests.mk
