@@ -1,0 +1,128 @@
+# Top floorplan
+
+source [file dirname [info script]]/setup.tcl
+
+# Read the netlist
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set_dont_use $dont_use_cells
+
+# Set the outline figures. Steps of 1.728 um in x keep every partition
+# copy on the M3, M5 and M7 tracks and on the site grid.
+set port_master [[ord::get_db] findMaster csa_port]
+set port_width [ord::dbu_to_microns [$port_master getWidth]]
+set port_height [ord::dbu_to_microns [$port_master getHeight]]
+set strip 5.184
+set strip_y 5.4
+set channel 10.368
+set spine 105.3
+set margin 1.08
+set data_width 33.25
+set data_height 46.8
+set header_width 16.72
+set header_height 84.0
+set halo_x 2.16
+set halo_y 1.08
+
+set die_width [expr {2 * $strip + 5 * $port_width + 4 * $channel}]
+set bottom_top [expr {$strip_y + $port_height}]
+set short_y [expr {$bottom_top + $spine}]
+set die_height [expr {$short_y + $port_height + $strip_y}]
+set notch_x [expr {$strip + 3 * $port_width + 2 * $channel + $strip}]
+
+# Derive the notch depth from what stands under it, a long-arm pair and
+# above that the upright header SRAMs
+set data_y [expr {$bottom_top + 2 * $halo_y}]
+set header_y [expr {$data_y + $data_height + 2 * $halo_y}]
+set notch_y [expr {ceil(($header_y + $header_height + $halo_y + $margin) / 0.54) * 0.54}]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, partition %.3f x %.3f um" \
+        $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $port_width $port_height]
+
+# Make the notched outline and its rows
+set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core [list $margin $margin [expr {$die_width - $margin}] $margin \
+               [expr {$die_width - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
+               $margin [expr {$die_height - $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die -core_area $core
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_layer-$max_layer
+
+# Place the partitions: the long arm along the bottom, u_port0 at its far
+# end, and the short arm mirrored about the x axis along the top
+set port_x {}
+for {set index 0} {$index < 5} {incr index} {
+  lappend port_x [expr {$strip + $index * ($port_width + $channel)}]
+}
+foreach name $long_arm x $port_x {
+  place_macro -macro_name $name -location [list $x $strip_y] -orientation R0
+}
+foreach name $short_arm x [lrange $port_x 0 2] {
+  place_macro -macro_name $name -location [list $x $short_y] -orientation MX
+}
+
+# Place each pair beside its partition with the pins facing the controller
+# between the two macros
+set short_data_y [expr {$short_y - 2 * $halo_y - $data_height}]
+foreach index {0 1 2 3 4 5 6 7} {
+  if {$index < 5} {
+    set x [lindex $port_x $index]
+    set y $data_y
+  } else {
+    set x [lindex $port_x [expr {$index - 5}]]
+    set y $short_data_y
+  }
+  set macro0 u_pair$index.u_sram0.u_macro
+  set macro1 u_pair$index.u_sram1.u_macro
+  place_macro -macro_name $macro0 -location [list $x $y] -orientation MY
+  place_macro -macro_name $macro1 -location [list [expr {$x + $port_width - $data_width}] $y] -orientation R0
+}
+
+# Place the header SRAMs upright under the notch, facing their queue
+# manager between them. They cannot turn, because their pins are on M4.
+set controller_gap [expr {$port_width - 2 * $data_width}]
+set notch_middle [expr {($notch_x + $die_width) / 2}]
+set header0 u_hdrq0.u_sram.u_macro
+set header1 u_hdrq1.u_sram.u_macro
+place_macro -macro_name $header0 -location [list [expr {$notch_middle - $controller_gap / 2 - $header_width}] $header_y] -orientation MY
+place_macro -macro_name $header1 -location [list [expr {$notch_middle + $controller_gap / 2}] $header_y] -orientation R0
+
+# Put each CHI pin on the die edge straight out from its partition pin
+set index 0
+foreach name [concat $long_arm $short_arm] {
+  set inst [[ord::get_db_block] findInst $name]
+  set edge_y [expr {$index < 5 ? 0 : $die_height}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match chi_* $pin]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set port chi[string range $name 6 end]_[string range $pin 4 end]
+    place_pin -pin_name $port -layer [$layer getName] -location [list $x $edge_y] -force_to_die_boundary
+  }
+  incr index
+}
+
+# Put the clock root, replay link, register port and test pins on the
+# notch's bottom edge, core_clk at the corner
+set notch_pins [port_bits {core_clk scan_clk test_mode scan_en core_rst_n eib_clk
+  rpl_tx_* rpl_rx_* reg_clk csr_rst_n csr_req csr_write csr_addr* csr_wdata* csr_ack csr_rdata*
+  scan_in* scan_out*}]
+place_pin_row $notch_pins {M3 M5} [expr {$notch_x + 0.5}] [expr {$die_width - 1.0}] $notch_y inner
+
+# Cut rows around the macros and partitions, and insert taps. Row pieces
+# under 14 um would get no tap, so the side strips, the channels between
+# partitions and pairs, and the strip beside u_port7 keep no rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+
+# Swap flops for scan flops before placement sees them
+swap_scan_flops $scan_twins scan_en
+
+save_stage 1_floorplan

@@ -1,0 +1,62 @@
+# Top placement
+
+source [file dirname [info script]]/setup.tcl
+read_db $layout_dir/2_pdn.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer
+
+# Buffer every port. The placer puts the buffers in the strips along the
+# die edges, between the pins and the partitions.
+buffer_ports
+
+# Place once for wire length, to give the chains their order
+set density 0.60
+global_placement -density $density -skip_io
+
+# Stitch eight chains by location. The top's own flops are cut into five
+# groups along the long arm and three along the short arm. Chain k runs
+# through its group and ends at u_portk's first chain, and the RTL carries
+# it on through the partition to scan_out[k].
+set flops [scan_flops]
+set by_height [lmap item [lsort -real -index 0 [lmap inst $flops {list [lindex [inst_center $inst] 1] $inst}]] {lindex $item 1}]
+set lower_count [expr {[llength $by_height] * 5 / 8}]
+set groups [concat [split_even [lrange $by_height 0 [expr {$lower_count - 1}]] 5 x] \
+                   [split_even [lrange $by_height $lower_count end] 3 x]]
+set chains {}
+foreach group $groups name [concat $long_arm $short_arm] {
+  set index [string range $name 6 end]
+  set sink [[[ord::get_db_block] findInst $name] findITerm scan_in\[0\]]
+  set box [$sink getBBox]
+  set sink_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set mean_x 0.0
+  foreach inst $group {
+    set mean_x [expr {$mean_x + [lindex [inst_center $inst] 0] / [llength $group]}]
+  }
+  # Walk toward the partition's scan pin
+  set chain [order_serpentine $group x 4.32 [expr {$sink_x < $mean_x}]]
+  set chain [keep_synchronizers $chain $sync_first_stage]
+  stitch_chain $chain [port_net scan_in\[$index\]] inst $name/scan_in\[0\]
+  lappend chains $index scan_in\[$index\] "$name/scan_in\[0\] .. $name/scan_out\[3\] scan_out\[$index\]" $chain
+}
+write_chains $layout_dir/scan_chains.txt $chains
+
+# Place again, timing driven, with the chains in the netlist
+global_placement -density $density -timing_driven -skip_initial_place
+estimate_parasitics -placement
+
+# Repair slew, load and fanout, which also gives scan_en its buffer tree
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Judge the placement
+report_checks -path_delay max -group_path_count 3 -format end
+report_tns
+report_wns
+check_routability -allow_congestion -congestion_iterations 10 -report_file $layout_dir/3_place_congestion.rpt
+report_stage 3_place
+save_stage 3_place
