@@ -166,13 +166,13 @@ Each direction has its own activation handshake, and link credits exist only whi
 Inbound direction:
 
 1. The fabric raises ``rxlinkactivereq``.
-2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
+2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``), and only after it has seen ``rxlinkactivereq`` low since the reset or the last disable. It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
 3. The fabric sends a flit only while it holds a credit of that channel, and spends the credit with the flit.
 4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit.
 
 Outbound direction:
 
-1. The adapter raises ``txlinkactivereq`` once the port is out of reset and enabled.
+1. The adapter raises ``txlinkactivereq`` once the port is out of reset and enabled, and only after it has seen ``txlinkactiveack`` low since the reset or the last disable.
 2. The fabric raises ``txlinkactiveack`` and then sends its credits on ``txrsplcrdv``, ``txsnplcrdv`` and ``txdatlcrdv``. The adapter accepts up to 15 credits per channel.
 3. The adapter sends a flit only while it holds a credit of that channel.
 4. The adapter lowers ``txlinkactivereq`` when the port is disabled. The fabric then lowers ``txlinkactiveack``, and all credits that the adapter holds are void.
@@ -381,18 +381,19 @@ Each port has a transaction table of 16 entries. A REQ flit is accepted into the
 - When an entry is freed and the P-credit queue is not empty, the entry is reserved for the oldest recorded requester, and ``PCrdGrant`` (PCrdType 0, TgtID the requester's SrcID) is sent.
 - A request with AllowRetry 0 uses a reserved entry. The fabric sends such a request only after a ``PCrdGrant``.
 
-``RetryAck`` records wait in a store of 16 entries. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
+``RetryAck`` records wait in a store of 24 records. A REQ credit is returned only while fewer than 16 records wait, so the store always has room for every flit that the fabric can send on the 8 credits it may hold. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
 
 Link credit bounds
 ~~~~~~~~~~~~~~~~~~
 
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
 - The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, as long as the ``RetryAck`` store had room when it arrived.
-- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` carries it), provided that the port holds an RSP link credit.
+- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` carries it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
+- An entry is not reused while a waiting request's tag names the generation that the reuse would give it. Such an entry is freed for reuse when the waiting request has left, and the bound above counts from that departure.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
-While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, and the REQ credit bound holds for a retry burst of up to 32 requests. A longer burst is slowed by withheld REQ credits but loses nothing.
+While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, and the REQ credit bound holds for a retry burst of up to 32 requests, starting with an empty store. A longer burst is slowed by withheld REQ credits but loses nothing.
 
 Reads
 ~~~~~
@@ -575,7 +576,7 @@ At most one message leaves per cycle. A request-class message spends a request c
      - RespErr of a response
    * - 101:99
      - resp
-     - Resp of a snoop response
+     - Resp of a snoop response, or of a copy-back's write data
    * - 109:102
      - homtxnid
      - the home's TxnID of the snoop that a snoop response answers
@@ -722,7 +723,7 @@ Reset of the adapter alone
 
 After ``core_rst_n`` rises, the top's reset controller releases the ``quarter_clk`` domain first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. Each partition adds two stages in each domain. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
 
-The fabric must treat the fall of ``rxlinkactiveack`` or ``txlinkactivereq`` outside its own deactivation as a reset of the adapter: it discards its credits for that direction, abandons every transaction outstanding at the adapter and re-activates the link. The EIB must do the same on the replay link, and the emulated home must abandon every transaction of the adapter.
+The fabric must treat the fall of ``rxlinkactiveack`` or ``txlinkactivereq`` outside its own deactivation as a reset of the adapter. It discards its credits for that direction, abandons every transaction outstanding at the adapter, lowers ``rxlinkactivereq`` (and ``txlinkactiveack`` once ``txlinkactivereq`` is low), and then activates the link again. Requesters then hold no line of the emulated memory that they obtained through the adapter. The EIB must do the same on the replay link, and the emulated home must abandon every transaction of the adapter.
 
 ``csr_rst_n`` resets only the ``reg_clk`` side of the register port. Its minimum length is 4 cycles of ``reg_clk``. An access in progress is abandoned on the ``reg_clk`` side. The host must lower ``csr_req`` during the reset. Registers keep their values.
 
