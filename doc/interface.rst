@@ -166,7 +166,7 @@ Each direction has its own activation handshake, and link credits exist only whi
 Inbound direction:
 
 1. The fabric raises ``rxlinkactivereq``.
-2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``), and only after it has seen ``rxlinkactivereq`` low since the reset or the last disable. It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
+2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
 3. The fabric sends a flit only while it holds a credit of that channel, and spends the credit with the flit.
 4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit.
 
@@ -723,7 +723,7 @@ Reset of the adapter alone
 
 After ``core_rst_n`` rises, the top's reset controller releases the ``quarter_clk`` domain first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. Each partition adds two stages in each domain. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
 
-The fabric must treat the fall of ``rxlinkactiveack`` or ``txlinkactivereq`` outside its own deactivation as a reset of the adapter. It discards its credits for that direction, abandons every transaction outstanding at the adapter, lowers ``rxlinkactivereq`` (and ``txlinkactiveack`` once ``txlinkactivereq`` is low), and then activates the link again. Requesters then hold no line of the emulated memory that they obtained through the adapter. The EIB must do the same on the replay link, and the emulated home must abandon every transaction of the adapter.
+The fabric must treat the fall of ``rxlinkactiveack`` or ``txlinkactivereq`` outside its own deactivation as a reset of the adapter. It discards its credits for that direction in the cycle in which it sees the fall, abandons every transaction outstanding at the adapter, and lowers ``txlinkactiveack`` once ``txlinkactivereq`` is low. It may keep ``rxlinkactivereq`` high. A reset keeps ``rxlinkactiveack`` low for at least 27 cycles, so the fall is always seen. Requesters then hold no line of the emulated memory that they obtained through the adapter. The EIB must do the same on the replay link, and the emulated home must abandon every transaction of the adapter.
 
 ``csr_rst_n`` resets only the ``reg_clk`` side of the register port. Its minimum length is 4 cycles of ``reg_clk``. An access in progress is abandoned on the ``reg_clk`` side. The host must lower ``csr_req`` during the reset. Registers keep their values.
 

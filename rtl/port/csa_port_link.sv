@@ -15,7 +15,6 @@ module csa_port_link (
 
   logic rx_request;
   logic tx_acknowledge;
-  logic rx_seen_low;
   logic tx_seen_low;
 
   // Register the fabric's handshake signals on arrival
@@ -24,15 +23,13 @@ module csa_port_link (
     tx_acknowledge <= chi_txlinkactiveack;
   end
 
-  // See each far side go inactive after a reset or a disable
-  // Without this, a fabric that has not yet seen the reset keeps its old
-  // credits and receives eight more.
+  // See the fabric drop its acknowledge after a reset or a disable
+  // Without this, a fabric that has not yet seen the reset could take the new
+  // request for the old link and keep the credits that the reset voided.
   always_ff @(posedge core_clk) begin
     if (!run | !enable) begin
-      rx_seen_low <= 1'b0;
       tx_seen_low <= 1'b0;
     end else begin
-      rx_seen_low <= rx_seen_low | !rx_request;
       tx_seen_low <= tx_seen_low | !tx_acknowledge;
     end
   end
@@ -43,7 +40,7 @@ module csa_port_link (
       chi_rxlinkactiveack <= 1'b0;
       chi_txlinkactivereq <= 1'b0;
     end else begin
-      chi_rxlinkactiveack <= enable & rx_seen_low & rx_request;
+      chi_rxlinkactiveack <= enable & rx_request;
       chi_txlinkactivereq <= enable & tx_seen_low;
     end
   end
