@@ -1,0 +1,543 @@
+// Drain arbiter and replay transmitter data path
+
+module csa_top_drain
+  import csa_pkg::*;
+(
+  input  logic                 clk_half,
+  input  logic                 rst_half_n,
+  input  logic                 clk_quarter,
+  input  logic                 rst_quarter_n,
+  input  logic                 late_half,
+
+  // Enqueues of both header banks
+  input  logic [1:0]           enq_valid,
+  input  logic [1:0][1:0]      enq_port,
+  input  logic [1:0][118:0]    enq_hdr,
+
+  // Ready messages of full writes
+  input  logic [7:0]           rdy_valid,
+  input  logic [7:0][4:0]      rdy_entry,
+  input  logic [7:0]           rdy_map,
+  input  logic [7:0]           rdy_poison,
+
+  // Dequeue from the header banks
+  output logic [1:0]           deq_valid,
+  output logic [1:0]           deq_port,
+  output logic                 deq_rsp,
+  output logic [3:0]           deq_id,
+  input  logic [1:0][127:0]    deq_word,
+
+  // Drain reads of the SRAM pairs
+  output logic [7:0]           drain_valid,
+  output logic [5:0]           drain_line,
+  output logic                 drain_macro,
+  input  logic [7:0]           drain_miss,
+  input  logic [7:0][255:0]    drain_data,
+  output logic [7:0]           drain_busy,
+  output logic                 drain_upper,
+
+  // Replay credits
+  input  logic                 req_credit,
+  input  logic                 rsp_credit,
+  output logic                 spend_req,
+  output logic                 spend_rsp,
+
+  // Replay link out
+  output logic                 rpl_tx_valid,
+  output logic [127:0]         rpl_tx_hdr,
+  output logic                 rpl_tx_data_valid,
+  output logic [511:0]         rpl_tx_data,
+
+  // Drained messages back to the partitions
+  output logic [7:0]           drn_valid,
+  output logic                 drn_rsp,
+  output logic [4:0]           drn_entry,
+  output logic                 drn_has_line,
+  output logic [5:0]           drn_line,
+
+  // Snoop responses sent
+  output logic                 snoop_sent,
+  output logic [2:0]           snoop_sent_port
+);
+
+  localparam int ENTRIES = TXN_DEPTH;
+  localparam int EW = $clog2(ENTRIES);
+  localparam int SLOTS = 1 << EW;
+
+  typedef struct packed {
+    logic [2:0] port;
+    logic       data;
+    hdr_t       hdr;
+  } message_t;
+
+  // Ordering fields at the bottom of a request header
+  typedef struct packed {
+    logic [6:0] srcid;
+    logic       tag_gen;
+    logic [4:0] tag_entry;
+    logic       tag_valid;
+    logic       gen;
+    logic [4:0] entry;
+    logic       rsp_class;
+    logic [2:0] kind;
+  } control_t;
+
+  // Per port and entry
+  logic [7:0][ENTRIES-1:0]       pending;
+  logic [7:0][ENTRIES-1:0]       gen;
+  logic [7:0][ENTRIES-1:0]       ready;
+  logic [7:0][ENTRIES-1:0]       map;
+  logic [7:0][ENTRIES-1:0]       poison;
+  logic [7:0][ENTRIES-1:0]       blocked;
+  logic [7:0][ENTRIES-1:0][4:0] blocker;
+  logic [7:0][ENTRIES-1:0]       head;
+  logic [7:0][ENTRIES-1:0]       succ_valid;
+  logic [7:0][ENTRIES-1:0][4:0] succ;
+  logic [7:0][ENTRIES-1:0][3:0] queue_id;
+
+  logic [7:0][ENTRIES-1:0]       tail;
+
+  // Per port
+  logic [7:0][3:0]             rsp_count;
+
+  // Ready messages, two per quarter cycle
+  logic [7:0]                  rdy_late_valid;
+  logic [7:0][4:0]             rdy_late_entry;
+  logic [7:0]                  rdy_late_map;
+  logic [7:0]                  rdy_late_poison;
+  logic [7:0]                  rdy_early_valid;
+  logic [7:0][4:0]             rdy_early_entry;
+  logic [7:0]                  rdy_early_map;
+  logic [7:0]                  rdy_early_poison;
+
+  // Arbitration
+  logic [7:0][ENTRIES-1:0]     eligible;
+  logic [7:0]                  req_ready;
+  logic [7:0]                  rsp_ready;
+  logic [7:0]                  candidate;
+  logic [2:0]                  port_rotate;
+  logic [EW-1:0]               entry_rotate;
+  logic                        pick_valid;
+  logic [2:0]                  pick_port;
+  logic                        pick_rsp;
+  logic [SLOTS-1:0]            pick_vector;
+  logic [EW-1:0]               pick_entry;
+  logic                        grant_fire;
+  logic                        lock_hold;
+  logic [2:0]                  lock_port;
+  logic                        locked;
+  logic [2:0]                  locked_port;
+  hdr_t                        word;
+  logic                        partial_data;
+
+  // Grant stage
+  logic                        grant_valid;
+  logic [2:0]                  grant_port;
+  logic                        grant_rsp;
+  logic                        grant_map;
+  logic                        grant_poison;
+  logic [3:0]                  grant_queue;
+
+  // Message stages
+  message_t                    incoming;
+  message_t                    first;
+  message_t                    second;
+  logic [1:0]                  first_count;
+  message_t                    last_stage;
+  logic                        last_valid;
+  logic                        last_beats;
+  logic                        last_accepts;
+  logic                        tx_fire;
+  logic                        from_last;
+  message_t                    source;
+  logic                        source_valid;
+  logic                        drain_active;
+  logic [2:0]                  stored_after;
+  logic                        room;
+
+  // Drain bus
+  logic [255:0]                drain_bus;
+  logic [255:0]                bus_early;
+  logic                        miss_early;
+  logic                        miss_any;
+  logic                        tx_valid;
+  logic                        tx_data_valid;
+
+  // Capture ready messages on every half edge. At a quarter edge the late
+  // register holds the message of the middle edge and the early register the
+  // one of the previous quarter edge, so none is lost.
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      rdy_late_valid <= 8'd0;
+      rdy_early_valid <= 8'd0;
+    end else begin
+      rdy_late_valid <= rdy_valid;
+      rdy_early_valid <= rdy_late_valid;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    rdy_late_entry <= rdy_entry;
+    rdy_late_map <= rdy_map;
+    rdy_late_poison <= rdy_poison;
+    rdy_early_entry <= rdy_late_entry;
+    rdy_early_map <= rdy_late_map;
+    rdy_early_poison <= rdy_late_poison;
+  end
+
+  // Find the eligible request heads
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        eligible[p][e] = head[p][e] & ~blocked[p][e] & ready[p][e];
+      end
+      req_ready[p] = (|eligible[p]) & req_credit;
+      rsp_ready[p] = (rsp_count[p] != 4'd0) & rsp_credit;
+      candidate[p] = req_ready[p] | rsp_ready[p];
+    end
+  end
+
+  // Hold the arbiter on a partial write's data until its byte enables follow
+  assign word = hdr_t'(deq_word[grant_port[2]][PACKED_W-1:0]);
+  assign partial_data = grant_valid & grant_rsp & (word.kind == HK_WRDATA)
+                      & ((word.opcode == REQ_WRITEUNIQUEPTL)
+                       | (word.opcode == REQ_WRITEBACKPTL)
+                       | (word.opcode == REQ_WRITENOSNPPTL));
+  assign locked = lock_hold | partial_data;
+  assign locked_port = lock_hold ? lock_port : grant_port;
+
+  // Pick a port round robin, responses first within a port
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_port = port_rotate;
+    if (locked) begin
+      pick_valid = rsp_ready[locked_port];
+      pick_port = locked_port;
+    end else begin
+      for (int i = 7; i >= 0; i--) begin
+        if (candidate[3'(port_rotate + 3'(i))]) begin
+          pick_valid = 1'b1;
+          pick_port = 3'(port_rotate + 3'(i));
+        end
+      end
+    end
+    pick_rsp = rsp_ready[pick_port];
+  end
+
+  // Pick a request entry with rotating priority
+  assign pick_vector = SLOTS'(eligible[pick_port]);
+  always_comb begin
+    pick_entry = entry_rotate;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (pick_vector[EW'(entry_rotate + EW'(i))]) begin
+        pick_entry = EW'(entry_rotate + EW'(i));
+      end
+    end
+  end
+
+  // Grant only while the stages can hold every message in flight
+  assign stored_after = 3'(first_count) + 3'(last_valid) + 3'(grant_valid) - 3'(tx_fire);
+  assign room = stored_after <= 3'd2;
+  assign grant_fire = pick_valid & room;
+  assign spend_req = grant_fire & ~pick_rsp;
+  assign spend_rsp = grant_fire & pick_rsp;
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      grant_valid <= 1'b0;
+      port_rotate <= 3'd0;
+      entry_rotate <= '0;
+      lock_hold <= 1'b0;
+    end else begin
+      grant_valid <= grant_fire;
+      lock_hold <= locked & ~grant_fire;
+      if (grant_fire && !locked) begin
+        port_rotate <= pick_port + 3'd1;
+      end
+      if (spend_req) begin
+        entry_rotate <= pick_entry + EW'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    grant_port <= pick_port;
+    grant_rsp <= pick_rsp;
+    grant_map <= map[pick_port][pick_entry];
+    grant_poison <= poison[pick_port][pick_entry];
+    grant_queue <= queue_id[pick_port][pick_entry];
+    lock_port <= locked_port;
+  end
+
+  // Read the granted head in the first half of the next quarter cycle
+  assign deq_valid = {grant_valid & grant_port[2], grant_valid & ~grant_port[2]};
+  assign deq_port = grant_port[1:0];
+  assign deq_rsp = grant_rsp;
+  assign deq_id = grant_queue;
+
+  // Update the tables of each port
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    localparam logic BANK = 1'(p / 4);
+    control_t   enq_fields;
+    logic       enq_here;
+    logic       enq_req;
+    logic       enq_rsp;
+    logic [4:0] enq_entry;
+    logic [3:0] enq_queue;
+    logic       tag_open;
+    logic       grant_here;
+    logic       grant_req;
+    logic       grant_rsp_here;
+    logic [EW-1:0] grant_entry;
+    logic       tail_found;
+    logic [EW-1:0] tail_entry;
+    logic       append;
+
+    assign enq_fields = control_t'(enq_hdr[BANK][23:0]);
+    assign enq_here = enq_valid[BANK] && enq_port[BANK] == 2'(p % 4);
+    assign enq_req = enq_here & ~enq_fields.rsp_class;
+    assign enq_rsp = enq_here & enq_fields.rsp_class;
+    assign enq_entry = enq_fields.entry;
+    assign enq_queue = ordering_id(enq_fields.srcid);
+
+    assign grant_here = grant_fire && pick_port == 3'(p);
+    assign grant_req = grant_here & ~pick_rsp;
+    assign grant_rsp_here = grant_here & pick_rsp;
+    assign grant_entry = pick_entry;
+
+    // An older request to the same line still waits when its entry is
+    // pending with the tagged generation and is not leaving in this cycle.
+    assign tag_open = enq_fields.tag_valid
+                    & pending[p][enq_fields.tag_entry[EW-1:0]]
+                    & (gen[p][enq_fields.tag_entry[EW-1:0]] == enq_fields.tag_gen)
+                    & ~(grant_req && grant_entry == enq_fields.tag_entry[EW-1:0]);
+
+    // Find the last entry of the ordering queue. A tail that leaves in this
+    // cycle without a successor empties the queue.
+    always_comb begin
+      tail_found = 1'b0;
+      tail_entry = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (tail[p][e] && queue_id[p][e] == enq_queue) begin
+          tail_found = 1'b1;
+          tail_entry = EW'(e);
+        end
+      end
+    end
+
+    assign append = tail_found & ~(grant_req && grant_entry == tail_entry);
+
+    always_ff @(posedge clk_quarter) begin
+      if (!rst_quarter_n) begin
+        pending[p] <= '0;
+        head[p] <= '0;
+        succ_valid[p] <= '0;
+        blocked[p] <= '0;
+        ready[p] <= '0;
+        tail[p] <= '0;
+        rsp_count[p] <= 4'd0;
+      end else begin
+        // Release the granted head
+        if (grant_req) begin
+          pending[p][grant_entry] <= 1'b0;
+          head[p][grant_entry] <= 1'b0;
+          succ_valid[p][grant_entry] <= 1'b0;
+          ready[p][grant_entry] <= 1'b0;
+          tail[p][grant_entry] <= 1'b0;
+          if (succ_valid[p][grant_entry]) begin
+            head[p][succ[p][grant_entry][EW-1:0]] <= 1'b1;
+          end
+          for (int e = 0; e < ENTRIES; e++) begin
+            if (blocker[p][e][EW-1:0] == grant_entry) begin
+              blocked[p][e] <= 1'b0;
+            end
+          end
+        end
+
+        // Append an enqueued request. Only a full write waits for its data,
+        // and its ready message may come before its header.
+        if (enq_req) begin
+          pending[p][enq_entry[EW-1:0]] <= 1'b1;
+          blocked[p][enq_entry[EW-1:0]] <= tag_open;
+          head[p][enq_entry[EW-1:0]] <= ~append;
+          tail[p][enq_entry[EW-1:0]] <= 1'b1;
+          if (enq_fields.kind != HK_WRITE) begin
+            ready[p][enq_entry[EW-1:0]] <= 1'b1;
+          end
+          if (append) begin
+            succ_valid[p][tail_entry] <= 1'b1;
+            tail[p][tail_entry] <= 1'b0;
+          end
+        end
+
+        // Mark full writes whose data is in
+        if (rdy_early_valid[p]) begin
+          ready[p][rdy_early_entry[p][EW-1:0]] <= 1'b1;
+        end
+        if (rdy_late_valid[p]) begin
+          ready[p][rdy_late_entry[p][EW-1:0]] <= 1'b1;
+        end
+
+        rsp_count[p] <= rsp_count[p] + 4'(enq_rsp) - 4'(grant_rsp_here);
+      end
+    end
+
+    always_ff @(posedge clk_quarter) begin
+      if (enq_req) begin
+        gen[p][enq_entry[EW-1:0]] <= enq_fields.gen;
+        blocker[p][enq_entry[EW-1:0]] <= enq_fields.tag_entry;
+        queue_id[p][enq_entry[EW-1:0]] <= enq_queue;
+        if (append) begin
+          succ[p][tail_entry] <= enq_entry;
+        end
+      end
+      if (rdy_early_valid[p]) begin
+        map[p][rdy_early_entry[p][EW-1:0]] <= rdy_early_map[p];
+        poison[p][rdy_early_entry[p][EW-1:0]] <= rdy_early_poison[p];
+      end
+      if (rdy_late_valid[p]) begin
+        map[p][rdy_late_entry[p][EW-1:0]] <= rdy_late_map[p];
+        poison[p][rdy_late_entry[p][EW-1:0]] <= rdy_late_poison[p];
+      end
+    end
+  end
+
+  // Take the header word, with the ready message's map and parity for a full write
+  always_comb begin
+    incoming.port = grant_port;
+    incoming.hdr = word;
+    if (word.kind == HK_WRITE) begin
+      incoming.hdr.map = grant_map;
+      incoming.hdr.poison = grant_poison;
+    end
+    incoming.data = (word.kind == HK_WRITE) | (word.kind == HK_SNPRESPDATA) | (word.kind == HK_WRDATA);
+  end
+
+  // Send the last stage when its line has been read without a miss
+  assign miss_any = miss_early | (|drain_miss);
+  assign tx_fire = last_valid & (~last_stage.data | (last_beats & ~miss_any));
+  assign last_accepts = (first_count != 2'd0) & (~last_valid | tx_fire);
+
+  // Hold two messages behind the grant, then the last stage
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      first_count <= 2'd0;
+      last_valid <= 1'b0;
+      last_beats <= 1'b0;
+    end else begin
+      first_count <= first_count + 2'(grant_valid) - 2'(last_accepts);
+      last_valid <= last_accepts | (last_valid & ~tx_fire);
+      last_beats <= from_last | last_accepts;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (first_count == 2'd0 || (first_count == 2'd1 && last_accepts)) begin
+      first <= incoming;
+    end else if (last_accepts) begin
+      first <= second;
+    end
+    if (grant_valid && ((first_count == 2'd1 && !last_accepts) || (first_count == 2'd2 && last_accepts))) begin
+      second <= incoming;
+    end
+    if (last_accepts) begin
+      last_stage <= first;
+    end
+  end
+
+  // Read the line of the message that goes next. After a miss the last stage
+  // reads its line again, one quarter cycle after the message behind it.
+  assign from_last = last_valid & ~last_beats;
+  assign source = from_last ? last_stage : first;
+  assign source_valid = from_last | (first_count != 2'd0);
+  assign drain_active = source_valid & source.data;
+
+  always_comb begin
+    drain_busy = 8'd0;
+    drain_busy[source.port] = drain_active;
+  end
+
+  assign drain_upper = ~source.hdr.map;
+
+  // Read half 0 in the first half and half 1 in the second
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      drain_valid <= 8'd0;
+    end else begin
+      drain_valid <= drain_busy;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    drain_line <= source.hdr.line;
+    drain_macro <= source.hdr.map ^ late_half;
+  end
+
+  // Collect the two beats from the drain bus
+  always_comb begin
+    drain_bus = 256'd0;
+    for (int p = 0; p < 8; p++) begin
+      drain_bus = drain_bus | drain_data[p];
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    bus_early <= drain_bus;
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      miss_early <= 1'b0;
+    end else begin
+      miss_early <= |drain_miss;
+    end
+  end
+
+  // Launch the message on the replay link
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      tx_valid <= 1'b0;
+      tx_data_valid <= 1'b0;
+      snoop_sent <= 1'b0;
+    end else begin
+      tx_valid <= tx_fire;
+      tx_data_valid <= tx_fire & last_stage.data;
+      snoop_sent <= tx_fire & ((last_stage.hdr.kind == HK_SNPRESP) | (last_stage.hdr.kind == HK_SNPRESPDATA));
+    end
+  end
+
+  // Drop the valids in the first quarter cycle of a reset, one edge ahead of
+  // the registers themselves
+  assign rpl_tx_valid = tx_valid & rst_quarter_n;
+  assign rpl_tx_data_valid = tx_data_valid & rst_quarter_n;
+
+  always_ff @(posedge clk_quarter) begin
+    rpl_tx_hdr <= {last_stage.port, 6'd0, last_stage.hdr.poison, 1'b0, last_stage.hdr[116:0]};
+    rpl_tx_data <= {drain_bus, bus_early};
+    snoop_sent_port <= last_stage.port;
+  end
+
+  // Tell the partition at the same quarter edge
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      drn_valid <= 8'd0;
+    end else begin
+      drn_valid <= 8'd0;
+      if (late_half && tx_fire) begin
+        drn_valid[last_stage.port] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    drn_rsp <= last_stage.hdr.rsp_class;
+    drn_entry <= last_stage.hdr.entry;
+    drn_has_line <= last_stage.data;
+    drn_line <= last_stage.hdr.line;
+  end
+
+  // Check that the stages never overflow
+  stage_overflow: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+    !(grant_valid && first_count == 2'd2 && !last_accepts));
+
+endmodule

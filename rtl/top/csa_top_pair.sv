@@ -1,0 +1,168 @@
+// SRAM pair controller
+
+module csa_top_pair (
+  input  logic         clk_half,
+  input  logic         rst_half_n,
+
+  // Partition writes and reads
+  input  logic         wr0_valid,
+  input  logic [5:0]   wr0_line,
+  input  logic [255:0] wr0_data,
+  input  logic         wr1_valid,
+  input  logic [5:0]   wr1_line,
+  input  logic [255:0] wr1_data,
+  input  logic         rd_valid,
+  input  logic [5:0]   rd_line,
+  output logic         rd_done,
+  output logic [255:0] rd_data0,
+  output logic [255:0] rd_data1,
+
+  // Drain reads from the notch
+  input  logic         drain_valid,
+  input  logic [5:0]   drain_line,
+  input  logic         drain_macro,
+  output logic         drain_miss,
+  output logic [255:0] drain_data,
+
+  // Return writes from the replay receiver
+  input  logic         return_valid,
+  input  logic [5:0]   return_line,
+  input  logic         return_macro,
+  input  logic [255:0] return_data,
+  output logic         return_done
+);
+
+  logic [1:0]   read_count;
+  logic [5:0]   read_head;
+  logic [5:0]   read_next;
+  logic [2:0]   read_age;
+  logic         read_waiting;
+  logic         read_aged;
+  logic         read_go;
+  logic         return_go0;
+  logic         return_go1;
+  logic         drain_go0;
+  logic         drain_go1;
+  logic [1:0]   drain_select;
+  logic         ce0;
+  logic         ce1;
+  logic         we0;
+  logic         we1;
+  logic [5:0]   addr0;
+  logic [5:0]   addr1;
+  logic [255:0] wdata0;
+  logic [255:0] wdata1;
+
+  // Arbitrate each macro
+  assign read_waiting = read_count != 2'd0;
+  assign read_aged = read_age == 3'd4;
+  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & (read_aged | ~(return_valid | drain_valid));
+  assign return_go0 = return_valid & ~return_macro & ~wr0_valid & ~read_go;
+  assign return_go1 = return_valid & return_macro & ~wr1_valid & ~read_go;
+  assign drain_go0 = drain_valid & ~drain_macro & ~wr0_valid & ~read_go & ~return_go0;
+  assign drain_go1 = drain_valid & drain_macro & ~wr1_valid & ~read_go & ~return_go1;
+
+  // Drive macro 0
+  assign ce0 = wr0_valid | read_go | return_go0 | drain_go0;
+  assign we0 = wr0_valid | return_go0;
+  assign wdata0 = wr0_valid ? wr0_data : return_data;
+  always_comb begin
+    if (wr0_valid) begin
+      addr0 = wr0_line;
+    end else if (read_go) begin
+      addr0 = read_head;
+    end else if (return_go0) begin
+      addr0 = return_line;
+    end else begin
+      addr0 = drain_line;
+    end
+  end
+
+  // Drive macro 1
+  assign ce1 = wr1_valid | read_go | return_go1 | drain_go1;
+  assign we1 = wr1_valid | return_go1;
+  assign wdata1 = wr1_valid ? wr1_data : return_data;
+  always_comb begin
+    if (wr1_valid) begin
+      addr1 = wr1_line;
+    end else if (read_go) begin
+      addr1 = read_head;
+    end else if (return_go1) begin
+      addr1 = return_line;
+    end else begin
+      addr1 = drain_line;
+    end
+  end
+
+  csa_sram_64x256 u_sram0 (
+    .clk   (clk_half),
+    .ce    (ce0),
+    .we    (we0),
+    .addr  (addr0),
+    .wdata (wdata0),
+    .rdata (rd_data0)
+  );
+
+  csa_sram_64x256 u_sram1 (
+    .clk   (clk_half),
+    .ce    (ce1),
+    .we    (we1),
+    .addr  (addr1),
+    .wdata (wdata1),
+    .rdata (rd_data1)
+  );
+
+  // Queue partition reads in order
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      read_count <= 2'd0;
+    end else begin
+      read_count <= read_count + {1'b0, rd_valid} - {1'b0, read_go};
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (read_go && read_count == 2'd2) begin
+      read_head <= read_next;
+    end else if (rd_valid && (read_count == 2'd0 || (read_count == 2'd1 && read_go))) begin
+      read_head <= rd_line;
+    end
+    if (rd_valid) begin
+      read_next <= rd_line;
+    end
+  end
+
+  // Age the oldest read
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      read_age <= 3'd0;
+    end else if (read_go || !read_waiting) begin
+      read_age <= 3'd0;
+    end else if (!read_aged) begin
+      read_age <= read_age + 3'd1;
+    end
+  end
+
+  // Report what each macro did
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      rd_done <= 1'b0;
+      drain_select <= 2'b00;
+      drain_miss <= 1'b0;
+      return_done <= 1'b0;
+    end else begin
+      rd_done <= read_go;
+      drain_select <= {drain_go1, drain_go0};
+      drain_miss <= drain_valid & ~drain_go0 & ~drain_go1;
+      return_done <= return_go0 | return_go1;
+    end
+  end
+
+  // Put the drained half on the drain bus
+  assign drain_data = ({256{drain_select[0]}} & rd_data0) | ({256{drain_select[1]}} & rd_data1);
+
+  // Check that at most two reads are outstanding
+  read_overflow: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+    !(rd_valid && read_count == 2'd2 && !read_go));
+
+endmodule

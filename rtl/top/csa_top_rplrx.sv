@@ -1,0 +1,267 @@
+// Replay link in: activation, credits, return writes and notifications
+
+module csa_top_rplrx
+  import csa_pkg::*;
+(
+  input  logic                 clk_half,
+  input  logic                 rst_half_n,
+  input  logic                 clk_quarter,
+  input  logic                 rst_quarter_n,
+  input  logic                 late_half,
+
+  // Replay link
+  input  logic                 rpl_rx_linkactivereq,
+  output logic                 rpl_rx_linkactiveack,
+  input  logic                 rpl_rx_valid,
+  input  logic [127:0]         rpl_rx_hdr,
+  input  logic                 rpl_rx_data_valid,
+  input  logic [511:0]         rpl_rx_data,
+  output logic                 rpl_rx_rspcrd,
+  output logic                 rpl_rx_snpcrd,
+  output logic [2:0]           rpl_rx_snpcrd_port,
+
+  // Snoop responses sent by the drain arbiter
+  input  logic                 snoop_sent,
+  input  logic [2:0]           snoop_sent_port,
+
+  // Return writes into the SRAM pairs
+  input  logic [7:0]           drain_busy,
+  input  logic                 drain_upper,
+  output logic [7:0]           return_valid,
+  output logic [5:0]           return_line,
+  output logic                 return_macro,
+  output logic [255:0]         return_data,
+  input  logic [7:0]           return_done,
+
+  // Notifications to the partitions
+  output logic [7:0]           ntf_valid,
+  output logic [127:0]         ntf
+);
+
+  // Response credits given to the EIB
+  localparam int RSP_CREDITS = 2;
+
+  typedef struct packed {
+    logic [2:0]  port;
+    logic [28:0] fields;
+  } compdata_t;
+
+  logic          req_seen;
+  logic          ack;
+  logic          rsp_give;
+  logic          snp_give;
+  logic          rx_valid;
+  ntf_t          rx_hdr;
+  logic [511:0]  rx_data;
+  logic          rx_compdata;
+  logic          rx_direct;
+  compdata_t     rx_info;
+  logic          held_valid;
+  compdata_t     held_info;
+  logic          source_valid;
+  compdata_t     source_info;
+  logic          writer_valid;
+  logic          writer_beat;
+  compdata_t     writer_info;
+  logic [255:0]  writer_high;
+  logic          writer_take;
+  logic          writer_finish;
+  logic          writer_next_valid;
+  logic [2:0]    writer_next_port;
+  logic          writer_next_beat;
+  logic          collide;
+  logic          yielded;
+  logic          beat_done;
+  logic          activate;
+  logic [1:0]    rsp_owed;
+  logic [1:0]    rsp_returned;
+  logic [7:0][2:0] snp_owed;
+  logic [2:0]    snp_rotate;
+  logic          snp_pick_valid;
+  logic [2:0]    snp_pick_port;
+
+  // Register the link inputs
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      req_seen <= 1'b0;
+      ack <= 1'b0;
+      rx_valid <= 1'b0;
+    end else begin
+      req_seen <= rpl_rx_linkactivereq;
+      ack <= req_seen;
+      rx_valid <= rpl_rx_valid & ack;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    rx_hdr <= ntf_t'(rpl_rx_hdr);
+  end
+
+  // Keep a line until the writer has taken it. Only CompData carries a line,
+  // and the two response credits never let a third one in while two wait.
+  always_ff @(posedge clk_quarter) begin
+    if (rpl_rx_valid && rpl_rx_data_valid) begin
+      rx_data <= rpl_rx_data;
+    end
+  end
+
+  assign rx_compdata = rx_valid & (rx_hdr.kind == NK_COMPDATA);
+  assign rx_direct = rx_valid & (rx_hdr.kind != NK_COMPDATA);
+  assign rx_info.port = rx_hdr.port;
+  assign rx_info.fields = rx_hdr[28:0];
+
+  // Queue CompData for the writer
+  assign source_valid = held_valid | rx_compdata;
+  assign source_info = held_valid ? held_info : rx_info;
+  assign beat_done = |return_done;
+  assign writer_finish = writer_valid & writer_beat & beat_done;
+  assign writer_take = source_valid & (~writer_valid | writer_finish);
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= (held_valid & ~writer_take) | (rx_compdata & (held_valid | ~writer_take));
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (rx_compdata) begin
+      held_info <= rx_info;
+    end
+  end
+
+  // Write half 0 into macro 0, then half 1 into macro 1
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      writer_valid <= 1'b0;
+      writer_beat <= 1'b0;
+    end else if (writer_take) begin
+      writer_valid <= 1'b1;
+      writer_beat <= 1'b0;
+    end else if (writer_finish) begin
+      writer_valid <= 1'b0;
+    end else if (writer_valid && beat_done) begin
+      writer_beat <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (writer_take) begin
+      writer_info <= source_info;
+      return_data <= rx_data[255:0];
+      writer_high <= rx_data[511:256];
+    end else if (writer_valid && !writer_beat && beat_done) begin
+      return_data <= writer_high;
+    end
+  end
+
+  assign return_line = writer_info.fields[23:18];
+  assign return_macro = writer_beat;
+
+  // Offer the beat in the first half of the next quarter cycle. A return
+  // write beats a drain read of the same macro and costs the drain a retry,
+  // so the beat waits one quarter cycle for such a drain, but not longer.
+  assign writer_next_valid = writer_take | (writer_valid & ~writer_finish);
+  assign writer_next_port = writer_take ? source_info.port : writer_info.port;
+  assign writer_next_beat = ~writer_take & (writer_beat | (writer_valid & beat_done));
+  assign collide = drain_busy[writer_next_port] & (drain_upper == writer_next_beat) & ~yielded;
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      yielded <= 1'b0;
+    end else begin
+      yielded <= writer_next_valid & collide;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      return_valid <= 8'd0;
+    end else begin
+      return_valid <= 8'd0;
+      if (late_half && writer_next_valid && !collide) begin
+        return_valid[writer_next_port] <= 1'b1;
+      end
+    end
+  end
+
+  // Notify the partition: direct messages at the middle edge, written
+  // CompData at the quarter edge
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      ntf_valid <= 8'd0;
+    end else begin
+      ntf_valid <= 8'd0;
+      if (!late_half && rx_direct) begin
+        ntf_valid[rx_hdr.port] <= 1'b1;
+      end
+      if (late_half && writer_finish) begin
+        ntf_valid[writer_info.port] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (late_half) begin
+      ntf <= {writer_info.port, 96'd0, writer_info.fields};
+    end else begin
+      ntf <= rx_hdr;
+    end
+  end
+
+  // Give the initial credits when the link comes up, then one back for
+  // every message handled
+  assign activate = req_seen & ~ack;
+  assign rsp_returned = 2'(rx_direct & (rx_hdr.kind != NK_SNOOP)) + 2'(writer_finish);
+
+  always_comb begin
+    snp_pick_valid = 1'b0;
+    snp_pick_port = snp_rotate;
+    for (int i = 7; i >= 0; i--) begin
+      if (snp_owed[3'(snp_rotate + 3'(i))] != 3'd0) begin
+        snp_pick_valid = 1'b1;
+        snp_pick_port = 3'(snp_rotate + 3'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n || !req_seen) begin
+      rsp_owed <= 2'd0;
+      snp_owed <= '0;
+      snp_rotate <= 3'd0;
+      rsp_give <= 1'b0;
+      snp_give <= 1'b0;
+    end else if (activate) begin
+      rsp_owed <= 2'(RSP_CREDITS);
+      for (int p = 0; p < 8; p++) begin
+        snp_owed[p] <= 3'(RPL_SNP_CREDITS);
+      end
+    end else begin
+      rsp_give <= rsp_owed != 2'd0;
+      rsp_owed <= rsp_owed + rsp_returned - 2'(rsp_owed != 2'd0);
+      snp_give <= snp_pick_valid;
+      if (snp_pick_valid) begin
+        snp_rotate <= snp_pick_port + 3'd1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        snp_owed[p] <= snp_owed[p] + 3'(snoop_sent && snoop_sent_port == 3'(p)) - 3'(snp_pick_valid && snp_pick_port == 3'(p));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    rpl_rx_snpcrd_port <= snp_pick_port;
+  end
+
+  // Drop the acknowledge and the credits in the first quarter cycle of a reset
+  assign rpl_rx_linkactiveack = ack & rst_quarter_n;
+  assign rpl_rx_rspcrd = rsp_give & rst_quarter_n;
+  assign rpl_rx_snpcrd = snp_give & rst_quarter_n;
+
+  // Check that the response credits bound the waiting lines
+  compdata_overflow: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+    !(rx_compdata && held_valid));
+
+endmodule
