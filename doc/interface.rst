@@ -389,7 +389,6 @@ Link credit bounds
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
 - The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, as long as the ``RetryAck`` store had room when it arrived.
 - ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` carries it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
-- An entry is not reused while a waiting request's tag names the generation that the reuse would give it. Such an entry is freed for reuse when the waiting request has left, and the bound above counts from that departure.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 

@@ -86,9 +86,6 @@ module csa_port_request
   logic [TXN_DEPTH-1:0] dbid_wait;
   logic [USE_W-1:0]     used;
   logic [USE_W-1:0]     reserved;
-  logic [TXN_DEPTH-1:0] held_next;
-  logic [TXN_DEPTH-1:0] held;
-  logic [USE_W-1:0]     held_count;
 
   logic                 is_read;
   logic                 is_full_write;
@@ -170,46 +167,12 @@ module csa_port_request
 
   assign tag_valid = |same_line;
 
-  // Hold back an entry whose next generation a waiting tag still names
-  // With one generation bit, a third occupant of an entry would look like the
-  // request that a waiting tag names, and the waiter could wait on a younger
-  // request behind it in its own queue.
-  always_comb begin
-    held_next = '0;
-    for (int waiter = 0; waiter < TXN_DEPTH; waiter++) begin
-      for (int target = 0; target < TXN_DEPTH; target++) begin
-        if (valid[waiter]
-            & entries[waiter].tag_valid
-            & (entries[waiter].tag_entry == INDEX_W'(target))
-            & (entries[waiter].tag_gen != gen[target])) begin
-          held_next[target] = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!run) begin
-      held <= '0;
-    end else begin
-      held <= held_next;
-    end
-  end
-
-  // Count free entries that are held back
-  always_comb begin
-    held_count = '0;
-    for (int i = 0; i < TXN_DEPTH; i++) begin
-      held_count = held_count + USE_W'(held[i] & !valid[i]);
-    end
-  end
-
   // Pick the lowest free entry
   always_comb begin
     free_found = 1'b0;
     free_entry = '0;
     for (int i = TXN_DEPTH - 1; i >= 0; i--) begin
-      if (!valid[i] & !held[i]) begin
+      if (!valid[i]) begin
         free_found = 1'b1;
         free_entry = INDEX_W'(i);
       end
@@ -218,11 +181,11 @@ module csa_port_request
 
   // Reserve an entry and a line for the oldest retried requester
   assign reserve = pcrd_waiting
-                 & ({1'b0, used} + {1'b0, held_count} + {1'b0, reserved} < (USE_W + 1)'(TXN_DEPTH))
+                 & ({1'b0, used} + {1'b0, reserved} < (USE_W + 1)'(TXN_DEPTH))
                  & ({1'b0, request_lines} + 8'(reserved) < 8'(LINE_LIMIT));
 
   // Accept into the table or retry
-  assign entry_room = {1'b0, used} + {1'b0, held_count} + {1'b0, reserved} + (USE_W + 1)'(reserve) < (USE_W + 1)'(TXN_DEPTH);
+  assign entry_room = {1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(reserve) < (USE_W + 1)'(TXN_DEPTH);
   assign line_room = {1'b0, request_lines} + 8'(reserved) + 8'(reserve) < 8'(LINE_LIMIT);
   assign normal_ok = entry_room & (line_room | !needs_line);
   assign use_reserved = !arrival_allowretry & (reserved != '0);
