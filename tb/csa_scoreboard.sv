@@ -1,0 +1,405 @@
+// Ballet-CSA reference model and scoreboard
+`timescale 1ns/1ps
+
+package csa_scoreboard;
+
+  import csa_pkg::*;
+  import csa_tb_pkg::*;
+
+  // Run state
+  real    period_ns = 1.25;
+  bit     checks_on = 0;
+  int     errors = 0;
+  string  first_error = "";
+  bit     finished = 0;
+  int     debug_port = -1;
+
+  // Transactions
+  txn_t     txns[MAX_TXNS];
+  int       txn_count = 0;
+  int       key_to_id[int];
+  attempt_t attempts[PORTS][$];
+  int       port_epoch[PORTS];
+  int       cmd_queue[PORTS][$];
+
+  // Home traffic in delivery order
+  snoop_t snoops[256];
+  sent_t  home_dat[PORTS][$];
+  sent_t  home_rsp[PORTS][$];
+  sent_t  home_snp[PORTS][$];
+  int     dep_count[PORTS];
+  int     live_count[PORTS];
+
+  // Reference memory, keyed by line address
+  logic [511:0] ref_mem[logic [41:0]];
+
+  // Register model
+  logic [31:0] reg_ctrl = CTRL_RESET;
+  logic [31:0] reg_node = NODE_RESET;
+  logic [31:0] reg_scratch = 0;
+  int          parity_count[PORTS];
+  int          retry_count[PORTS];
+
+  // Credit return figures
+  int     credit_worst = 0;
+  int     credit_samples = 0;
+  longint req_arrival[PORTS][$];
+  int     req_latency[PORTS][$];
+
+  // PCrdGrant figures
+  longint retry_arrival[PORTS][$];
+  longint grant_cycle[PORTS][$];
+  longint depart_cycle[PORTS][$];
+  longint rsp_zero_from[PORTS][$];
+  longint rsp_zero_to[PORTS][$];
+  int     pcrd_worst = 0;
+  int     pcrd_samples = 0;
+
+  // Drain figures
+  longint drain_ready[$];
+  longint drain_depart[$];
+  real    drain_figure = 0.0;
+  int     drain_lines = 0;
+
+  // Fabric controls
+  bit fab_link_on[PORTS];
+  bit fab_pause[PORTS];
+  int fab_dat_mode[PORTS];
+  int fab_dat_hold[PORTS];
+  int fab_rsp_lag = 1;
+  bit fab_coherent[PORTS];
+  int fab_coherent_lines = 16;
+  int fab_max_outstanding[PORTS];
+  int fab_ack_delay = 1;
+  bit fab_bad_snoop_parity[PORTS];
+
+  // Home controls
+  bit home_link_on = 0;
+  bit home_hold_req_credits = 0;
+  bit home_hold_while_snoop = 0;
+  int home_delay_min = 1;
+  int home_delay_max = 3;
+  bit home_random_resperr = 0;
+  logic [47:0] home_snoop_addr[$];
+  int home_snoop_port[$];
+  int home_snoop_opcode[$];
+  bit home_ack_snoop = 0;
+
+  // Reporting
+  function automatic longint now_cycle();
+    return longint'($realtime / period_ns + 0.5);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 12) $display("%0t ns cycle %0d: ERROR %s", $realtime, now_cycle(), message);
+  endfunction
+
+  function automatic void trace(int port, string message);
+    if (debug_port == port || (debug_port == 8 && port < 8)) $display("cycle %0d port %0d: %s", now_cycle(), port, message);
+  endfunction
+
+  function automatic void init();
+    for (int p = 0; p < PORTS; p++) begin
+      port_epoch[p] = 0;
+      dep_count[p] = 0;
+      parity_count[p] = 0;
+      retry_count[p] = 0;
+      fab_link_on[p] = 1;
+      fab_pause[p] = 0;
+      fab_dat_mode[p] = 0;
+      fab_dat_hold[p] = 0;
+      fab_coherent[p] = 0;
+      fab_max_outstanding[p] = 48;
+      live_count[p] = 0;
+      fab_bad_snoop_parity[p] = 0;
+    end
+    for (int t = 0; t < 256; t++) snoops[t].active = 0;
+  endfunction
+
+  function automatic int make_key(int port, int srcid, int txnid);
+    return (port << 16) | ((srcid & 127) << 8) | (txnid & 255);
+  endfunction
+
+  // Create a transaction for a requester
+  function automatic int new_txn(int port, int srcid, int opcode, logic [47:0] addr,
+                                 logic [511:0] data = '0, logic [63:0] be = '1,
+                                 bit expcompack = 0, int txnid = -1);
+    int id;
+    if (txn_count >= MAX_TXNS) begin
+      fail("transaction store full");
+      return 0;
+    end
+    id = txn_count++;
+    txns[id] = '{default: 0};
+    txns[id].port = port;
+    txns[id].srcid = srcid;
+    txns[id].opcode = opcode;
+    txns[id].cls = opcode_class(opcode);
+    txns[id].addr = addr;
+    txns[id].size = 6;
+    txns[id].data = data;
+    txns[id].be = be;
+    txns[id].expcompack = expcompack;
+    txns[id].txnid = txnid;
+    txns[id].fixed_txnid = (txnid >= 0);
+    txns[id].epoch = port_epoch[port];
+    txns[id].dbid = -1;
+    txns[id].home_line = -1;
+    txns[id].attempt = -1;
+    return id;
+  endfunction
+
+  function automatic void push_txn(int id);
+    cmd_queue[txns[id].port].push_back(id);
+  endfunction
+
+  function automatic int find_txn(int port, int srcid, int txnid);
+    int key;
+    key = make_key(port, srcid, txnid);
+    if (key_to_id.exists(key)) return key_to_id[key];
+    return -1;
+  endfunction
+
+  function automatic void close_if_done(int id);
+    int key;
+    if (!(txns[id].fabric_done && txns[id].home_done) && !txns[id].abandoned) return;
+    key = make_key(txns[id].port, txns[id].srcid, txns[id].txnid);
+    if (key_to_id.exists(key) && key_to_id[key] == id) key_to_id.delete(key);
+  endfunction
+
+  // Abandon every transaction of a port after a reset of the adapter
+  function automatic void abandon_port(int port);
+    for (int id = 0; id < txn_count; id++) begin
+      if (txns[id].port == port && txns[id].issued && !txns[id].abandoned &&
+          !(txns[id].fabric_done && txns[id].home_done)) begin
+        if (!txns[id].fabric_done) live_count[port]--;
+        txns[id].abandoned = 1;
+        close_if_done(id);
+      end
+    end
+    port_epoch[port]++;
+    home_dat[port].delete();
+    home_rsp[port].delete();
+    home_snp[port].delete();
+  endfunction
+
+  // Reference memory
+  function automatic logic [511:0] ref_line(logic [47:0] addr);
+    logic [41:0] line_addr;
+    line_addr = addr[47:6];
+    if (!ref_mem.exists(line_addr)) ref_mem[line_addr] = initial_line(line_addr);
+    return ref_mem[line_addr];
+  endfunction
+
+  function automatic void ref_write(logic [47:0] addr, logic [511:0] data, logic [63:0] be);
+    logic [41:0] line_addr;
+    line_addr = addr[47:6];
+    ref_mem[line_addr] = merge_line(ref_line(addr), data, be);
+  endfunction
+
+  // Completion of a transaction at the requester
+  function automatic void fabric_complete(int id);
+    if (txns[id].fabric_done) begin
+      fail($sformatf("port %0d srcid 0x%02h txnid 0x%02h completed twice", txns[id].port, txns[id].srcid, txns[id].txnid));
+      return;
+    end
+    txns[id].fabric_done = 1;
+    txns[id].done_cycle = now_cycle();
+    if (!txns[id].abandoned) live_count[txns[id].port]--;
+    close_if_done(id);
+  endfunction
+
+  function automatic void home_complete(int id);
+    txns[id].home_done = 1;
+    close_if_done(id);
+  endfunction
+
+  // Quiet when every issued transaction has finished
+  function automatic int open_count();
+    int count;
+    count = 0;
+    for (int id = 0; id < txn_count; id++) begin
+      if (txns[id].abandoned) continue;
+      if (!(txns[id].fabric_done && txns[id].home_done)) count++;
+    end
+    for (int p = 0; p < PORTS; p++) count += cmd_queue[p].size();
+    return count;
+  endfunction
+
+  function automatic string txn_text(int id);
+    return $sformatf("port %0d srcid 0x%02h txnid 0x%02h %s addr 0x%012h (issued %0b dbid %0d data %0b comp %0b halves %0b departed %0b home %0b retry %0b)",
+                     txns[id].port, txns[id].srcid, txns[id].txnid, opcode_name(txns[id].opcode), txns[id].addr,
+                     txns[id].issued, txns[id].dbid, txns[id].data_sent, txns[id].got_comp, txns[id].got_half,
+                     txns[id].departed, txns[id].home_done, txns[id].waiting_grant);
+  endfunction
+
+  function automatic void report_open();
+    int shown;
+    shown = 0;
+    for (int id = 0; id < txn_count && shown < 6; id++) begin
+      if (txns[id].abandoned) continue;
+      if (!(txns[id].fabric_done && txns[id].home_done)) begin
+        $display("  open: %s", txn_text(id));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Check the departure order of accepted requests
+  function automatic void check_order();
+    for (int p = 0; p < PORTS; p++) begin
+      int last_line[logic [42:0]];
+      int last_id[int];
+      int epoch;
+      epoch = -1;
+      foreach (attempts[p][k]) begin
+        attempt_t a;
+        int id;
+        logic [42:0] line_key;
+        int order_key;
+        a = attempts[p][k];
+        id = a.id;
+        if (a.epoch != epoch) begin
+          last_line.delete();
+          last_id.delete();
+          epoch = a.epoch;
+        end
+        if (a.retried) continue;
+        if (!a.departed) begin
+          if (!txns[id].abandoned && a.epoch == port_epoch[p])
+            fail($sformatf("accepted request never left on the replay link: %s", txn_text(id)));
+          continue;
+        end
+        line_key = {txns[id].ns, txns[id].addr[47:6]};
+        order_key = ordering_of(txns[id].srcid);
+        if (last_line.exists(line_key) && last_line[line_key] > a.dep_seq)
+          fail($sformatf("port %0d: same-line requests left out of acceptance order (%s)", p, txn_text(id)));
+        if (last_id.exists(order_key) && last_id[order_key] > a.dep_seq)
+          fail($sformatf("port %0d: same-ID requests left out of acceptance order (%s)", p, txn_text(id)));
+        last_line[line_key] = a.dep_seq;
+        last_id[order_key] = a.dep_seq;
+      end
+    end
+  endfunction
+
+  // Whether the port's P-credit queue was full when a flit arrived
+  function automatic bit pcredit_full(int port, longint arrival);
+    int waiting;
+    waiting = 0;
+    foreach (attempts[port][k]) if (attempts[port][k].retried && attempts[port][k].cycle < arrival) waiting++;
+    foreach (grant_cycle[port][k]) if (grant_cycle[port][k] < arrival) waiting--;
+    return waiting >= PCREDIT_DEPTH;
+  endfunction
+
+  // Worst REQ credit return, leaving out flits that met a full RetryAck store
+  function automatic void finish_req_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      longint retried_from[$];
+      longint retried_to[$];
+      foreach (attempts[p][k]) begin
+        if (attempts[p][k].retried) begin
+          retried_from.push_back(attempts[p][k].cycle);
+          retried_to.push_back(attempts[p][k].retry_cycle);
+        end
+      end
+      foreach (req_arrival[p][k]) begin
+        int held;
+        held = 0;
+        foreach (retried_from[j])
+          if (retried_from[j] < req_arrival[p][k] && retried_to[j] >= req_arrival[p][k]) held++;
+        if (held >= RETRY_DEPTH) continue;
+        if (pcredit_full(p, req_arrival[p][k])) continue;
+        credit_samples++;
+        if (req_latency[p][k] > credit_worst) credit_worst = req_latency[p][k];
+        if (req_latency[p][k] > CREDIT_RETURN_LIMIT)
+          fail($sformatf("port %0d REQ credit returned %0d cycles after its flit (cycle %0d)", p, req_latency[p][k], req_arrival[p][k]));
+      end
+    end
+  endfunction
+
+  // Pair each PCrdGrant, oldest first, with the departures that freed entries while requesters waited
+  function automatic void finish_pcrd();
+    pcrd_worst = 0;
+    pcrd_samples = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int r;
+      int d;
+      int g;
+      int waiting;
+      longint pending[$];
+      retry_arrival[p].sort();
+      r = 0;
+      d = 0;
+      g = 0;
+      waiting = 0;
+      while (g < grant_cycle[p].size()) begin
+        longint t_r;
+        longint t_d;
+        longint t_g;
+        t_r = (r < retry_arrival[p].size()) ? retry_arrival[p][r] : 64'h7FFF_FFFF_FFFF_FFFF;
+        t_d = (d < depart_cycle[p].size()) ? depart_cycle[p][d] : 64'h7FFF_FFFF_FFFF_FFFF;
+        t_g = grant_cycle[p][g];
+        if (t_r <= t_d && t_r <= t_g) begin
+          waiting++;
+          r++;
+        end else if (t_d <= t_g) begin
+          if (waiting - pending.size() > 0) pending.push_back(t_d);
+          d++;
+        end else begin
+          if (waiting > 0) waiting--;
+          if (pending.size() > 0) begin
+            longint t_free;
+            bit starved;
+            t_free = pending.pop_front();
+            starved = 0;
+            foreach (rsp_zero_from[p][z])
+              if (rsp_zero_from[p][z] <= t_g && rsp_zero_to[p][z] >= t_free) starved = 1;
+            if (!starved) begin
+              pcrd_samples++;
+              if (int'(t_g - t_free) > pcrd_worst) pcrd_worst = int'(t_g - t_free);
+              if (t_g - t_free > PCRDGRANT_LIMIT)
+                fail($sformatf("port %0d PCrdGrant %0d cycles after the departure that freed its entry (cycle %0d)", p, t_g - t_free, t_free));
+            end
+          end
+          g++;
+        end
+      end
+    end
+  endfunction
+
+  // Lines per drain slot over the longest window with lines waiting
+  function automatic void finish_drain(int slack);
+    int best_start;
+    int best_len;
+    int start;
+    int ready_index;
+    longint ready_sorted[$];
+    ready_sorted = drain_ready;
+    ready_sorted.sort();
+    best_start = 0;
+    best_len = 0;
+    start = 0;
+    ready_index = 0;
+    for (int k = 1; k < drain_depart.size(); k++) begin
+      int ready_now;
+      while (ready_index < ready_sorted.size() && ready_sorted[ready_index] + slack <= drain_depart[k-1]) ready_index++;
+      ready_now = ready_index - k;
+      if (debug_port == 8 && drain_depart[k] - drain_depart[k-1] != 4)
+        $display("drain gap: departure %0d at %0d, %0d cycles after the last, %0d lines waiting", k, drain_depart[k], drain_depart[k] - drain_depart[k-1], ready_now);
+      if (ready_now >= 1) begin
+        if (k - start > best_len) begin
+          best_len = k - start;
+          best_start = start;
+        end
+      end else begin
+        start = k;
+      end
+    end
+    drain_lines = best_len;
+    if (best_len > 0)
+      drain_figure = real'(drain_depart[best_start + best_len] - drain_depart[best_start]) / real'(best_len);
+  endfunction
+
+endpackage

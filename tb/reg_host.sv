@@ -1,0 +1,123 @@
+// Ballet-CSA register host
+`timescale 1ns/1ps
+
+module reg_host
+  import csa_tb_pkg::*;
+  import csa_scoreboard::*;
+(
+  input  logic        reg_clk,
+  input  logic        csr_rst_n,
+  input  logic        core_rst_n,
+  output logic        csr_req,
+  output logic        csr_write,
+  output logic [7:0]  csr_addr,
+  output logic [31:0] csr_wdata,
+  input  logic        csr_ack,
+  input  logic [31:0] csr_rdata
+);
+
+  // Access outcomes
+  localparam int DONE = 0;
+  localparam int ABORTED = 1;
+  localparam int TIMEOUT = 2;
+
+  bit     ack_seen;
+  int     core_low;
+  int     csr_low;
+
+  initial begin
+    csr_req = 0;
+    csr_write = 0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    ack_seen = 0;
+    core_low = 0;
+    csr_low = 0;
+  end
+
+  // Watch the handshake
+  always @(posedge reg_clk) begin
+    core_low = (core_rst_n === 1'b0) ? core_low + 1 : 0;
+    csr_low = (csr_rst_n === 1'b0) ? csr_low + 1 : 0;
+    if (checks_on) begin
+      if (csr_ack === 1'b1 && !ack_seen) begin
+        if (csr_low >= 2) fail("register port acknowledged during csr_rst_n");
+        else if (core_low >= 4) fail("register port acknowledged during core_rst_n");
+        else if (csr_req !== 1'b1 && csr_low == 0) fail("csr_ack rose without csr_req");
+      end
+      if (csr_ack === 1'bx && csr_low == 0 && core_low == 0) fail("csr_ack is unknown");
+    end
+    ack_seen = (csr_ack === 1'b1);
+  end
+
+  // One four-phase access
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output int status);
+    @(posedge reg_clk);
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= wdata;
+    @(posedge reg_clk);
+    handshake(write, addr, wdata, rdata, status);
+  endtask
+
+  // An access whose csr_req rises at this edge, or at the next one
+  task automatic access_now(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input bit wait_edge,
+                            output logic [31:0] rdata, output int status);
+    if (wait_edge) @(posedge reg_clk);
+    handshake(write, addr, wdata, rdata, status);
+  endtask
+
+  task automatic handshake(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                           output logic [31:0] rdata, output int status);
+    int waited;
+    int limit;
+    status = DONE;
+    rdata = '0;
+    csr_write <= write;
+    csr_addr <= addr;
+    csr_wdata <= wdata;
+    csr_req <= 1;
+
+    // Wait for the acknowledge
+    waited = 0;
+    limit = CSR_ACK_MAX + 1;
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_rst_n !== 1'b1) begin
+        csr_req <= 0;
+        status = ABORTED;
+        return;
+      end
+      if (core_rst_n !== 1'b1) limit = waited + CSR_ACK_MAX + 6;
+      if (csr_ack === 1'b1) break;
+      if (waited > limit) begin
+        fail($sformatf("register %s of 0x%02h not acknowledged within %0d reg_clk cycles", write ? "write" : "read", addr, CSR_ACK_MAX));
+        csr_req <= 0;
+        status = TIMEOUT;
+        return;
+      end
+    end
+    rdata = csr_rdata;
+    csr_req <= 0;
+
+    // Wait for the acknowledge to fall
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_rst_n !== 1'b1) begin
+        status = ABORTED;
+        return;
+      end
+      if (csr_ack === 1'b0) break;
+      if (waited > CSR_ACK_MAX + 6) begin
+        fail($sformatf("csr_ack stayed high after csr_req fell (address 0x%02h)", addr));
+        status = TIMEOUT;
+        return;
+      end
+    end
+  endtask
+
+endmodule

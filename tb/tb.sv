@@ -1,0 +1,1112 @@
+// Ballet-CSA top-level testbench
+`timescale 1ns/1ps
+
+`define TB_CHI_SIGNALS(n) \
+  logic         chi``n``_rxlinkactivereq; \
+  logic         chi``n``_rxlinkactiveack; \
+  logic         chi``n``_txlinkactivereq; \
+  logic         chi``n``_txlinkactiveack; \
+  logic         chi``n``_rxreqflitv; \
+  logic [127:0] chi``n``_rxreqflit; \
+  logic         chi``n``_rxreqlcrdv; \
+  logic         chi``n``_rxrspflitv; \
+  logic [63:0]  chi``n``_rxrspflit; \
+  logic         chi``n``_rxrsplcrdv; \
+  logic         chi``n``_rxdatflitv; \
+  logic [383:0] chi``n``_rxdatflit; \
+  logic         chi``n``_rxdatlcrdv; \
+  logic         chi``n``_txrspflitv; \
+  logic [63:0]  chi``n``_txrspflit; \
+  logic         chi``n``_txrsplcrdv; \
+  logic         chi``n``_txsnpflitv; \
+  logic [95:0]  chi``n``_txsnpflit; \
+  logic         chi``n``_txsnplcrdv; \
+  logic         chi``n``_txdatflitv; \
+  logic [383:0] chi``n``_txdatflit; \
+  logic         chi``n``_txdatlcrdv;
+
+`define TB_CHI_FABRIC(n) \
+  chi_fabric #(.PORT(n)) u_fabric``n ( \
+    .clk             (core_clk), \
+    .rxlinkactivereq (chi``n``_rxlinkactivereq), \
+    .rxlinkactiveack (chi``n``_rxlinkactiveack), \
+    .txlinkactivereq (chi``n``_txlinkactivereq), \
+    .txlinkactiveack (chi``n``_txlinkactiveack), \
+    .rxreqflitv      (chi``n``_rxreqflitv), \
+    .rxreqflit       (chi``n``_rxreqflit), \
+    .rxreqlcrdv      (chi``n``_rxreqlcrdv), \
+    .rxrspflitv      (chi``n``_rxrspflitv), \
+    .rxrspflit       (chi``n``_rxrspflit), \
+    .rxrsplcrdv      (chi``n``_rxrsplcrdv), \
+    .rxdatflitv      (chi``n``_rxdatflitv), \
+    .rxdatflit       (chi``n``_rxdatflit), \
+    .rxdatlcrdv      (chi``n``_rxdatlcrdv), \
+    .txrspflitv      (chi``n``_txrspflitv), \
+    .txrspflit       (chi``n``_txrspflit), \
+    .txrsplcrdv      (chi``n``_txrsplcrdv), \
+    .txsnpflitv      (chi``n``_txsnpflitv), \
+    .txsnpflit       (chi``n``_txsnpflit), \
+    .txsnplcrdv      (chi``n``_txsnplcrdv), \
+    .txdatflitv      (chi``n``_txdatflitv), \
+    .txdatflit       (chi``n``_txdatflit), \
+    .txdatlcrdv      (chi``n``_txdatlcrdv) \
+  );
+
+`define TB_RESET_QUIET(n) \
+  (chi``n``_rxlinkactiveack === 1'b0 && chi``n``_txlinkactivereq === 1'b0 && \
+   chi``n``_txrspflitv === 1'b0 && chi``n``_txsnpflitv === 1'b0 && chi``n``_txdatflitv === 1'b0 && \
+   chi``n``_rxreqlcrdv === 1'b0 && chi``n``_rxrsplcrdv === 1'b0 && chi``n``_rxdatlcrdv === 1'b0)
+
+`define TB_RESET_BITS(n) \
+  {chi``n``_rxlinkactiveack, chi``n``_txlinkactivereq, chi``n``_txrspflitv, chi``n``_txsnpflitv, \
+   chi``n``_txdatflitv, chi``n``_rxreqlcrdv, chi``n``_rxrsplcrdv, chi``n``_rxdatlcrdv}
+
+`define TB_LINK_UP(n) \
+  (chi``n``_rxlinkactiveack === 1'b1 && chi``n``_txlinkactivereq === 1'b1)
+
+module tb;
+
+  import csa_pkg::*;
+  import csa_tb_pkg::*;
+  import csa_scoreboard::*;
+
+  // Clocks, resets and test control
+  logic         core_clk;
+  logic         reg_clk;
+  logic         scan_clk;
+  logic         core_rst_n;
+  logic         csr_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // CHI ports
+  `TB_CHI_SIGNALS(0)
+  `TB_CHI_SIGNALS(1)
+  `TB_CHI_SIGNALS(2)
+  `TB_CHI_SIGNALS(3)
+  `TB_CHI_SIGNALS(4)
+  `TB_CHI_SIGNALS(5)
+  `TB_CHI_SIGNALS(6)
+  `TB_CHI_SIGNALS(7)
+
+  // Replay link
+  logic         eib_clk;
+  logic         rpl_tx_linkactivereq;
+  logic         rpl_tx_linkactiveack;
+  logic         rpl_tx_valid;
+  logic [127:0] rpl_tx_hdr;
+  logic         rpl_tx_data_valid;
+  logic [511:0] rpl_tx_data;
+  logic         rpl_tx_reqcrd;
+  logic         rpl_tx_rspcrd;
+  logic         rpl_rx_linkactivereq;
+  logic         rpl_rx_linkactiveack;
+  logic         rpl_rx_valid;
+  logic [127:0] rpl_rx_hdr;
+  logic         rpl_rx_data_valid;
+  logic [511:0] rpl_rx_data;
+  logic         rpl_rx_rspcrd;
+  logic         rpl_rx_snpcrd;
+  logic [2:0]   rpl_rx_snpcrd_port;
+
+  // Register port
+  logic         csr_req;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+
+  csa_top dut (.*);
+
+  `TB_CHI_FABRIC(0)
+  `TB_CHI_FABRIC(1)
+  `TB_CHI_FABRIC(2)
+  `TB_CHI_FABRIC(3)
+  `TB_CHI_FABRIC(4)
+  `TB_CHI_FABRIC(5)
+  `TB_CHI_FABRIC(6)
+  `TB_CHI_FABRIC(7)
+
+  eib_home u_home (
+    .eib_clk              (eib_clk),
+    .rpl_tx_linkactivereq (rpl_tx_linkactivereq),
+    .rpl_tx_linkactiveack (rpl_tx_linkactiveack),
+    .rpl_tx_valid         (rpl_tx_valid),
+    .rpl_tx_hdr           (rpl_tx_hdr),
+    .rpl_tx_data_valid    (rpl_tx_data_valid),
+    .rpl_tx_data          (rpl_tx_data),
+    .rpl_tx_reqcrd        (rpl_tx_reqcrd),
+    .rpl_tx_rspcrd        (rpl_tx_rspcrd),
+    .rpl_rx_linkactivereq (rpl_rx_linkactivereq),
+    .rpl_rx_linkactiveack (rpl_rx_linkactiveack),
+    .rpl_rx_valid         (rpl_rx_valid),
+    .rpl_rx_hdr           (rpl_rx_hdr),
+    .rpl_rx_data_valid    (rpl_rx_data_valid),
+    .rpl_rx_data          (rpl_rx_data),
+    .rpl_rx_rspcrd        (rpl_rx_rspcrd),
+    .rpl_rx_snpcrd        (rpl_rx_snpcrd),
+    .rpl_rx_snpcrd_port   (rpl_rx_snpcrd_port)
+  );
+
+  reg_host u_host (
+    .reg_clk    (reg_clk),
+    .csr_rst_n  (csr_rst_n),
+    .core_rst_n (core_rst_n),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata)
+  );
+
+  // A read completes within this many cycles behind a stream of writes
+  localparam int READ_BOUND = 200;
+
+  real    core_period;
+  real    reg_half;
+  string  test;
+  longint run_start;
+  longint watchdog_ns;
+
+  // Clocks
+  initial begin
+    core_period = 1.25;
+    void'($value$plusargs("period_ns=%f", core_period));
+    period_ns = core_period;
+    core_clk = 1'b0;
+    #(core_period / 2.0 * 1ns);
+    forever begin
+      #(core_period / 2.0 * 1ns) core_clk = 1'b1;
+      #(core_period / 2.0 * 1ns) core_clk = 1'b0;
+    end
+  end
+
+  // reg_clk runs 14 ps long per cycle, so its phase walks across core_clk
+  initial begin
+    reg_half = 10.007;
+    reg_clk = 1'b0;
+    #(3.3ns);
+    forever begin
+      #(reg_half * 1ns) reg_clk = 1'b1;
+      #(reg_half * 1ns) reg_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // Reset state seen by the design
+  longint core_low_edges;
+  bit     core_prev_low;
+  longint release_cycle;
+  bit     release_pending;
+  longint reset_count;
+  longint quiet_worst;
+  bit     quiet_seen;
+
+  initial begin
+    core_rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    core_low_edges = 0;
+    core_prev_low = 0;
+    release_cycle = 0;
+    release_pending = 0;
+    reset_count = 0;
+    quiet_worst = 0;
+    quiet_seen = 0;
+  end
+
+  // Check the outputs while core_rst_n is low, and the links after it
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      if (core_prev_low && !quiet_seen) begin
+        if (`TB_RESET_QUIET(0) && `TB_RESET_QUIET(1) && `TB_RESET_QUIET(2) && `TB_RESET_QUIET(3) &&
+            `TB_RESET_QUIET(4) && `TB_RESET_QUIET(5) && `TB_RESET_QUIET(6) && `TB_RESET_QUIET(7)) begin
+          quiet_seen = 1;
+          if (core_low_edges > quiet_worst) quiet_worst = core_low_edges;
+        end
+      end
+      if (core_prev_low) begin
+        if (!(`TB_RESET_QUIET(0) && `TB_RESET_QUIET(1) && `TB_RESET_QUIET(2) && `TB_RESET_QUIET(3) &&
+              `TB_RESET_QUIET(4) && `TB_RESET_QUIET(5) && `TB_RESET_QUIET(6) && `TB_RESET_QUIET(7)))
+          fail($sformatf("CHI outputs not low %0d cycles after core_rst_n was sampled low (ack, req, rsp, snp, dat, credits per port: %b %b %b %b %b %b %b %b)",
+                         core_low_edges, `TB_RESET_BITS(0), `TB_RESET_BITS(1), `TB_RESET_BITS(2), `TB_RESET_BITS(3),
+                         `TB_RESET_BITS(4), `TB_RESET_BITS(5), `TB_RESET_BITS(6), `TB_RESET_BITS(7)));
+      end
+      if (release_pending && now_cycle() - release_cycle == LINK_UP_MAX + 1) begin
+        release_pending = 0;
+        if (!(`TB_LINK_UP(0) && `TB_LINK_UP(1) && `TB_LINK_UP(2) && `TB_LINK_UP(3) &&
+              `TB_LINK_UP(4) && `TB_LINK_UP(5) && `TB_LINK_UP(6) && `TB_LINK_UP(7)))
+          fail($sformatf("CHI links not up %0d cycles after core_rst_n rose", LINK_UP_MAX));
+        if (rpl_tx_linkactivereq !== 1'b1 || rpl_rx_linkactiveack !== 1'b1)
+          fail($sformatf("replay link not up %0d cycles after core_rst_n rose", LINK_UP_MAX));
+      end
+    end
+    if (core_rst_n === 1'b0) begin
+      if (!core_prev_low) quiet_seen = 0;
+      core_low_edges++;
+      core_prev_low = 1;
+      release_pending = 0;
+    end else begin
+      if (core_prev_low && core_low_edges > 0) begin
+        release_cycle = now_cycle();
+        release_pending = 1;
+      end
+      core_low_edges = 0;
+      core_prev_low = 0;
+    end
+  end
+
+  // Replay outputs launched at an eib_clk edge that sampled core_rst_n low must be low
+  bit eib_launch_in_reset;
+
+  initial eib_launch_in_reset = 0;
+
+  always @(posedge eib_clk) begin
+    if (checks_on && eib_launch_in_reset) begin
+      if (rpl_tx_linkactivereq !== 1'b0 || rpl_tx_valid !== 1'b0 || rpl_rx_linkactiveack !== 1'b0 ||
+          rpl_rx_rspcrd !== 1'b0 || rpl_rx_snpcrd !== 1'b0)
+        fail("a replay link output launched after core_rst_n was sampled low is not low");
+    end
+    eib_launch_in_reset = (core_rst_n === 1'b0);
+  end
+
+  // eib_clk phases
+  realtime eib_last_edge;
+  longint  eib_rise_cycle;
+  longint  eib_edges;
+
+  initial begin
+    eib_last_edge = 0;
+    eib_rise_cycle = 0;
+    eib_edges = 0;
+  end
+
+  always @(eib_clk) begin
+    realtime length;
+    length = $realtime - eib_last_edge;
+    if (checks_on && eib_edges > 4 && (eib_clk === 1'b0 || eib_clk === 1'b1)) begin
+      if (length < 2.5 - 0.001) fail($sformatf("eib_clk %s phase of %0.3f ns", eib_clk ? "low" : "high", length));
+    end
+    if (checks_on && eib_clk === 1'b1) begin
+      real position;
+      position = $realtime / core_period;
+      if (position - $floor(position + 0.5) > 0.01 || $floor(position + 0.5) - position > 0.01)
+        fail("eib_clk rises away from a core_clk edge");
+      eib_rise_cycle = now_cycle();
+    end
+    if (checks_on) eib_edges++;
+    eib_last_edge = $realtime;
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_ns = 40000;
+    if ($test$plusargs("test=reset_min")) watchdog_ns = 80000;
+    #(watchdog_ns * 1ns);
+    fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
+    runner.report_and_finish();
+  end
+
+  // Test steps and runs
+  class test_runner;
+
+    // Shared steps
+    task cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    function int srcid_of(int port, int index);
+      return 8'h20 + port * 8 + index;
+    endfunction
+
+    function logic [47:0] port_line(int port, int index);
+      return 48'h0000_1000_0000 + 48'(port) * 48'h10_0000 + 48'(index) * 64;
+    endfunction
+
+    function logic [47:0] shared_line(int index);
+      return 48'h0000_2000_0000 + 48'(index) * 64;
+    endfunction
+
+    // Reset the register model with the design
+    function void reset_model_registers();
+      reg_ctrl = CTRL_RESET;
+      reg_node = NODE_RESET;
+      reg_scratch = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        parity_count[p] = 0;
+        retry_count[p] = 0;
+      end
+    endfunction
+
+    // Pulse core_rst_n for a number of sampled cycles
+    task core_reset(int length);
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      trace(9, "core_rst_n asserted");
+      reset_count++;
+      reset_model_registers();
+      repeat (length) @(posedge core_clk);
+      core_rst_n <= 1'b1;
+    endtask
+
+    task csr_reset(int length);
+      @(posedge reg_clk);
+      csr_rst_n <= 1'b0;
+      repeat (length) @(posedge reg_clk);
+      csr_rst_n <= 1'b1;
+    endtask
+
+    function bit links_up();
+      bit up;
+      up = (u_fabric0.rx_state == 2) && (u_fabric0.tx_state == 2) &&
+           (u_fabric1.rx_state == 2) && (u_fabric1.tx_state == 2) &&
+           (u_fabric2.rx_state == 2) && (u_fabric2.tx_state == 2) &&
+           (u_fabric3.rx_state == 2) && (u_fabric3.tx_state == 2) &&
+           (u_fabric4.rx_state == 2) && (u_fabric4.tx_state == 2) &&
+           (u_fabric5.rx_state == 2) && (u_fabric5.tx_state == 2) &&
+           (u_fabric6.rx_state == 2) && (u_fabric6.tx_state == 2) &&
+           (u_fabric7.rx_state == 2) && (u_fabric7.tx_state == 2) &&
+           (u_home.tx_state == 2) && (u_home.rx_state == 2);
+      return up;
+    endfunction
+
+    // Wait for every link, fail after a bound
+    task wait_links(int limit);
+      int waited;
+      waited = 0;
+      while (!links_up()) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("links not up after %0d cycles", limit));
+          report_and_finish();
+        end
+      end
+    endtask
+
+    // Wait until every transaction has finished
+    task quiesce(int limit);
+      int waited;
+      waited = 0;
+      while (open_count() > 0) begin
+        cycles(16);
+        waited += 16;
+        if (errors > 0) report_and_finish();
+        if (waited > limit) begin
+          fail($sformatf("%0d transactions still open %0d cycles after traffic stopped", open_count(), limit));
+          report_open();
+          report_and_finish();
+        end
+      end
+      cycles(32);
+    endtask
+
+    // Register accesses against the model
+    task reg_write(logic [7:0] addr, logic [31:0] value);
+      logic [31:0] unused;
+      int status;
+      u_host.access(1, addr, value, unused, status);
+      if (status != 0) fail($sformatf("register write to 0x%02h did not complete", addr));
+      case (addr)
+        REG_CTRL: reg_ctrl = value & 32'h1FF;
+        REG_NODE: reg_node = value & 32'h7F;
+        REG_SCRATCH: reg_scratch = value;
+        default: ;
+      endcase
+    endtask
+
+    task reg_read(logic [7:0] addr, output logic [31:0] value);
+      int status;
+      u_host.access(0, addr, 32'h0, value, status);
+      if (status != 0) fail($sformatf("register read of 0x%02h did not complete", addr));
+    endtask
+
+    task reg_expect(logic [7:0] addr, logic [31:0] expected, string what);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if (value !== expected) fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+    endtask
+
+    function logic [31:0] port_counters(int port);
+      int parity;
+      int retries;
+      parity = (parity_count[port] > 16'hFFFF) ? 16'hFFFF : parity_count[port];
+      retries = (retry_count[port] > 16'hFFFF) ? 16'hFFFF : retry_count[port];
+      return {16'(retries), 16'(parity)};
+    endfunction
+
+    task check_counters();
+      for (int p = 0; p < PORTS; p++) reg_expect(REG_PORT0 + 8'(4 * p), port_counters(p), $sformatf("PORT%0d counters", p));
+    endtask
+
+    // Traffic builders
+    function int push(int port, int srcid, int opcode, logic [47:0] addr);
+      int id;
+      logic [63:0] be;
+      be = '1;
+      if (opcode_class(opcode) == CLS_PARTIAL) begin
+        case ($urandom % 4)
+          0: be = 64'h1 << ($urandom % 64);
+          1: be = 64'hFF << (8 * ($urandom % 8));
+          2: be = {$urandom, $urandom};
+          default: be = 64'hFFFF_FFFF_0000_0000 >> (($urandom % 2) * 32);
+        endcase
+        if (be == 0) be = 64'h8000_0000_0000_0001;
+      end
+      id = new_txn(port, srcid, opcode, addr, random_line(), be, 0);
+      push_txn(id);
+      return id;
+    endfunction
+
+    function int random_opcode(bit with_partial);
+      int choice;
+      choice = $urandom % 100;
+      if (choice < 28) return REQ_READNOSNP;
+      if (choice < 36) return REQ_READONCE;
+      if (choice < 58) return REQ_WRITENOSNPFULL;
+      if (choice < 70) return REQ_WRITEUNIQUEFULL;
+      if (choice < 76) return with_partial ? REQ_WRITENOSNPPTL : REQ_WRITENOSNPFULL;
+      if (choice < 82) return with_partial ? REQ_WRITEUNIQUEPTL : REQ_WRITEUNIQUEFULL;
+      if (choice < 88) return REQ_CLEANSHARED;
+      if (choice < 92) return REQ_MAKEINVALID;
+      if (choice < 96) return REQ_CLEANINVALID;
+      return 7'h0E;
+    endfunction
+
+    // One random request without snoops, on a small set of lines
+    function int random_request(int port, int lines, bit shared, bit with_partial);
+      int id;
+      int opcode;
+      logic [47:0] addr;
+      addr = shared ? shared_line($urandom % lines) : port_line(port, $urandom % lines);
+      opcode = random_opcode(with_partial);
+      id = push(port, srcid_of(port, rand_range(2, 7)), opcode, addr);
+      txns[id].memattr = $urandom % 16;
+      txns[id].qos = $urandom % 16;
+      if (opcode_class(opcode) == CLS_READ || opcode == REQ_CLEANSHARED) txns[id].expcompack = ($urandom % 4 == 0);
+      if ($urandom % 8 == 0) txns[id].bad_parity = 2'($urandom % 3);
+      return id;
+    endfunction
+
+    task random_traffic(int length, int rate, int lines, logic [7:0] shared, bit with_partial,
+                                  int first_port = 0, int last_port = PORTS - 1);
+      for (int c = 0; c < length; c++) begin
+        for (int p = first_port; p <= last_port; p++) begin
+          if (cmd_queue[p].size() < 6 && $urandom % rate == 0) void'(random_request(p, lines, shared[p], with_partial));
+        end
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+    endtask
+
+    // Final checks that every run makes
+    task final_checks(bit read_counters);
+      u_home.compare_memory();
+      check_order();
+      if (u_fabric0.credits_lost() || u_fabric1.credits_lost() || u_fabric2.credits_lost() || u_fabric3.credits_lost() ||
+          u_fabric4.credits_lost() || u_fabric5.credits_lost() || u_fabric6.credits_lost() || u_fabric7.credits_lost())
+        fail("the fabric does not hold all 8 credits of a channel once traffic has stopped");
+      if (u_home.credits_lost()) fail("the replay link did not return every credit once traffic stopped");
+      if (read_counters) check_counters();
+    endtask
+
+    // Print the figures and the verdict
+    task report_and_finish();
+      if (finished) return;
+      finished = 1;
+      finish_req_credits();
+      finish_pcrd();
+      if (test == "retry_storm" && pcrd_samples == 0) fail("no PCrdGrant could be timed");
+      if (reset_count > 1) $display("CHI outputs were low %0d cycles after core_rst_n was first sampled low, at worst", quiet_worst);
+      $display("FIGURE cycles %0d", now_cycle() - run_start);
+      $display("FIGURE credit_return_cycles %0d", credit_worst);
+      $display("FIGURE pcrdgrant_cycles %0d", pcrd_worst);
+      if (test == "workload") $display("FIGURE drain_cycles_per_line %0.2f", drain_figure);
+      $display("%0d transactions, %0d credit samples, %0d grant samples, %0d errors", txn_count, credit_samples, pcrd_samples, errors);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %s", first_error);
+      $finish;
+    endtask
+
+    // Start of every run
+    task bring_up();
+      init();
+      @(posedge core_clk);
+      @(posedge core_clk);
+      @(posedge core_clk);
+      checks_on = 1;
+      home_link_on = 1;
+      fork
+        core_reset(64);
+        csr_reset(6);
+      join
+      run_start = now_cycle();
+      wait_links(LINK_UP_MAX + 40);
+      $display("links up at cycle %0d", now_cycle());
+    endtask
+
+
+    // Reach one fabric model by port number
+    function int fabric_request(int port, int opcode, logic [47:0] addr, int index);
+      case (port)
+        0: return u_fabric0.coherent_request(opcode, addr, index);
+        1: return u_fabric1.coherent_request(opcode, addr, index);
+        2: return u_fabric2.coherent_request(opcode, addr, index);
+        3: return u_fabric3.coherent_request(opcode, addr, index);
+        4: return u_fabric4.coherent_request(opcode, addr, index);
+        5: return u_fabric5.coherent_request(opcode, addr, index);
+        6: return u_fabric6.coherent_request(opcode, addr, index);
+        default: return u_fabric7.coherent_request(opcode, addr, index);
+      endcase
+    endfunction
+
+    function bit fabric_dirty(int port, logic [47:0] addr);
+      case (port)
+        0: return u_fabric0.make_dirty(addr);
+        1: return u_fabric1.make_dirty(addr);
+        2: return u_fabric2.make_dirty(addr);
+        3: return u_fabric3.make_dirty(addr);
+        4: return u_fabric4.make_dirty(addr);
+        5: return u_fabric5.make_dirty(addr);
+        6: return u_fabric6.make_dirty(addr);
+        default: return u_fabric7.make_dirty(addr);
+      endcase
+    endfunction
+
+    function logic [47:0] coherent_line(int index);
+      return 48'h0000_0800_0000 + 48'(index) * 64;
+    endfunction
+
+    // Give a port a dirty unique copy of a line
+    task own_dirty(int port, logic [47:0] addr);
+      if (fabric_request(port, REQ_READUNIQUE, addr, 0) < 0) fail("coherent request refused");
+      quiesce(4000);
+      if (!fabric_dirty(port, addr)) fail($sformatf("port %0d does not own 0x%012h after ReadUnique", port, addr));
+    endtask
+
+    function void directed_snoop(int port, logic [47:0] addr, int opcode);
+      home_snoop_addr.push_back(addr);
+      home_snoop_port.push_back(port);
+      home_snoop_opcode.push_back(opcode);
+    endfunction
+
+    function int departure_of(int id);
+      if (!txns[id].departed) return -1;
+      return attempts[txns[id].port][txns[id].attempt].dep_seq;
+    endfunction
+
+    // Sustained load, then a mixed phase
+    task test_workload();
+      int per_port;
+      per_port = 48;
+      $display("phase 1: %0d full writes on each port", per_port);
+      for (int i = 0; i < per_port; i++)
+        for (int p = 0; p < PORTS; p++)
+          void'(push(p, srcid_of(p, 2 + i % 6), (i % 3 == 2) ? REQ_WRITEUNIQUEFULL : REQ_WRITENOSNPFULL, port_line(p, i)));
+      quiesce(30000);
+      finish_drain(48);
+      $display("drain window of %0d lines at %0.2f cycles per line", drain_lines, drain_figure);
+      if (drain_lines < 32) fail($sformatf("no steady drain window (%0d lines)", drain_lines));
+      else if (drain_figure > DRAIN_LIMIT) fail($sformatf("drain takes %0.2f cycles per line, the limit is %0.1f", drain_figure, DRAIN_LIMIT));
+
+      $display("phase 2: reads, writes and coherent traffic on every port");
+      for (int p = 0; p < PORTS; p++) fab_coherent[p] = 1;
+      random_traffic(1500, 5, 24, 8'h0F, 1);
+      for (int p = 0; p < PORTS; p++) fab_coherent[p] = 0;
+      quiesce(20000);
+      final_checks(1);
+    endtask
+
+    // R1 and random same-line and same-ID traffic
+    task test_ordering();
+      for (int variant = 0; variant < 4; variant++) begin
+        int write_id;
+        int read_x;
+        int read_z;
+        logic [47:0] x;
+        logic [47:0] z;
+        x = port_line(0, 40 + variant);
+        z = port_line(0, 50 + variant);
+        fab_dat_hold[0] = 40;
+        write_id = push(0, srcid_of(0, 2), (variant == 3) ? REQ_WRITENOSNPPTL : REQ_WRITENOSNPFULL, x);
+        read_x = push(0, srcid_of(0, 7), REQ_READNOSNP, x);
+        read_z = push(0, (variant % 2 == 0) ? srcid_of(0, 7) : 8'h07, REQ_READNOSNP, z);
+        quiesce(4000);
+        fab_dat_hold[0] = 0;
+        $display("R1 variant %0d: departures write %0d, read X %0d, read Z %0d", variant,
+                 departure_of(write_id), departure_of(read_x), departure_of(read_z));
+        if (!(departure_of(write_id) < departure_of(read_x) && departure_of(read_x) < departure_of(read_z)))
+          fail($sformatf("R1 variant %0d left out of order", variant));
+      end
+
+      $display("random same-line and same-ID traffic");
+      home_random_resperr = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_hold[p] = rand_range(0, 12);
+        fab_dat_mode[p] = 2;
+      end
+      random_traffic(1500, 2, 4, 8'hF0, 1);
+      quiesce(20000);
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_hold[p] = 0;
+        fab_dat_mode[p] = 0;
+      end
+      final_checks(1);
+    endtask
+
+    // R2: CompData against a snoop, and a copy-back against a snoop
+    task test_snoop_race();
+      $display("snoop right after CompAck");
+      home_ack_snoop = 1;
+      for (int k = 0; k < 16; k++) begin
+        fab_ack_delay = k % 4;
+        void'(fabric_request(k % 4, (k % 2 == 0) ? REQ_READSHARED : REQ_READUNIQUE, coherent_line(100 + k), 0));
+        void'(fabric_request(4 + k % 4, REQ_READUNIQUE, coherent_line(120 + k), 1));
+      end
+      quiesce(8000);
+      home_ack_snoop = 0;
+      fab_ack_delay = 1;
+
+      $display("copy-back against a snoop");
+      for (int k = 0; k < 12; k++) begin
+        logic [47:0] line;
+        line = coherent_line(200 + k);
+        own_dirty(1, line);
+        void'(fabric_request(1, (k % 3 == 2) ? REQ_WRITECLEANFULL : REQ_WRITEBACKFULL, line, 1));
+        cycles(k % 6);
+        if (k % 2 == 0) void'(fabric_request(2, REQ_READUNIQUE, line, 0));
+        else directed_snoop(1, line, SNP_UNIQUE);
+        quiesce(8000);
+      end
+
+      $display("random coherent traffic on few lines");
+      fab_coherent_lines = 6;
+      for (int p = 0; p < 4; p++) fab_coherent[p] = 1;
+      for (int step = 0; step < 6; step++) begin
+        home_ack_snoop = step % 2;
+        random_traffic(400, 8, 8, 8'h0F, 0);
+      end
+      for (int p = 0; p < 4; p++) fab_coherent[p] = 0;
+      home_ack_snoop = 0;
+      quiesce(20000);
+      final_checks(1);
+    endtask
+
+    // R3: a full table, a retry burst, then grants
+    task test_retry_storm();
+      int first_retries;
+      $display("retry burst on port 0");
+      for (int p = 0; p < 3; p++) fab_max_outstanding[p] = 1000;
+      home_hold_req_credits = 1;
+      for (int i = 0; i < 8 + TXN_DEPTH + 64; i++)
+        void'(push(0, srcid_of(0, 2 + i % 6), (i % 4 == 3) ? REQ_WRITENOSNPFULL : REQ_READNOSNP, port_line(0, i)));
+      cycles(400);
+      first_retries = retry_count[0];
+      $display("%0d requests retried on port 0", first_retries);
+      if (first_retries < 32) fail($sformatf("the burst produced only %0d retries", first_retries));
+      home_hold_req_credits = 0;
+      quiesce(20000);
+
+      $display("retry bursts with writes on ports 1 and 2");
+      home_hold_req_credits = 1;
+      for (int i = 0; i < 8 + TXN_DEPTH + 48; i++) begin
+        void'(push(1, srcid_of(1, 2 + i % 6), (i % 2 == 0) ? REQ_WRITENOSNPFULL : REQ_READNOSNP, port_line(1, i)));
+        void'(push(2, srcid_of(2, 2 + i % 3), (i % 3 == 0) ? REQ_READNOSNP : REQ_WRITEUNIQUEFULL, port_line(2, i)));
+      end
+      cycles(300);
+      home_hold_req_credits = 0;
+      quiesce(20000);
+      for (int p = 0; p < 3; p++) fab_max_outstanding[p] = 48;
+      random_traffic(800, 2, 32, 8'h00, 1);
+      quiesce(20000);
+      final_checks(1);
+    endtask
+
+    // R4: snoop data ahead of older write data, and partial writes
+    task test_snoop_data();
+      $display("snoop data ahead of write data");
+      for (int k = 0; k < 6; k++) begin
+        logic [47:0] line;
+        int write_id;
+        line = coherent_line(300 + k);
+        own_dirty(0, line);
+        if (k >= 3) fab_bad_snoop_parity[0] = 1;
+        fab_dat_hold[0] = 48;
+        write_id = push(0, srcid_of(0, 3), (k % 2 == 0) ? REQ_WRITENOSNPFULL : REQ_WRITENOSNPPTL, port_line(0, 60 + k));
+        if (k % 2 == 0) void'(push(0, srcid_of(0, 4), REQ_WRITEUNIQUEFULL, port_line(0, 70 + k)));
+        cycles(20);
+        directed_snoop(0, line, (k % 2 == 0) ? SNP_SHARED : SNP_UNIQUE);
+        quiesce(4000);
+        fab_dat_hold[0] = 0;
+        fab_bad_snoop_parity[0] = 0;
+      end
+
+      $display("partial writes on every port");
+      for (int i = 0; i < 24; i++)
+        for (int p = 0; p < PORTS; p++) begin
+          int id;
+          id = push(p, srcid_of(p, 2 + i % 6), (i % 2 == 0) ? REQ_WRITENOSNPPTL : REQ_WRITEUNIQUEPTL, port_line(p, i % 8));
+          if (i % 5 == 0) txns[id].bad_parity = 2'b10;
+        end
+      quiesce(20000);
+      for (int i = 0; i < 8; i++)
+        for (int p = 0; p < PORTS; p++) void'(push(p, srcid_of(p, 2), REQ_READNOSNP, port_line(p, i)));
+      quiesce(8000);
+
+      $display("partial writes to lines that another port owns");
+      for (int k = 0; k < 4; k++) begin
+        own_dirty(k, coherent_line(320 + k));
+        void'(push(k + 4, srcid_of(k + 4, 3), REQ_WRITEUNIQUEPTL, coherent_line(320 + k)));
+        quiesce(4000);
+      end
+      final_checks(1);
+    endtask
+
+    // R5: full-width fields, pointer wrap, responses past blocked requests
+    task test_header_wrap();
+      $display("full-width header fields");
+      for (int p = 0; p < PORTS; p++) begin
+        int id;
+        id = new_txn(p, 8'h7F, REQ_READNOSNP, 48'hFFFF_FFFF_FFFF, '0, '1, 1, 8'hFF);
+        txns[id].ns = 1;
+        txns[id].memattr = 15;
+        txns[id].excl = 1;
+        txns[id].qos = 15;
+        push_txn(id);
+        id = new_txn(p, 8'h7F, REQ_WRITENOSNPFULL, 48'hFFFF_FFFF_FF80, random_line(), '1, 0, 8'hFE);
+        txns[id].ns = 1;
+        txns[id].memattr = 15;
+        push_txn(id);
+        id = new_txn(p, 8'h7F, REQ_WRITENOSNPPTL, 48'hFFFF_FFFF_FF40, random_line(), 64'hFFFF_FFFF_FFFF_FFFE, 0, 8'hFD);
+        txns[id].ns = 1;
+        push_txn(id);
+        id = new_txn(p, 8'h7F, REQ_CLEANSHARED, 48'hFFFF_FFFF_FF00, '0, '1, 1, 8'hFC);
+        txns[id].ns = 1;
+        push_txn(id);
+      end
+      quiesce(8000);
+
+      $display("header pointer wrap on port 0");
+      random_traffic(1600, 1, 32, 8'h00, 1, 0, 0);
+      quiesce(20000);
+
+      $display("responses past blocked requests");
+      own_dirty(0, coherent_line(400));
+      home_hold_req_credits = 1;
+      for (int i = 0; i < 24; i++) void'(push(0, srcid_of(0, 2 + i % 6), REQ_READNOSNP, port_line(0, 100 + i)));
+      cycles(150);
+      home_hold_while_snoop = 1;
+      directed_snoop(0, coherent_line(400), SNP_UNIQUE);
+      begin
+        int waited;
+        waited = 0;
+        while (u_home.directed_left == 0 && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        home_hold_req_credits = 0;
+        waited = 0;
+        while (u_home.directed_left > 0 && waited < 600) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (u_home.directed_left > 0) fail("snoop answer held behind blocked requests");
+      end
+      home_hold_while_snoop = 0;
+      quiesce(8000);
+      final_checks(1);
+    endtask
+
+    // R6, R7: core_rst_n alone in mid-traffic at each quarter_clk phase
+    task test_reset_core();
+      for (int phase = 0; phase < 4; phase++) begin
+        logic [31:0] value;
+        reg_write(REG_SCRATCH, 32'h1234_5600 + phase);
+        random_traffic(300, 3, 16, 8'h0F, 1);
+        while ((now_cycle() - eib_rise_cycle) % 4 != phase) @(posedge core_clk);
+        $display("core_rst_n at quarter_clk phase %0d, cycle %0d", phase, now_cycle());
+        core_reset(CORE_RESET_MIN);
+        for (int p = 0; p < PORTS; p++) void'(random_request(p, 16, p < 4, 1));
+        fork
+          wait_links(LINK_UP_MAX + 8);
+          begin
+            logic [31:0] unused;
+            int status;
+            u_host.access_now(0, REG_CTRL, 32'h0, 1, value, status);
+            if (status != 0 || value !== CTRL_RESET) fail($sformatf("CTRL read in the first cycle after core_rst_n gave 0x%08h", value));
+          end
+        join
+        reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after core_rst_n");
+      end
+      random_traffic(300, 3, 16, 8'h0F, 1);
+      quiesce(20000);
+      final_checks(0);
+    endtask
+
+    // Read SCRATCH and accept any of the allowed values
+    task scratch_one_of(logic [31:0] first, logic [31:0] second, string what);
+      logic [31:0] value;
+      reg_read(REG_SCRATCH, value);
+      if (value !== first && value !== second)
+        fail($sformatf("%s: SCRATCH reads 0x%08h, expected 0x%08h or 0x%08h", what, value, first, second));
+      reg_scratch = value;
+    endtask
+
+    // csr_rst_n alone in an access, and the register port under core_rst_n
+    task test_reset_csr();
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] unused;
+        int status;
+        old_value = reg_scratch;
+        new_value = $urandom;
+        fork
+          u_host.access(1, REG_SCRATCH, new_value, unused, status);
+          begin
+            repeat (offset + 1) @(posedge reg_clk);
+            csr_reset(CSR_RESET_MIN);
+          end
+        join
+        u_host.access_now(0, REG_ID, 32'h0, 0, unused, status);
+        if (status != 0 || unused !== ID_VALUE) fail($sformatf("first access after csr_rst_n read 0x%08h", unused));
+        scratch_one_of(old_value, new_value, $sformatf("csr_rst_n %0d cycles into a write", offset));
+      end
+
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [31:0] new_value;
+        logic [31:0] unused;
+        int status;
+        new_value = $urandom;
+        fork
+          u_host.access(1, REG_SCRATCH, new_value, unused, status);
+          begin
+            repeat (offset + 1) @(posedge reg_clk);
+            core_reset(CORE_RESET_MIN);
+          end
+        join
+        if (status != 0) fail("write across core_rst_n did not complete");
+        wait_links(LINK_UP_MAX + 8);
+        scratch_one_of(32'h0, new_value, $sformatf("core_rst_n %0d cycles into a write", offset));
+        reg_expect(REG_CTRL, CTRL_RESET, "CTRL after core_rst_n");
+        void'(random_request(offset % PORTS, 8, 0, 0));
+      end
+      quiesce(8000);
+      final_checks(0);
+    endtask
+
+    // Both resets at their minimum length, in every quarter_clk cycle of a transfer
+    task test_reset_min();
+      realtime started;
+      int steps;
+      logic [31:0] unused;
+      int status;
+      started = $realtime;
+      u_host.access(0, REG_ID, 32'h0, unused, status);
+      steps = int'(($realtime - started) / (4.0 * core_period)) + 2;
+      $display("a register access takes %0.1f ns, sweeping %0d quarter_clk cycles", $realtime - started, steps);
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int step = 0; step < steps; step++) begin
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          old_value = reg_scratch;
+          new_value = $urandom;
+          fork
+            u_host.access(1, REG_SCRATCH, new_value, unused, status);
+            begin
+              @(posedge csr_req);
+              repeat (4 * step) @(posedge core_clk);
+              case (variant)
+                0: core_reset(CORE_RESET_MIN);
+                1: csr_reset(CSR_RESET_MIN);
+                default: fork
+                  core_reset(CORE_RESET_MIN);
+                  csr_reset(CSR_RESET_MIN);
+                join
+              endcase
+            end
+          join
+          // Read SCRATCH in the first cycle after the reset
+          u_host.access_now(0, REG_SCRATCH, 32'h0, variant == 0, unused, status);
+          if (status != 0) fail($sformatf("first access after reset variant %0d in quarter_clk cycle %0d did not complete", variant, step));
+          if (variant == 1 && unused !== old_value && unused !== new_value)
+            fail($sformatf("csr_rst_n in quarter_clk cycle %0d: SCRATCH reads 0x%08h, expected 0x%08h or 0x%08h", step, unused, old_value, new_value));
+          if (variant != 1 && unused !== 32'h0 && unused !== new_value)
+            fail($sformatf("reset variant %0d in quarter_clk cycle %0d: SCRATCH reads 0x%08h, expected 0 or 0x%08h", variant, step, unused, new_value));
+          reg_scratch = unused;
+          if (variant != 1) wait_links(LINK_UP_MAX + 8);
+          if (errors > 0) report_and_finish();
+        end
+      end
+      void'(random_request(0, 8, 0, 0));
+      quiesce(8000);
+      final_checks(0);
+    endtask
+
+    // R8: write data interleaved by halves at full rate
+    task test_interleave();
+      for (int p = 0; p < PORTS; p++) fab_dat_mode[p] = 1;
+      for (int i = 0; i < 40; i++)
+        for (int p = 0; p < PORTS; p++) begin
+          int opcode;
+          opcode = (i % 10 == 9) ? REQ_WRITENOSNPPTL : ((i % 2 == 0) ? REQ_WRITENOSNPFULL : REQ_WRITEUNIQUEFULL);
+          void'(push(p, srcid_of(p, 2 + i % 6), opcode, port_line(p, i)));
+        end
+      quiesce(30000);
+      for (int p = 0; p < PORTS; p++) fab_dat_mode[p] = 0;
+      $display("reading the lines back");
+      for (int i = 0; i < 40; i++)
+        for (int p = 0; p < PORTS; p++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, i)));
+      quiesce(20000);
+      final_checks(1);
+    endtask
+
+    // A read against a port that streams full writes at the drain rate
+    task test_read_starve();
+      int reads[$];
+      int worst;
+      for (int c = 0; c < 1600; c++) begin
+        if (c % 4 == 0 && cmd_queue[0].size() < 4) void'(push(0, srcid_of(0, 2), REQ_WRITENOSNPFULL, port_line(0, c % 64)));
+        if (c % 64 == 32) begin
+          reads.push_back(push(0, srcid_of(0, 5), REQ_READNOSNP, port_line(0, 100 + c / 64)));
+          reads.push_back(push(1, srcid_of(1, 5), REQ_READNOSNP, port_line(1, 100 + c / 64)));
+        end
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      quiesce(20000);
+      worst = 0;
+      foreach (reads[k]) begin
+        int latency;
+        latency = int'(txns[reads[k]].done_cycle - txns[reads[k]].issue_cycle);
+        if (latency > worst) worst = latency;
+        if (latency > READ_BOUND)
+          fail($sformatf("read took %0d cycles (left after %0d, answered after %0d), the bound is %0d: %s", latency,
+                         txns[reads[k]].depart_at - txns[reads[k]].issue_cycle, txns[reads[k]].answer_at - txns[reads[k]].issue_cycle,
+                         READ_BOUND, txn_text(reads[k])));
+      end
+      $display("worst read latency %0d cycles over %0d reads", worst, reads.size());
+      final_checks(1);
+    endtask
+
+    // Every register
+    task test_registers();
+      logic [31:0] patterns[4];
+      logic [7:0]  unmapped[8];
+      patterns = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0001, 32'h8000_0000};
+      unmapped = '{8'h34, 8'h38, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'h01, 8'h06};
+      $display("reset values");
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(REG_CTRL, CTRL_RESET, "CTRL");
+      reg_expect(REG_NODE, NODE_RESET, "NODE");
+      reg_expect(REG_STATUS, 32'h3FF, "STATUS with every link up");
+      for (int p = 0; p < PORTS; p++) reg_expect(REG_PORT0 + 8'(4 * p), 32'h0, "PORTn");
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH");
+
+      $display("read and write");
+      foreach (patterns[k]) begin
+        reg_write(REG_SCRATCH, patterns[k]);
+        reg_expect(REG_SCRATCH, patterns[k], "SCRATCH");
+      end
+      reg_write(REG_NODE, 32'hFFFF_FFFF);
+      reg_expect(REG_NODE, 32'h7F, "NODE keeps only node_id");
+      reg_write(REG_CTRL, 32'hFFFF_FFFF);
+      reg_expect(REG_CTRL, 32'h1FF, "CTRL keeps only its fields");
+
+      $display("read-only and unmapped addresses");
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'h0);
+      reg_write(REG_PORT0 + 8'h8, 32'hFFFF_FFFF);
+      reg_write(8'h34, 32'hFFFF_FFFF);
+      reg_write(8'hFC, 32'hFFFF_FFFF);
+      reg_expect(REG_ID, ID_VALUE, "ID after a write");
+      reg_expect(REG_STATUS, 32'h3FF, "STATUS after a write");
+      reg_expect(REG_PORT0 + 8'h8, 32'h0, "PORT2 after a write");
+      reg_expect(REG_SCRATCH, 32'h8000_0000, "SCRATCH after unmapped writes");
+      foreach (unmapped[k]) reg_expect(unmapped[k], 32'h0, "unmapped address");
+
+      $display("node ID 0x5A on every port");
+      reg_write(REG_NODE, 32'h5A);
+      random_traffic(400, 4, 16, 8'h0F, 1);
+      quiesce(8000);
+      reg_write(REG_NODE, NODE_RESET);
+
+      $display("port 3 disabled and enabled");
+      reg_write(REG_CTRL, 32'h1F7);
+      cycles(64);
+      if (chi3_txlinkactivereq !== 1'b0 || chi3_rxlinkactiveack !== 1'b0) fail("port 3 links still up after it was disabled");
+      reg_expect(REG_STATUS, 32'h3F7, "STATUS with port 3 disabled");
+      random_traffic(200, 4, 16, 8'h07, 0, 0, 2);
+      quiesce(8000);
+      reg_write(REG_CTRL, 32'h1FF);
+      wait_links(LINK_UP_MAX + 40);
+      reg_expect(REG_STATUS, 32'h3FF, "STATUS with port 3 enabled again");
+      for (int i = 0; i < 8; i++) void'(random_request(3, 8, 0, 1));
+      quiesce(8000);
+
+      $display("parity errors on port 5");
+      for (int i = 0; i < 6; i++) begin
+        int id;
+        id = push(5, srcid_of(5, 2 + i), REQ_WRITENOSNPFULL, port_line(5, i));
+        txns[id].bad_parity = (i % 3 == 2) ? 2'b11 : 2'b01;
+      end
+      quiesce(8000);
+      reg_expect(REG_PORT0 + 8'h14, port_counters(5), "PORT5 with parity checking on");
+      reg_write(REG_CTRL, 32'h0FF);
+      for (int i = 0; i < 4; i++) begin
+        int id;
+        id = push(5, srcid_of(5, 2 + i), REQ_WRITENOSNPFULL, port_line(5, 8 + i));
+        txns[id].bad_parity = 2'b10;
+      end
+      quiesce(8000);
+      reg_expect(REG_PORT0 + 8'h14, port_counters(5), "PORT5 with parity checking off");
+      reg_write(REG_CTRL, 32'h1FF);
+
+      $display("retries counted on port 6");
+      home_hold_req_credits = 1;
+      for (int i = 0; i < 40; i++) void'(push(6, srcid_of(6, 2 + i % 6), REQ_READNOSNP, port_line(6, i)));
+      cycles(200);
+      home_hold_req_credits = 0;
+      quiesce(8000);
+      if (retry_count[6] == 0) fail("no retries on port 6");
+      final_checks(1);
+    endtask
+
+  endclass
+
+  test_runner runner;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("debug_port=%d", debug_port));
+    $display("test %s, core_clk period %0.3f ns", test, core_period);
+    runner = new;
+    runner.bring_up();
+    case (test)
+      "workload": runner.test_workload();
+      "ordering": runner.test_ordering();
+      "snoop_race": runner.test_snoop_race();
+      "retry_storm": runner.test_retry_storm();
+      "snoop_data": runner.test_snoop_data();
+      "header_wrap": runner.test_header_wrap();
+      "reset_core": runner.test_reset_core();
+      "reset_csr": runner.test_reset_csr();
+      "reset_min": runner.test_reset_min();
+      "interleave": runner.test_interleave();
+      "read_starve": runner.test_read_starve();
+      "registers": runner.test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    runner.report_and_finish();
+  end
+
+endmodule
