@@ -1,0 +1,93 @@
+# Tool commands and synthesis targets
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+SYNTH_THREADS ?= 3
+
+# Router command that runs one layout script
+PNR = $(LAYPNR) -no_init -exit
+
+# ASAP7 views at the slow corner
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+SYNTH_VT ?= RVT LVT
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LIBS = $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+SRAM_LEFS = $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+# Cells kept out of synthesis
+# Fractional drives and clock gates follow the platform. Every flip-flop must have a
+# scan twin with the same clock edge, so DFFHQx4, the falling-edge flops and the
+# asynchronous set and reset flop are kept out as well.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN*
+
+# RTL
+RTL_COMMON = rtl/common/csa_pkg.sv $(filter-out rtl/common/csa_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_PORT = $(RTL_COMMON) $(sort $(wildcard rtl/port/*.sv))
+RTL_TOP = $(RTL_PORT) $(sort $(wildcard rtl/top/*.sv))
+
+PORT_SYNTH = $(BUILD)/csa_port/synth
+TOP_SYNTH = $(BUILD)/csa_top/synth
+
+# Timing view of the placed partition for the top's synthesis
+# Left empty, the partition stays a black box whose pins are timed by a guess.
+TOP_PORT_LIB ?=
+
+# Synthesis
+# One recipe for both levels: the settings go to the script through the environment.
+define run_synth
+	@mkdir -p $(2)
+	@rm -f $(2)/synth.v
+	@echo "synthesis of $(1) into $(2)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(5)" SYNTH_LEFS="$(SYNTH_LEFS) $(6)" \
+	SYNTH_BLACKBOX="$(7)" SYNTH_RESETS="$(8)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+	@grep -h "FLOW-040\|FLOW-042\|PROOF-001\|SDC-002\|SDC-003" $(2)/synth.log
+	@tclsh tools/cell_report.tcl $(2)/synth.v $(2)/cells.txt | tee $(2)/cell_report.txt
+endef
+
+.PHONY: synth synth-port synth-top
+synth: synth-port synth-top
+
+synth-port: $(PORT_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(PORT_SYNTH)/synth.v: $(RTL_PORT) flow/sdc/csa_port_func.sdc tools/synth.tcl tools/tools.mk
+	$(call run_synth,csa_port,$(PORT_SYNTH),flow/sdc/csa_port_func.sdc,$(RTL_PORT),,,,core_rst_n half_rst_n quarter_rst_n)
+
+$(TOP_SYNTH)/synth.v: $(RTL_TOP) flow/sdc/csa_top_func.sdc tools/synth.tcl tools/tools.mk
+	$(call run_synth,csa_top,$(TOP_SYNTH),flow/sdc/csa_top_func.sdc,$(RTL_TOP),$(SRAM_LIBS) $(TOP_PORT_LIB),$(SRAM_LEFS),$(if $(TOP_PORT_LIB),,csa_port),core_rst_n csr_rst_n)
+
+# Equivalence of the partition's netlist with its RTL
+# The checker refuses inputs in its working folder and paths through a link, so it
+# runs in the build folder's real path with its inputs one folder below.
+PORT_EQ = $(BUILD)/csa_port/eq
+PORT_CLOCKS = core_clk half_clk quarter_clk
+EQ_WALL_S ?= 3600
+
+.PHONY: eq-port
+eq-port: $(PORT_SYNTH)/synth.v
+	@rm -rf $(PORT_EQ)
+	@mkdir -p $(PORT_EQ)/in
+	@echo "reference of csa_port"
+	@$(GATESYN) ref --top csa_port --lib "$(SYNTH_LIBS)" --findings $(PORT_EQ)/in/ref.found \
+	    -o $(PORT_EQ)/in/ref.v $(RTL_PORT) > $(PORT_EQ)/ref.log 2>&1 || (tail -20 $(PORT_EQ)/ref.log; exit 1)
+	@cp $(PORT_SYNTH)/synth.v $(PORT_EQ)/in/synth.v
+	@cp -r $(PORT_SYNTH)/stages $(PORT_EQ)/in/stages
+	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(SYNTH_LIBS)" $(PORT_EQ)/in/ref.found $(EQ_WALL_S) > $(PORT_EQ)/job.yaml
+	@echo "equivalence of csa_port: $(PORT_EQ)/eq.log"
+	@cd $$(realpath $(PORT_EQ)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
+	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
