@@ -1,19 +1,19 @@
 # Testbench build and runs
 
 BENCH_DIR := $(BUILD)/tb_dev
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(wildcard rtl/models/*.sv)
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(wildcard rtl/models/*.sv) $(KIT_CELL_MODELS)
 BENCH_FILES = $(shell cat tb/files.f)
 BENCH_RUNS := workload ordering snoop_race retry_storm snoop_data header_wrap reset_core reset_csr reset_min interleave read_starve registers
 BENCH_PERIOD := 1.25
 
 .PHONY: bench bench-build
 
-bench-build: $(BENCH_DIR)/obj/Vtb
+bench-build: $(BENCH_DIR)/obj/Vcsa_tb
 
 # Build with at most three compile jobs
-$(BENCH_DIR)/obj/Vtb: $(BENCH_FILES) design.json
+$(BENCH_DIR)/obj/Vcsa_tb: $(BENCH_FILES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb -j 3 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module csa_tb -j 3 \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_FILES)
 
 # Run every test, judge each by its last line of its own output
@@ -21,7 +21,7 @@ bench: bench-build
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/obj/Vcsa_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \

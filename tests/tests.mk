@@ -4,13 +4,13 @@ TEST_BUILD ?= $(BUILD)/tests
 TEST_LEVEL ?= top
 TEST_SEED ?= 1
 
-TEST_TOP_RTL := rtl/common/csa_pkg.sv \
+TEST_TOP_RTL := $(KIT_CELL_MODELS) rtl/common/csa_pkg.sv \
   $(filter-out rtl/common/csa_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/models/*.sv)) \
   $(sort $(wildcard rtl/port/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 
-TEST_UNIT_RTL := rtl/common/csa_clk_mux.sv \
+TEST_UNIT_RTL := $(KIT_CELL_MODELS) rtl/common/csa_clk_mux.sv \
   rtl/common/csa_clk_buf.sv \
   rtl/common/csa_sync.sv \
   rtl/top/csa_clkgen.sv \

@@ -5,6 +5,9 @@ module csa_clk_buf (
   output logic clk_out
 );
 
-  assign clk_out = clk_in;
+  BUFx4_ASAP7_75t_R u_buf (
+    .A(clk_in),
+    .Y(clk_out)
+  );
 
 endmodule

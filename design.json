@@ -1,0 +1,119 @@
+{
+  "top": "csa_top",
+  "files": [
+    "rtl/common/csa_pkg.sv",
+    "rtl/common/csa_clk_buf.sv",
+    "rtl/common/csa_clk_mux.sv",
+    "rtl/common/csa_sram_256x128.sv",
+    "rtl/common/csa_sram_64x256.sv",
+    "rtl/common/csa_sync.sv",
+    "rtl/port/csa_port.sv",
+    "rtl/port/csa_port_credit_count.sv",
+    "rtl/port/csa_port_credit_return.sv",
+    "rtl/port/csa_port_fifo.sv",
+    "rtl/port/csa_port_header.sv",
+    "rtl/port/csa_port_lines.sv",
+    "rtl/port/csa_port_link.sv",
+    "rtl/port/csa_port_notify.sv",
+    "rtl/port/csa_port_read.sv",
+    "rtl/port/csa_port_request.sv",
+    "rtl/port/csa_port_reset.sv",
+    "rtl/port/csa_port_response.sv",
+    "rtl/port/csa_port_retry.sv",
+    "rtl/port/csa_port_snoop.sv",
+    "rtl/port/csa_port_status.sv",
+    "rtl/port/csa_port_transfer.sv",
+    "rtl/port/csa_port_write.sv",
+    "rtl/top/csa_clkgen.sv",
+    "rtl/top/csa_regport.sv",
+    "rtl/top/csa_rstgen.sv",
+    "rtl/top/csa_top.sv",
+    "rtl/top/csa_top_drain.sv",
+    "rtl/top/csa_top_hdrbus.sv",
+    "rtl/top/csa_top_hdrq.sv",
+    "rtl/top/csa_top_pair.sv",
+    "rtl/top/csa_top_phase.sv",
+    "rtl/top/csa_top_rplrx.sv",
+    "rtl/top/csa_top_rpltx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "tb/csa_tb_pkg.sv",
+      "tb/csa_scoreboard.sv",
+      "tb/chi_fabric.sv",
+      "tb/eib_home.sv",
+      "tb/reg_host.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=snoop_race",
+      "+test=retry_storm",
+      "+test=snoop_data",
+      "+test=header_wrap",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=reset_min",
+      "+test=interleave",
+      "+test=read_starve",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "csa_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/csa_top/setup.tcl",
+    "sdc": [
+      "flow/sdc/csa_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,113 @@
+{
+  "top": "csa_port",
+  "files": [
+    "rtl/common/csa_pkg.sv",
+    "rtl/common/csa_clk_buf.sv",
+    "rtl/common/csa_clk_mux.sv",
+    "rtl/common/csa_sram_256x128.sv",
+    "rtl/common/csa_sram_64x256.sv",
+    "rtl/common/csa_sync.sv",
+    "rtl/port/csa_port.sv",
+    "rtl/port/csa_port_credit_count.sv",
+    "rtl/port/csa_port_credit_return.sv",
+    "rtl/port/csa_port_fifo.sv",
+    "rtl/port/csa_port_header.sv",
+    "rtl/port/csa_port_lines.sv",
+    "rtl/port/csa_port_link.sv",
+    "rtl/port/csa_port_notify.sv",
+    "rtl/port/csa_port_read.sv",
+    "rtl/port/csa_port_request.sv",
+    "rtl/port/csa_port_reset.sv",
+    "rtl/port/csa_port_response.sv",
+    "rtl/port/csa_port_retry.sv",
+    "rtl/port/csa_port_snoop.sv",
+    "rtl/port/csa_port_status.sv",
+    "rtl/port/csa_port_transfer.sv",
+    "rtl/port/csa_port_write.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "half_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "quarter_clk",
+      "period_ns": 5,
+      "target_ns": 5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "half_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "quarter_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "tb/csa_tb_pkg.sv",
+      "tb/csa_scoreboard.sv",
+      "tb/chi_fabric.sv",
+      "tb/eib_home.sv",
+      "tb/reg_host.sv",
+      "tb/tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_port0",
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=snoop_race",
+      "+test=retry_storm",
+      "+test=snoop_data",
+      "+test=header_wrap",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=reset_min",
+      "+test=interleave",
+      "+test=read_starve",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/csa_port/setup.tcl",
+    "sdc": [
+      "flow/sdc/csa_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
