@@ -20,6 +20,13 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
     $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# Every flavour, for netlists that layout repair has changed
+SYNTH_LIBS_ALL_VT = $(foreach vt,RVT LVT SLVT,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SYNTH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
     $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -90,4 +97,28 @@ eq-port: $(PORT_SYNTH)/synth.v
 	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(SYNTH_LIBS)" $(PORT_EQ)/in/ref.found $(EQ_WALL_S) > $(PORT_EQ)/job.yaml
 	@echo "equivalence of csa_port: $(PORT_EQ)/eq.log"
 	@cd $$(realpath $(PORT_EQ)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
+	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+
+# Equivalence of the placed partition with its RTL
+# The placed netlist has scan flops and stitched chains. The check holds scan_en
+# and test_mode at 0 and takes scan_out off both sides, whose chains the RTL lacks.
+PORT_EQ_PLACED = $(BUILD)/csa_port/eq_placed
+PORT_PLACED_NETLIST = $(BUILD)/csa_port/layout/3_place.v
+
+$(PORT_PLACED_NETLIST): $(BUILD)/csa_port/layout/3_place.odb flow/csa_port/netlist.tcl
+	LAYOUT_DIR=$(BUILD)/csa_port/layout $(PNR) flow/csa_port/netlist.tcl > $(BUILD)/csa_port/layout/netlist.log 2>&1 || (tail -20 $(BUILD)/csa_port/layout/netlist.log; exit 1)
+
+.PHONY: eq-port-placed
+eq-port-placed: $(PORT_PLACED_NETLIST)
+	@rm -rf $(PORT_EQ_PLACED)
+	@mkdir -p $(PORT_EQ_PLACED)/in
+	@echo "reference of csa_port without scan_out"
+	@$(GATESYN) ref --top csa_port --lib "$(SYNTH_LIBS)" --findings $(PORT_EQ_PLACED)/in/ref.found --remove-port scan_out \
+	    -o $(PORT_EQ_PLACED)/in/ref.v $(RTL_PORT) > $(PORT_EQ_PLACED)/ref.log 2>&1 || (tail -20 $(PORT_EQ_PLACED)/ref.log; exit 1)
+	@python3 scripts/cut_port.py $(PORT_PLACED_NETLIST) $(PORT_EQ_PLACED)/in/synth.v scan_out
+	@cp -r $(PORT_SYNTH)/stages $(PORT_EQ_PLACED)/in/stages
+	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(SYNTH_LIBS_ALL_VT)" $(PORT_EQ_PLACED)/in/ref.found $(EQ_WALL_S) > $(PORT_EQ_PLACED)/job.yaml
+	@echo "constants: {scan_en: 0, test_mode: 0}" >> $(PORT_EQ_PLACED)/job.yaml
+	@echo "equivalence of placed csa_port: $(PORT_EQ_PLACED)/eq.log"
+	@cd $$(realpath $(PORT_EQ_PLACED)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
 	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
