@@ -1,6 +1,8 @@
 # Ballet-CSA build
 
 BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export BUILD
 
 # Kit cell models for simulating RTL that instantiates kit cells
@@ -14,8 +16,9 @@ all: help
 help:
 	@echo "targets: lint bench model synth place flow signoff ci"
 
--include tools/tools.mk
--include flow/flow.mk
--include tb/bench.mk
--include models/model.mk
--include tests/tests.mk
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include models/model.mk
+include tests/tests.mk
+include ci.mk

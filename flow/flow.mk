@@ -55,7 +55,14 @@ $(PORT_LAYOUT)/3_place.odb: $(PORT_LAYOUT)/3_place.inputs
 
 # Views of the placed partition for the top
 $(PORT_LAYOUT)/csa_port_ss.lib: $(PORT_LAYOUT)/views.inputs
-	$(PORT_ENV) $(PNR) flow/csa_port/views.tcl > $(PORT_LAYOUT)/views.log 2>&1 || (tail -20 $(PORT_LAYOUT)/views.log; exit 1)
+	$(PORT_ENV) CORNER=SS $(PNR) flow/csa_port/views.tcl > $(PORT_LAYOUT)/views.log 2>&1 || (tail -20 $(PORT_LAYOUT)/views.log; exit 1)
+
+# Typical and fast views, each in a session of its own
+$(PORT_LAYOUT)/csa_port_tt.lib $(PORT_LAYOUT)/csa_port_ff.lib: $(PORT_LAYOUT)/csa_port_%.lib: $(PORT_LAYOUT)/csa_port_ss.lib
+	$(PORT_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/csa_port/views.tcl > $(PORT_LAYOUT)/views_$*.log 2>&1 || (tail -20 $(PORT_LAYOUT)/views_$*.log; exit 1)
+
+.PHONY: views-port
+views-port: $(PORT_LAYOUT)/csa_port_ss.lib $(PORT_LAYOUT)/csa_port_tt.lib $(PORT_LAYOUT)/csa_port_ff.lib
 
 $(PORT_LAYOUT)/csa_port.lef: $(PORT_LAYOUT)/csa_port_ss.lib
 

@@ -10,7 +10,12 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# Write the abstract and the slow-corner timing view
-write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
-write_timing_model -library_name ${design}_ss $layout_dir/${design}_ss.lib
+# Write the abstract once, and the timing view of this session's one corner
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output and hide hold misses at the top.
+set view [string tolower $corner]
+if {$view eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $layout_dir/$design.lef
+}
+write_timing_model -library_name ${design}_$view $layout_dir/${design}_$view.lib
 puts "views written to $layout_dir"

@@ -1,0 +1,85 @@
+# Continuous integration: sign-off's quick groups, the partition to placement,
+# equivalence, early sign-off and the floorplan check
+
+CI_OUT = $(BUILD)/ci
+CI_STEPS = ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-eq-port ci-early-port ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+# Run the steps three at a time, then count those that did not finish
+# A step counts as passed only when its recipe ran to the end and left its mark.
+CI_JOBS ?= 3
+CI_MARK = @mkdir -p $(CI_OUT)/passed && touch $(CI_OUT)/passed/$@
+
+ci:
+	@rm -rf $(CI_OUT)/passed
+	@mkdir -p $(CI_OUT)
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_OUT)/passed/$$step ]; then \
+	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off's lock, design and bench checks at both levels
+ci-bench-top:
+	signoff run signoff/csa_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench_top
+	$(CI_MARK)
+
+ci-bench-port:
+	signoff run signoff/csa_port.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench_port
+	$(CI_MARK)
+
+# The partition through global placement, with scan
+ci-place-port: $(PORT_LAYOUT)/3_place.odb
+	$(CI_MARK)
+
+# Constraint gaps, unmatched constraints, supplies and macros of the placed partition
+# $(1) the constraints file, $(2) the log. A warning of the timer while the file
+# is read means a constraint that names nothing or does nothing.
+define check_placed
+LAYOUT_DIR=$(PORT_LAYOUT) SDC=$(1) $(PNR) flow/csa_port/check.tcl > $(2) 2>&1; status=$$?; \
+grep "^check:" $(2); \
+if grep -E '\[(WARNING|ERROR) STA-' $(2); then echo "check: FAIL $(1) names objects that do not exist or does nothing"; status=1; fi; \
+test $$status -eq 0
+endef
+
+ci-check-port: $(PORT_LAYOUT)/3_place.odb
+	@$(call check_placed,flow/sdc/csa_port_func.sdc,$(CI_OUT)/check_func.log)
+	@$(call check_placed,flow/sdc/csa_port_shift.sdc,$(CI_OUT)/check_shift.log)
+	$(CI_MARK)
+
+# The same check must refuse constraints that name nothing
+ci-check-case: $(PORT_LAYOUT)/3_place.odb
+	@cat flow/sdc/csa_port_func.sdc tests/cases/check_unmatched_constraint/extra.sdc > $(CI_OUT)/check_case.sdc
+	@if ($(call check_placed,$(CI_OUT)/check_case.sdc,$(CI_OUT)/check_case.log)); then \
+	  echo "check: FAIL the unmatched constraints were not caught"; exit 1; \
+	else echo "check: the unmatched constraints were caught"; fi
+	$(CI_MARK)
+
+# Utilization, keep-outs, pin sides, orientation, chains and layers
+ci-floorplan-port: $(PORT_LAYOUT)/3_place.odb
+	python3 scripts/check_floorplan.py --level csa_port --layout $(PORT_LAYOUT)
+	$(CI_MARK)
+
+ci-floorplan-case: check-floorplan-case
+	$(CI_MARK)
+
+# The placed netlist proved equal to the RTL
+ci-eq-port: eq-port-placed
+	$(CI_MARK)
+
+# Constraints and taps before routing, in every mode and corner
+ci-early-port: $(PORT_LAYOUT)/3_place.odb
+	signoff run signoff/csa_port.toml --early $(PORT_LAYOUT)/3_place.def -j 4 --out $(CI_OUT)/early_port
+	$(CI_MARK)
+
+ci-early-top: $(TOP_SYNTH)/synth.v views-port
+	signoff run signoff/csa_top.toml --early $(TOP_SYNTH)/synth.v -j 4 --out $(CI_OUT)/early_top \
+	  -D port_slow=$(PORT_LAYOUT)/csa_port_ss.lib -D port_typical=$(PORT_LAYOUT)/csa_port_tt.lib -D port_fast=$(PORT_LAYOUT)/csa_port_ff.lib
+	$(CI_MARK)
