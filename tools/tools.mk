@@ -72,10 +72,16 @@ synth: synth-port synth-top
 synth-port: $(PORT_SYNTH)/synth.v
 synth-top: $(TOP_SYNTH)/synth.v
 
-$(PORT_SYNTH)/synth.v: $(RTL_PORT) flow/sdc/csa_port_func.sdc tools/synth.tcl tools/tools.mk
+# Each level resynthesizes when its sources, constraints, script or settings change
+$(eval $(call stage_settings,$(PORT_SYNTH)/settings.txt,$(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE)))
+$(eval $(call stage_inputs,$(PORT_SYNTH)/synth,$(RTL_PORT) flow/sdc/csa_port_func.sdc tools/synth.tcl tools/cell_report.tcl $(PORT_SYNTH)/settings.txt))
+$(eval $(call stage_settings,$(TOP_SYNTH)/settings.txt,$(SYNTH_LIBS) $(SYNTH_LEFS) $(SYNTH_DONT_USE) $(SRAM_LIBS) $(SRAM_LEFS) $(TOP_PORT_LIB)))
+$(eval $(call stage_inputs,$(TOP_SYNTH)/synth,$(RTL_TOP) flow/sdc/csa_top_func.sdc tools/synth.tcl tools/cell_report.tcl $(TOP_SYNTH)/settings.txt))
+
+$(PORT_SYNTH)/synth.v: $(PORT_SYNTH)/synth.inputs
 	$(call run_synth,csa_port,$(PORT_SYNTH),flow/sdc/csa_port_func.sdc,$(RTL_PORT),,,,core_rst_n half_rst_n quarter_rst_n)
 
-$(TOP_SYNTH)/synth.v: $(RTL_TOP) flow/sdc/csa_top_func.sdc tools/synth.tcl tools/tools.mk
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/synth.inputs
 	$(call run_synth,csa_top,$(TOP_SYNTH),flow/sdc/csa_top_func.sdc,$(RTL_TOP),$(SRAM_LIBS) $(TOP_PORT_LIB),$(SRAM_LEFS),$(if $(TOP_PORT_LIB),,csa_port),core_rst_n csr_rst_n)
 
 # Equivalence of the partition's netlist with its RTL
@@ -122,3 +128,11 @@ eq-port-placed: $(PORT_PLACED_NETLIST)
 	@echo "equivalence of placed csa_port: $(PORT_EQ_PLACED)/eq.log"
 	@cd $$(realpath $(PORT_EQ_PLACED)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
 	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+
+# Scan shift simulation
+# A gate-level run in four states from unknown, with the cells' specify blocks left
+# out, so that no timing is simulated. SCAN_SIM ends in the option that names the
+# top module, and takes +define+, +incdir+ and source files after it. The run exits
+# non-zero on $error. One simulation thread runs beside the main thread, so that a
+# run takes two cores.
+SCAN_SIM = $(POPPY) sim -nospecify --threads 1 --build-threads 2 --top
