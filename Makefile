@@ -9,16 +9,35 @@ export BUILD
 KIT_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS = $(KIT_CELL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
-.PHONY: all
+# A stage reruns only when the content of its inputs changes: each stage
+# depends on a digest file that is rewritten only when the digest differs.
+define stage_inputs
+$(1).inputs: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Settings that a stage reads from make, kept in a file that changes only with them
+define stage_settings
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$(2)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: all FORCE
 all: help
 
 .PHONY: help
 help:
-	@echo "targets: lint bench model synth place flow signoff ci"
+	@echo "targets: lint bench model synth place flow scan measure signoff ci"
 
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include models/model.mk
 include tests/tests.mk
+include tests/scan/scan.mk
+include scripts/measure.mk
 include ci.mk

@@ -25,12 +25,6 @@ place-top: $(TOP_LAYOUT)/3_place.odb
 
 # A stage reruns only when the content of its inputs changes: each stage
 # depends on a digest file that is rewritten only when the digest differs.
-define stage_inputs
-$(1).inputs: $(2) FORCE
-	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
 
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/1_floorplan,$(PORT_NETLIST) $(PORT_SDC) flow/csa_port/floorplan.tcl $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/2_pdn,$(PORT_LAYOUT)/1_floorplan.odb flow/csa_port/pdn.tcl $(PORT_SETUP)))
@@ -61,10 +55,59 @@ $(PORT_LAYOUT)/csa_port_ss.lib: $(PORT_LAYOUT)/views.inputs
 $(PORT_LAYOUT)/csa_port_tt.lib $(PORT_LAYOUT)/csa_port_ff.lib: $(PORT_LAYOUT)/csa_port_%.lib: $(PORT_LAYOUT)/csa_port_ss.lib
 	$(PORT_ENV) CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/csa_port/views.tcl > $(PORT_LAYOUT)/views_$*.log 2>&1 || (tail -20 $(PORT_LAYOUT)/views_$*.log; exit 1)
 
-.PHONY: views-port
-views-port: $(PORT_LAYOUT)/csa_port_ss.lib $(PORT_LAYOUT)/csa_port_tt.lib $(PORT_LAYOUT)/csa_port_ff.lib
+.PHONY: views-port-placed
+views-port-placed: $(PORT_LAYOUT)/csa_port_ss.lib $(PORT_LAYOUT)/csa_port_tt.lib $(PORT_LAYOUT)/csa_port_ff.lib
 
 $(PORT_LAYOUT)/csa_port.lef: $(PORT_LAYOUT)/csa_port_ss.lib
+
+# Partition from the clock tree to GDS
+PORT_VIEWS ?= $(BUILD)/csa_port/views
+PORT_SCENES := flow/csa_port/corners.tcl
+ASAP7_GDS := $(FLOW_HOME)/platforms/asap7/gds
+PORT_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+PORT_GDS_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_TOOL ?= klayout
+
+.PHONY: cts-port route-port final-port gds-port views-port layout-port
+cts-port: $(PORT_LAYOUT)/4_cts.odb
+route-port: $(PORT_LAYOUT)/5_route.odb
+final-port: $(PORT_LAYOUT)/final.odb
+gds-port: $(PORT_LAYOUT)/final.gds
+views-port: $(foreach view,ss tt ff,$(PORT_VIEWS)/csa_port_$(view).lib)
+layout-port: gds-port views-port
+
+$(eval $(call stage_inputs,$(PORT_LAYOUT)/4_cts,$(PORT_LAYOUT)/3_place.odb $(PORT_SDC) flow/csa_port/clock.tcl $(PORT_SCENES) $(PORT_SETUP)))
+$(eval $(call stage_inputs,$(PORT_LAYOUT)/5_route,$(PORT_LAYOUT)/4_cts.odb $(PORT_SDC) flow/csa_port/route.tcl $(PORT_SCENES) $(PORT_SETUP)))
+$(eval $(call stage_inputs,$(PORT_LAYOUT)/final,$(PORT_LAYOUT)/5_route.odb $(PORT_SDC) flow/csa_port/final.tcl $(PORT_SCENES) $(PORT_SETUP)))
+$(eval $(call stage_inputs,$(PORT_LAYOUT)/gds,$(PORT_LAYOUT)/final.def flow/lib/gds.py $(PORT_GDS_CELLS)))
+$(eval $(call stage_inputs,$(PORT_VIEWS)/views,$(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef $(PORT_SDC) flow/csa_port/routed_views.tcl $(PORT_SETUP)))
+
+$(PORT_LAYOUT)/4_cts.odb: $(PORT_LAYOUT)/4_cts.inputs
+	$(PORT_ENV) $(PNR) flow/csa_port/clock.tcl > $(PORT_LAYOUT)/4_cts.log 2>&1 || (tail -20 $(PORT_LAYOUT)/4_cts.log; exit 1)
+
+$(PORT_LAYOUT)/5_route.odb: $(PORT_LAYOUT)/5_route.inputs
+	$(PORT_ENV) $(PNR) flow/csa_port/route.tcl > $(PORT_LAYOUT)/5_route.log 2>&1 || (tail -20 $(PORT_LAYOUT)/5_route.log; exit 1)
+
+# Fill, the netlist and extracted timing
+$(PORT_LAYOUT)/final.odb: $(PORT_LAYOUT)/final.inputs
+	$(PORT_ENV) $(PNR) flow/csa_port/final.tcl > $(PORT_LAYOUT)/final.log 2>&1 || (tail -20 $(PORT_LAYOUT)/final.log; exit 1)
+
+$(PORT_LAYOUT)/final.def $(PORT_LAYOUT)/final.spef $(PORT_LAYOUT)/final.v: $(PORT_LAYOUT)/final.odb
+
+# Stream the routed layout with the kit's cells
+$(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/gds.inputs
+	$(GDS_TOOL) -zz -r flow/lib/gds.py -rd def_file=$(PORT_LAYOUT)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top_name=csa_port \
+	  -rd lef_files="$(PORT_GDS_LEFS)" -rd cell_gds="$(PORT_GDS_CELLS)" > $(PORT_LAYOUT)/gds.log 2>&1 || (tail -20 $(PORT_LAYOUT)/gds.log; exit 1)
+
+# Views of the routed partition, each corner in a session of its own
+$(PORT_VIEWS)/csa_port_ss.lib: $(PORT_VIEWS)/views.inputs
+	$(PORT_ENV) VIEW_DIR=$(PORT_VIEWS) CORNER=SS $(PNR) flow/csa_port/routed_views.tcl > $(PORT_VIEWS)/views_ss.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_ss.log; exit 1)
+
+$(PORT_VIEWS)/csa_port_tt.lib $(PORT_VIEWS)/csa_port_ff.lib: $(PORT_VIEWS)/csa_port_%.lib: $(PORT_VIEWS)/csa_port_ss.lib
+	$(PORT_ENV) VIEW_DIR=$(PORT_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/csa_port/routed_views.tcl > $(PORT_VIEWS)/views_$*.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_$*.log; exit 1)
+
+$(PORT_VIEWS)/csa_port.lef: $(PORT_VIEWS)/csa_port_ss.lib
 
 # Top stages, on the placed partition's abstract
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.inputs
