@@ -2,7 +2,7 @@
 # equivalence, early sign-off and the floorplan check
 
 CI_OUT = $(BUILD)/ci
-CI_STEPS = ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-eq-port ci-early-port ci-early-top
+CI_STEPS = ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-scan-port ci-scan-case ci-measure-port ci-measure-case ci-eq-port ci-early-port ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -68,6 +68,20 @@ ci-floorplan-port: $(PORT_LAYOUT)/3_place.odb
 	$(CI_MARK)
 
 ci-floorplan-case: check-floorplan-case
+	$(CI_MARK)
+
+# Scan shift through every chain of the placed partition, and its bad case
+ci-scan-port: scan-port
+	$(CI_MARK)
+
+ci-scan-case: scan-port-case
+	$(CI_MARK)
+
+# Utilization, channels and SLVT share, and their bad case
+ci-measure-port: measure-port
+	$(CI_MARK)
+
+ci-measure-case: measure-case
 	$(CI_MARK)
 
 # The placed netlist proved equal to the RTL
