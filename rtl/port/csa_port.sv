@@ -89,6 +89,7 @@ module csa_port
   logic [1:0]          phase;
   logic                half_next;
   logic                half_first;
+  logic                half_edge;
   logic                quarter_next;
 
   logic                enable;
@@ -223,11 +224,12 @@ module csa_port
     .core_run     (core_run),
     .half_run     (half_run),
     .quarter_run  (quarter_run),
-    .phase        (phase)
+    .phase        (phase),
+    .half_edge    (half_edge)
   );
 
   assign half_next = phase[0];
-  assign half_first = !phase[0];
+  assign half_first = !phase[0] & half_edge;
   assign quarter_next = phase == 2'd3;
 
   // Configuration and status

@@ -10,7 +10,8 @@ module csa_port_reset (
   output logic       core_run,
   output logic       half_run,
   output logic       quarter_run,
-  output logic [1:0] phase
+  output logic [1:0] phase,
+  output logic       half_edge
 );
 
   // Phase of the first core cycle after the local core reset pipeline opens.
@@ -21,6 +22,8 @@ module csa_port_reset (
   logic [1:0] core_stages;
   logic [1:0] half_stages;
   logic [1:0] quarter_stages;
+  logic       half_toggle;
+  logic       core_toggle;
 
   // Pipeline each domain reset twice in its own clock
   always_ff @(posedge core_clk) begin
@@ -46,6 +49,25 @@ module csa_port_reset (
       phase <= phase + 2'd1;
     end
   end
+
+  // Mark the core cycle right after a half_clk edge
+  // The divided clocks stop for a few cycles at the start of a reset while core_clk
+  // runs on. The phase counter alone would then take the last message of a stopped
+  // half_clk capture register a second time, so that message is taken only in the
+  // core cycle after a real half_clk edge.
+  always_ff @(posedge half_clk) begin
+    if (!half_stages[1]) begin
+      half_toggle <= 1'b0;
+    end else begin
+      half_toggle <= ~half_toggle;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_toggle <= half_toggle;
+  end
+
+  assign half_edge = half_toggle ^ core_toggle;
 
   // Hold the core logic in reset while any domain of the port is in reset
   always_ff @(posedge core_clk) begin

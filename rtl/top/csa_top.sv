@@ -237,6 +237,10 @@ module csa_top
   output logic [31:0]  csr_rdata
 );
 
+  // Half_clk cycles by which each port's pair and header registers wait before they
+  // drive the spine buses, so that every column's data reaches the notch together
+  localparam logic [7:0][2:0] SPINE_DELAY = {3'd2, 3'd1, 3'd0, 3'd3, 3'd3, 3'd2, 3'd1, 3'd0};
+
   // Clocks and resets
   logic                 clk_core;
   logic                 clk_half;
@@ -278,7 +282,15 @@ module csa_top
   // Header bus
   logic [7:0]           hdr_take;
   logic [7:0]           hdr_waiting;
-  logic [7:0][118:0]    hdr_head;
+  logic [1:0]           pick_valid;
+  logic [1:0][1:0]      pick_port;
+  logic [1:0]           select_valid;
+  logic [1:0][1:0]      select_port;
+  logic                 hdr_select_valid;
+  logic [2:0]           hdr_select_port;
+  logic [7:0][118:0]    hdr_drive;
+  logic [2:0][118:0]    hdr_hop;
+  logic [118:0]         hdr_bus;
   logic [1:0]           enq_valid;
   logic [1:0][1:0]      enq_port;
   logic [1:0][118:0]    enq_hdr;
@@ -294,6 +306,10 @@ module csa_top
   logic                 drain_macro;
   logic [7:0]           drain_miss;
   logic [7:0][255:0]    drain_data;
+  logic [2:0][255:0]    drain_hop;
+  logic [2:0]           drain_hop_miss;
+  logic [255:0]         drain_bus;
+  logic                 drain_bus_miss;
   logic [7:0]           drain_busy;
   logic                 drain_upper;
   logic [7:0]           return_valid;
@@ -417,7 +433,9 @@ module csa_top
     .sts_retries         (sts_retries[0])
   );
 
-  csa_top_pair u_pair0 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[0]))
+  ) u_pair0 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[0]),
@@ -443,7 +461,10 @@ module csa_top
     .return_done  (return_done[0])
   );
 
-  csa_top_hdrbus u_hdrbus0 (
+  csa_top_hdrbus #(
+    .PORT         (3'd0),
+    .SELECT_DELAY (int'(SPINE_DELAY[0]))
+  ) u_hdrbus0 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -453,7 +474,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[0]),
     .take          (hdr_take[0]),
     .waiting       (hdr_waiting[0]),
-    .head          (hdr_head[0])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[0])
   );
 
   // Port 1, its SRAM pair and its header registers
@@ -523,7 +546,9 @@ module csa_top
     .sts_retries         (sts_retries[1])
   );
 
-  csa_top_pair u_pair1 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[1]))
+  ) u_pair1 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[1]),
@@ -549,7 +574,10 @@ module csa_top
     .return_done  (return_done[1])
   );
 
-  csa_top_hdrbus u_hdrbus1 (
+  csa_top_hdrbus #(
+    .PORT         (3'd1),
+    .SELECT_DELAY (int'(SPINE_DELAY[1]))
+  ) u_hdrbus1 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -559,7 +587,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[1]),
     .take          (hdr_take[1]),
     .waiting       (hdr_waiting[1]),
-    .head          (hdr_head[1])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[1])
   );
 
   // Port 2, its SRAM pair and its header registers
@@ -629,7 +659,9 @@ module csa_top
     .sts_retries         (sts_retries[2])
   );
 
-  csa_top_pair u_pair2 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[2]))
+  ) u_pair2 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[2]),
@@ -655,7 +687,10 @@ module csa_top
     .return_done  (return_done[2])
   );
 
-  csa_top_hdrbus u_hdrbus2 (
+  csa_top_hdrbus #(
+    .PORT         (3'd2),
+    .SELECT_DELAY (int'(SPINE_DELAY[2]))
+  ) u_hdrbus2 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -665,7 +700,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[2]),
     .take          (hdr_take[2]),
     .waiting       (hdr_waiting[2]),
-    .head          (hdr_head[2])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[2])
   );
 
   // Port 3, its SRAM pair and its header registers
@@ -735,7 +772,9 @@ module csa_top
     .sts_retries         (sts_retries[3])
   );
 
-  csa_top_pair u_pair3 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[3]))
+  ) u_pair3 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[3]),
@@ -761,7 +800,10 @@ module csa_top
     .return_done  (return_done[3])
   );
 
-  csa_top_hdrbus u_hdrbus3 (
+  csa_top_hdrbus #(
+    .PORT         (3'd3),
+    .SELECT_DELAY (int'(SPINE_DELAY[3]))
+  ) u_hdrbus3 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -771,7 +813,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[3]),
     .take          (hdr_take[3]),
     .waiting       (hdr_waiting[3]),
-    .head          (hdr_head[3])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[3])
   );
 
   // Port 4, its SRAM pair and its header registers
@@ -841,7 +885,9 @@ module csa_top
     .sts_retries         (sts_retries[4])
   );
 
-  csa_top_pair u_pair4 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[4]))
+  ) u_pair4 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[4]),
@@ -867,7 +913,10 @@ module csa_top
     .return_done  (return_done[4])
   );
 
-  csa_top_hdrbus u_hdrbus4 (
+  csa_top_hdrbus #(
+    .PORT         (3'd4),
+    .SELECT_DELAY (int'(SPINE_DELAY[4]))
+  ) u_hdrbus4 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -877,7 +926,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[4]),
     .take          (hdr_take[4]),
     .waiting       (hdr_waiting[4]),
-    .head          (hdr_head[4])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[4])
   );
 
   // Port 5, its SRAM pair and its header registers
@@ -947,7 +998,9 @@ module csa_top
     .sts_retries         (sts_retries[5])
   );
 
-  csa_top_pair u_pair5 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[5]))
+  ) u_pair5 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[5]),
@@ -973,7 +1026,10 @@ module csa_top
     .return_done  (return_done[5])
   );
 
-  csa_top_hdrbus u_hdrbus5 (
+  csa_top_hdrbus #(
+    .PORT         (3'd5),
+    .SELECT_DELAY (int'(SPINE_DELAY[5]))
+  ) u_hdrbus5 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -983,7 +1039,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[5]),
     .take          (hdr_take[5]),
     .waiting       (hdr_waiting[5]),
-    .head          (hdr_head[5])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[5])
   );
 
   // Port 6, its SRAM pair and its header registers
@@ -1053,7 +1111,9 @@ module csa_top
     .sts_retries         (sts_retries[6])
   );
 
-  csa_top_pair u_pair6 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[6]))
+  ) u_pair6 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[6]),
@@ -1079,7 +1139,10 @@ module csa_top
     .return_done  (return_done[6])
   );
 
-  csa_top_hdrbus u_hdrbus6 (
+  csa_top_hdrbus #(
+    .PORT         (3'd6),
+    .SELECT_DELAY (int'(SPINE_DELAY[6]))
+  ) u_hdrbus6 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -1089,7 +1152,9 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[6]),
     .take          (hdr_take[6]),
     .waiting       (hdr_waiting[6]),
-    .head          (hdr_head[6])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[6])
   );
 
   // Port 7, its SRAM pair and its header registers
@@ -1159,7 +1224,9 @@ module csa_top
     .sts_retries         (sts_retries[7])
   );
 
-  csa_top_pair u_pair7 (
+  csa_top_pair #(
+    .DRAIN_DELAY (int'(SPINE_DELAY[7]))
+  ) u_pair7 (
     .clk_half     (clk_half),
     .rst_half_n   (rst_half_n),
     .wr0_valid    (spn_up_wr0_valid[7]),
@@ -1185,7 +1252,10 @@ module csa_top
     .return_done  (return_done[7])
   );
 
-  csa_top_hdrbus u_hdrbus7 (
+  csa_top_hdrbus #(
+    .PORT         (3'd7),
+    .SELECT_DELAY (int'(SPINE_DELAY[7]))
+  ) u_hdrbus7 (
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .clk_quarter   (clk_quarter),
@@ -1195,8 +1265,64 @@ module csa_top
     .hdr_credit    (spn_dn_hcrd[7]),
     .take          (hdr_take[7]),
     .waiting       (hdr_waiting[7]),
-    .head          (hdr_head[7])
+    .select_valid  (hdr_select_valid),
+    .select_port   (hdr_select_port),
+    .bus           (hdr_drive[7])
   );
+
+  // Chain the drain reads along the spine
+  // Each column of two pairs (ports 0 and 5, 1 and 6, 2 and 7) adds its half line
+  // and registers the bus, so that only one 256-bit bus crosses any vertical cut.
+  // At most one pair drives the bus in a cycle. The pairs of ports 3 and 4 sit at
+  // the notch and join the bus there.
+  always_ff @(posedge clk_half) begin
+    drain_hop[0] <= drain_data[0] | drain_data[5];
+    drain_hop[1] <= drain_hop[0] | drain_data[1] | drain_data[6];
+    drain_hop[2] <= drain_hop[1] | drain_data[2] | drain_data[7];
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      drain_hop_miss <= 3'd0;
+    end else begin
+      drain_hop_miss[0] <= drain_miss[0] | drain_miss[5];
+      drain_hop_miss[1] <= drain_hop_miss[0] | drain_miss[1] | drain_miss[6];
+      drain_hop_miss[2] <= drain_hop_miss[1] | drain_miss[2] | drain_miss[7];
+    end
+  end
+
+  assign drain_bus = drain_hop[2] | drain_data[3] | drain_data[4];
+  assign drain_bus_miss = drain_hop_miss[2] | drain_miss[3] | drain_miss[4];
+
+  // Select one port per header bank in each half of a quarter_clk cycle
+  // Bank 0's selection goes out at the quarter_clk edge and bank 1's at the
+  // middle edge, so the two banks take turns on the one header bus.
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      hdr_select_valid <= 1'b0;
+    end else if (late_half) begin
+      hdr_select_valid <= pick_valid[0];
+    end else begin
+      hdr_select_valid <= select_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (late_half) begin
+      hdr_select_port <= {1'b0, pick_port[0]};
+    end else begin
+      hdr_select_port <= {1'b1, select_port[1]};
+    end
+  end
+
+  // Chain the header bus along the spine in the same way
+  always_ff @(posedge clk_half) begin
+    hdr_hop[0] <= hdr_drive[0] | hdr_drive[5];
+    hdr_hop[1] <= hdr_hop[0] | hdr_drive[1] | hdr_drive[6];
+    hdr_hop[2] <= hdr_hop[1] | hdr_drive[2] | hdr_drive[7];
+  end
+
+  assign hdr_bus = hdr_hop[2] | hdr_drive[3] | hdr_drive[4];
 
   // Header queues of ports 0 to 3
   csa_top_hdrq #(
@@ -1207,8 +1333,12 @@ module csa_top
     .rst_quarter_n (rst_quarter_n),
     .late_half     (late_half),
     .hdr_waiting   (hdr_waiting[3:0]),
-    .hdr_head      (hdr_head[3:0]),
     .hdr_take      (hdr_take[3:0]),
+    .pick_valid    (pick_valid[0]),
+    .pick_port     (pick_port[0]),
+    .select_valid  (select_valid[0]),
+    .select_port   (select_port[0]),
+    .hdr_bus       (hdr_bus),
     .deq_valid     (deq_valid[0]),
     .deq_port      (deq_port),
     .deq_rsp       (deq_rsp),
@@ -1228,8 +1358,12 @@ module csa_top
     .rst_quarter_n (rst_quarter_n),
     .late_half     (late_half),
     .hdr_waiting   (hdr_waiting[7:4]),
-    .hdr_head      (hdr_head[7:4]),
     .hdr_take      (hdr_take[7:4]),
+    .pick_valid    (pick_valid[1]),
+    .pick_port     (pick_port[1]),
+    .select_valid  (select_valid[1]),
+    .select_port   (select_port[1]),
+    .hdr_bus       (hdr_bus),
     .deq_valid     (deq_valid[1]),
     .deq_port      (deq_port),
     .deq_rsp       (deq_rsp),
@@ -1262,8 +1396,8 @@ module csa_top
     .drain_valid       (drain_valid),
     .drain_line        (drain_line),
     .drain_macro       (drain_macro),
-    .drain_miss        (drain_miss),
-    .drain_data        (drain_data),
+    .drain_miss        (drain_bus_miss),
+    .drain_data        (drain_bus),
     .drain_busy        (drain_busy),
     .drain_upper       (drain_upper),
     .req_credit        (req_credit),
@@ -1298,7 +1432,9 @@ module csa_top
   );
 
   // Replay link in
-  csa_top_rplrx u_rplrx (
+  csa_top_rplrx #(
+    .DRAIN_DELAY (SPINE_DELAY)
+  ) u_rplrx (
     .clk_half             (clk_half),
     .rst_half_n           (rst_half_n),
     .clk_quarter          (clk_quarter),

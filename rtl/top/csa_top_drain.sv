@@ -27,12 +27,12 @@ module csa_top_drain
   output logic [3:0]           deq_id,
   input  logic [1:0][127:0]    deq_word,
 
-  // Drain reads of the SRAM pairs
+  // Drain reads of the SRAM pairs, and the chained read bus
   output logic [7:0]           drain_valid,
   output logic [5:0]           drain_line,
   output logic                 drain_macro,
-  input  logic [7:0]           drain_miss,
-  input  logic [7:0][255:0]    drain_data,
+  input  logic                 drain_miss,
+  input  logic [255:0]         drain_data,
   output logic [7:0]           drain_busy,
   output logic                 drain_upper,
 
@@ -63,6 +63,10 @@ module csa_top_drain
   localparam int ENTRIES = TXN_DEPTH;
   localparam int EW = $clog2(ENTRIES);
   localparam int SLOTS = 1 << EW;
+
+  // Quarter cycles from reading a line to sending it, and messages held
+  localparam int READ_STAGES = 3;
+  localparam int SLOTS_Q = READ_STAGES + 1;
 
   typedef struct packed {
     logic [2:0] port;
@@ -138,25 +142,25 @@ module csa_top_drain
   logic                        grant_poison;
   logic [3:0]                  grant_queue;
 
-  // Message stages
+  // Message queue
   message_t                    incoming;
-  message_t                    first;
-  message_t                    second;
-  logic [1:0]                  first_count;
-  message_t                    last_stage;
-  logic                        last_valid;
-  logic                        last_beats;
-  logic                        last_accepts;
+  message_t [SLOTS_Q-1:0]      queue;
+  logic [2:0]                  queue_count;
+  logic [2:0]                  push_slot;
+  logic [2:0]                  issued;
+  logic [READ_STAGES-1:0]      read_valid;
+  logic [READ_STAGES-1:0]      read_data;
+  message_t                    head_message;
+  logic                        issue;
+  logic                        issue_queued;
   logic                        tx_fire;
-  logic                        from_last;
+  logic                        rewind;
   message_t                    source;
-  logic                        source_valid;
   logic                        drain_active;
   logic [2:0]                  stored_after;
   logic                        room;
 
   // Drain bus
-  logic [255:0]                drain_bus;
   logic [255:0]                bus_early;
   logic                        miss_early;
   logic                        miss_any;
@@ -235,9 +239,9 @@ module csa_top_drain
     end
   end
 
-  // Grant only while the stages can hold every message in flight
-  assign stored_after = 3'(first_count) + 3'(last_valid) + 3'(grant_valid) - 3'(tx_fire);
-  assign room = stored_after <= 3'd2;
+  // Grant only while the queue can hold every message in flight
+  assign stored_after = queue_count + 3'(grant_valid) - 3'(tx_fire);
+  assign room = stored_after <= 3'(SLOTS_Q - 1);
   assign grant_fire = pick_valid & room;
   assign spend_req = grant_fire & ~pick_rsp;
   assign spend_rsp = grant_fire & pick_rsp;
@@ -413,44 +417,55 @@ module csa_top_drain
     incoming.data = (word.kind == HK_WRITE) | (word.kind == HK_SNPRESPDATA) | (word.kind == HK_WRDATA);
   end
 
-  // Send the last stage when its line has been read without a miss
-  assign miss_any = miss_early | (|drain_miss);
-  assign tx_fire = last_valid & (~last_stage.data | (last_beats & ~miss_any));
-  assign last_accepts = (first_count != 2'd0) & (~last_valid | tx_fire);
+  // Keep granted messages in order until they leave, the oldest in slot 0
+  assign head_message = queue[0];
 
-  // Hold two messages behind the grant, then the last stage
+  // Issue one message per quarter cycle, reading its line if it has one
+  // A message granted in the previous cycle goes at once when every older one has
+  // been issued, straight from the header word that is read in the first half.
+  assign issue_queued = issued < queue_count;
+  assign issue = issue_queued | grant_valid;
+  assign source = issue_queued ? queue[issued] : incoming;
+  assign drain_active = issue & source.data;
+
+  // Send the message issued READ_STAGES cycles ago when its line came back
+  // without a miss. After a miss every message issued since is read again,
+  // starting with the one that missed, so the link order never changes.
+  assign miss_any = miss_early | drain_miss;
+  assign tx_fire = read_valid[READ_STAGES-1] & (~read_data[READ_STAGES-1] | ~miss_any);
+  assign rewind = read_valid[READ_STAGES-1] & read_data[READ_STAGES-1] & miss_any;
+
   always_ff @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
-      first_count <= 2'd0;
-      last_valid <= 1'b0;
-      last_beats <= 1'b0;
+      queue_count <= 3'd0;
+      issued <= 3'd0;
+      read_valid <= '0;
+      read_data <= '0;
     end else begin
-      first_count <= first_count + 2'(grant_valid) - 2'(last_accepts);
-      last_valid <= last_accepts | (last_valid & ~tx_fire);
-      last_beats <= from_last | last_accepts;
+      queue_count <= queue_count + 3'(grant_valid) - 3'(tx_fire);
+      if (rewind) begin
+        issued <= 3'd0;
+        read_valid <= '0;
+        read_data <= '0;
+      end else begin
+        issued <= issued + 3'(issue) - 3'(tx_fire);
+        read_valid <= {read_valid[READ_STAGES-2:0], issue};
+        read_data <= {read_data[READ_STAGES-2:0], drain_active};
+      end
     end
   end
+
+  assign push_slot = queue_count - 3'(tx_fire);
 
   always_ff @(posedge clk_quarter) begin
-    if (first_count == 2'd0 || (first_count == 2'd1 && last_accepts)) begin
-      first <= incoming;
-    end else if (last_accepts) begin
-      first <= second;
-    end
-    if (grant_valid && ((first_count == 2'd1 && !last_accepts) || (first_count == 2'd2 && last_accepts))) begin
-      second <= incoming;
-    end
-    if (last_accepts) begin
-      last_stage <= first;
+    for (int i = 0; i < SLOTS_Q; i++) begin
+      if (grant_valid && push_slot == 3'(i)) begin
+        queue[i] <= incoming;
+      end else if (tx_fire && i < SLOTS_Q - 1) begin
+        queue[i] <= queue[i + 1];
+      end
     end
   end
-
-  // Read the line of the message that goes next. After a miss the last stage
-  // reads its line again, one quarter cycle after the message behind it.
-  assign from_last = last_valid & ~last_beats;
-  assign source = from_last ? last_stage : first;
-  assign source_valid = from_last | (first_count != 2'd0);
-  assign drain_active = source_valid & source.data;
 
   always_comb begin
     drain_busy = 8'd0;
@@ -459,37 +474,34 @@ module csa_top_drain
 
   assign drain_upper = ~source.hdr.map;
 
-  // Read half 0 in the first half and half 1 in the second
+  // Launch the read of half 0 at the quarter_clk edge and of half 1 at the middle edge
   always_ff @(posedge clk_half) begin
     if (!rst_half_n) begin
       drain_valid <= 8'd0;
-    end else begin
+    end else if (late_half) begin
       drain_valid <= drain_busy;
     end
   end
 
   always_ff @(posedge clk_half) begin
-    drain_line <= source.hdr.line;
-    drain_macro <= source.hdr.map ^ late_half;
-  end
-
-  // Collect the two beats from the drain bus
-  always_comb begin
-    drain_bus = 256'd0;
-    for (int p = 0; p < 8; p++) begin
-      drain_bus = drain_bus | drain_data[p];
+    if (late_half) begin
+      drain_line <= source.hdr.line;
+      drain_macro <= source.hdr.map;
+    end else begin
+      drain_macro <= ~drain_macro;
     end
   end
 
+  // Keep half 0 from the chained read bus
   always_ff @(posedge clk_half) begin
-    bus_early <= drain_bus;
+    bus_early <= drain_data;
   end
 
   always_ff @(posedge clk_half) begin
     if (!rst_half_n) begin
       miss_early <= 1'b0;
     end else begin
-      miss_early <= |drain_miss;
+      miss_early <= drain_miss;
     end
   end
 
@@ -501,8 +513,8 @@ module csa_top_drain
       snoop_sent <= 1'b0;
     end else begin
       tx_valid <= tx_fire;
-      tx_data_valid <= tx_fire & last_stage.data;
-      snoop_sent <= tx_fire & ((last_stage.hdr.kind == HK_SNPRESP) | (last_stage.hdr.kind == HK_SNPRESPDATA));
+      tx_data_valid <= tx_fire & head_message.data;
+      snoop_sent <= tx_fire & ((head_message.hdr.kind == HK_SNPRESP) | (head_message.hdr.kind == HK_SNPRESPDATA));
     end
   end
 
@@ -512,9 +524,9 @@ module csa_top_drain
   assign rpl_tx_data_valid = tx_data_valid & rst_quarter_n;
 
   always_ff @(posedge clk_quarter) begin
-    rpl_tx_hdr <= {last_stage.port, 6'd0, last_stage.hdr.poison, 1'b0, last_stage.hdr[116:0]};
-    rpl_tx_data <= {drain_bus, bus_early};
-    snoop_sent_port <= last_stage.port;
+    rpl_tx_hdr <= {head_message.port, 6'd0, head_message.hdr.poison, 1'b0, head_message.hdr[116:0]};
+    rpl_tx_data <= {drain_data, bus_early};
+    snoop_sent_port <= head_message.port;
   end
 
   // Tell the partition at the same quarter edge
@@ -524,20 +536,20 @@ module csa_top_drain
     end else begin
       drn_valid <= 8'd0;
       if (late_half && tx_fire) begin
-        drn_valid[last_stage.port] <= 1'b1;
+        drn_valid[head_message.port] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_half) begin
-    drn_rsp <= last_stage.hdr.rsp_class;
-    drn_entry <= last_stage.hdr.entry;
-    drn_has_line <= last_stage.data;
-    drn_line <= last_stage.hdr.line;
+    drn_rsp <= head_message.hdr.rsp_class;
+    drn_entry <= head_message.hdr.entry;
+    drn_has_line <= head_message.data;
+    drn_line <= head_message.hdr.line;
   end
 
-  // Check that the stages never overflow
-  stage_overflow: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
-    !(grant_valid && first_count == 2'd2 && !last_accepts));
+  // Check that the queue never overflows
+  queue_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
+    !(grant_valid && queue_count == 3'(SLOTS_Q) && !tx_fire));
 
 endmodule

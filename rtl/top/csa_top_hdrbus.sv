@@ -1,6 +1,9 @@
 // Header holding registers of one port
 
-module csa_top_hdrbus (
+module csa_top_hdrbus #(
+  parameter logic [2:0] PORT = 3'd0,
+  parameter int         SELECT_DELAY = 0
+) (
   input  logic         clk_half,
   input  logic         rst_half_n,
   input  logic         clk_quarter,
@@ -14,8 +17,12 @@ module csa_top_hdrbus (
   // Header bus side
   input  logic         take,
   output logic         waiting,
-  output logic [118:0] head
+  input  logic         select_valid,
+  input  logic [2:0]   select_port,
+  output logic [118:0] bus
 );
+
+  localparam int STAGES = SELECT_DELAY > 0 ? SELECT_DELAY : 1;
 
   logic [118:0] slot0;
   logic [118:0] slot1;
@@ -23,6 +30,11 @@ module csa_top_hdrbus (
   logic [1:0]   read_ptr;
   logic [1:0]   read_seen;
   logic [1:0]   held;
+  logic         selected;
+  logic [STAGES-1:0] delay_hit;
+  logic [STAGES-1:0] delay_slot;
+  logic         drive;
+  logic         drive_slot;
 
   // Capture headers from the spine
   always_ff @(posedge clk_half) begin
@@ -42,10 +54,32 @@ module csa_top_hdrbus (
     end
   end
 
-  // Offer the oldest header to the bus
+  // Offer the oldest header to the queue manager
   assign held = write_ptr - read_ptr;
   assign waiting = held > {1'b0, take};
-  assign head = read_ptr[0] ? slot1 : slot0;
+
+  // Put the selected header on the chained bus after this port's delay
+  // The delay makes every port's header reach the notch in the same cycle. A port
+  // with a long delay drives after its read pointer has moved on, so it keeps the
+  // slot number from the selection. That slot cannot be written again before it is
+  // driven, because its credit takes four half_clk cycles to return and be used.
+  assign selected = select_valid && select_port == PORT;
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      delay_hit <= '0;
+    end else begin
+      delay_hit <= STAGES'({delay_hit, selected});
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    delay_slot <= STAGES'({delay_slot, read_ptr[0]});
+  end
+
+  assign drive = SELECT_DELAY == 0 ? selected : delay_hit[STAGES-1];
+  assign drive_slot = SELECT_DELAY == 0 ? read_ptr[0] : delay_slot[STAGES-1];
+  assign bus = {119{drive}} & (drive_slot ? slot1 : slot0);
 
   always_ff @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
@@ -68,7 +102,7 @@ module csa_top_hdrbus (
   end
 
   // Check that the partition never sends into full slots
-  slot_overflow: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+  slot_overflow: assert property (@(posedge clk_half) disable iff (rst_half_n !== 1'b1)
     !(hdr_valid && held == 2'd2));
 
 endmodule

@@ -10,10 +10,14 @@ module csa_top_hdrq
   input  logic                 rst_quarter_n,
   input  logic                 late_half,
 
-  // Header holding registers of the four ports
+  // Header holding registers of the four ports, and the chained header bus
   input  logic [3:0]           hdr_waiting,
-  input  logic [3:0][118:0]    hdr_head,
   output logic [3:0]           hdr_take,
+  output logic                 pick_valid,
+  output logic [1:0]           pick_port,
+  output logic                 select_valid,
+  output logic [1:0]           select_port,
+  input  logic [118:0]         hdr_bus,
 
   // Dequeue from the drain arbiter
   input  logic                 deq_valid,
@@ -36,8 +40,8 @@ module csa_top_hdrq
   logic [3:0][5:0]             rsp_tail;
   logic [3:0][63:0]            free_map;
   logic [1:0]                  rotate;
-  logic                        pick_valid;
-  logic [1:0]                  pick_port;
+  logic                        travel_valid;
+  logic [1:0]                  travel_port;
   logic                        enq_rsp;
   logic [6:0]                  enq_srcid;
   logic [3:0]                  enq_id;
@@ -63,28 +67,48 @@ module csa_top_hdrq
     end
   end
 
+  // Select the port, let its header travel the spine, then enqueue it
+  // A header reaches the notch two quarter cycles after its selection, whichever
+  // port sends it. The holding register is freed at the end of the selection cycle.
   always_ff @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
+      select_valid <= 1'b0;
+      travel_valid <= 1'b0;
       enq_valid <= 1'b0;
-      enq_port <= 2'd0;
       rotate <= 2'd0;
     end else begin
-      enq_valid <= pick_valid;
-      enq_port <= pick_port;
+      select_valid <= pick_valid;
+      travel_valid <= select_valid;
+      enq_valid <= travel_valid;
       if (pick_valid) begin
         rotate <= pick_port + 2'd1;
       end
     end
   end
 
+  always_ff @(posedge clk_quarter) begin
+    select_port <= pick_port;
+    travel_port <= select_port;
+    enq_port <= travel_port;
+  end
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      hdr_take[p] = enq_valid && enq_port == 2'(p);
+      hdr_take[p] = select_valid && select_port == 2'(p);
+    end
+  end
+
+  // Capture the header from the bus
+  // Bank 0 uses the bus in the half_clk cycle that ends at a quarter_clk edge and
+  // bank 1 in the next one, so bank 1's header is complete only for the second half
+  // of the enqueue cycle, when the SRAM is written.
+  always_ff @(posedge clk_half) begin
+    if (late_half ^ BANK) begin
+      enq_hdr <= hdr_bus;
     end
   end
 
   // Decode the enqueued header
-  assign enq_hdr = hdr_head[enq_port];
   assign enq_rsp = enq_hdr[3];
   assign enq_srcid = enq_hdr[23:17];
   assign enq_id = ordering_id(enq_srcid);
@@ -158,7 +182,7 @@ module csa_top_hdrq
   end
 
   // Check that a free word is left for every enqueue
-  free_word: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  free_word: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
     !(enq_valid && enq_free == 64'd0));
 
 endmodule

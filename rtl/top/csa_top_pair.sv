@@ -1,6 +1,8 @@
 // SRAM pair controller
 
-module csa_top_pair (
+module csa_top_pair #(
+  parameter int DRAIN_DELAY = 0
+) (
   input  logic         clk_half,
   input  logic         rst_half_n,
 
@@ -17,7 +19,7 @@ module csa_top_pair (
   output logic [255:0] rd_data0,
   output logic [255:0] rd_data1,
 
-  // Drain reads from the notch
+  // Drain reads from the notch, and this pair's part of the chained read bus
   input  logic         drain_valid,
   input  logic [5:0]   drain_line,
   input  logic         drain_macro,
@@ -32,6 +34,14 @@ module csa_top_pair (
   output logic         return_done
 );
 
+  localparam int STAGES = DRAIN_DELAY > 0 ? DRAIN_DELAY : 1;
+
+  logic [STAGES-1:0]      delay_valid;
+  logic [STAGES-1:0][5:0] delay_line;
+  logic [STAGES-1:0]      delay_macro;
+  logic         drain_here;
+  logic [5:0]   drain_word;
+  logic         drain_half;
   logic [1:0]   read_count;
   logic [5:0]   read_head;
   logic [5:0]   read_next;
@@ -53,14 +63,34 @@ module csa_top_pair (
   logic [255:0] wdata0;
   logic [255:0] wdata1;
 
+  // Delay the drain read by this pair's place on the spine
+  // Every pair then returns its data to the notch in the same half_clk cycle, so the
+  // reads of all pairs share one chained bus without colliding.
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= STAGES'({delay_valid, drain_valid});
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    delay_line <= (STAGES * 6)'({delay_line, drain_line});
+    delay_macro <= STAGES'({delay_macro, drain_macro});
+  end
+
+  assign drain_here = DRAIN_DELAY == 0 ? drain_valid : delay_valid[STAGES-1];
+  assign drain_word = DRAIN_DELAY == 0 ? drain_line : delay_line[STAGES-1];
+  assign drain_half = DRAIN_DELAY == 0 ? drain_macro : delay_macro[STAGES-1];
+
   // Arbitrate each macro
   assign read_waiting = read_count != 2'd0;
   assign read_aged = read_age == 3'd4;
-  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & (read_aged | ~(return_valid | drain_valid));
+  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & (read_aged | ~(return_valid | drain_here));
   assign return_go0 = return_valid & ~return_macro & ~wr0_valid & ~read_go;
   assign return_go1 = return_valid & return_macro & ~wr1_valid & ~read_go;
-  assign drain_go0 = drain_valid & ~drain_macro & ~wr0_valid & ~read_go & ~return_go0;
-  assign drain_go1 = drain_valid & drain_macro & ~wr1_valid & ~read_go & ~return_go1;
+  assign drain_go0 = drain_here & ~drain_half & ~wr0_valid & ~read_go & ~return_go0;
+  assign drain_go1 = drain_here & drain_half & ~wr1_valid & ~read_go & ~return_go1;
 
   // Drive macro 0
   assign ce0 = wr0_valid | read_go | return_go0 | drain_go0;
@@ -74,7 +104,7 @@ module csa_top_pair (
     end else if (return_go0) begin
       addr0 = return_line;
     end else begin
-      addr0 = drain_line;
+      addr0 = drain_word;
     end
   end
 
@@ -90,7 +120,7 @@ module csa_top_pair (
     end else if (return_go1) begin
       addr1 = return_line;
     end else begin
-      addr1 = drain_line;
+      addr1 = drain_word;
     end
   end
 
@@ -153,16 +183,16 @@ module csa_top_pair (
     end else begin
       rd_done <= read_go;
       drain_select <= {drain_go1, drain_go0};
-      drain_miss <= drain_valid & ~drain_go0 & ~drain_go1;
+      drain_miss <= drain_here & ~drain_go0 & ~drain_go1;
       return_done <= return_go0 | return_go1;
     end
   end
 
-  // Put the drained half on the drain bus
+  // Put the drained half on this pair's part of the chain
   assign drain_data = ({256{drain_select[0]}} & rd_data0) | ({256{drain_select[1]}} & rd_data1);
 
   // Check that at most two reads are outstanding
-  read_overflow: assert property (@(posedge clk_half) disable iff (!rst_half_n)
+  read_overflow: assert property (@(posedge clk_half) disable iff (rst_half_n !== 1'b1)
     !(rd_valid && read_count == 2'd2 && !read_go));
 
 endmodule

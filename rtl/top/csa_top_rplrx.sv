@@ -2,7 +2,10 @@
 
 module csa_top_rplrx
   import csa_pkg::*;
-(
+#(
+  // Half_clk cycles by which each pair delays its drain reads
+  parameter logic [7:0][2:0] DRAIN_DELAY = '0
+) (
   input  logic                 clk_half,
   input  logic                 rst_half_n,
   input  logic                 clk_quarter,
@@ -70,6 +73,11 @@ module csa_top_rplrx
   logic [2:0]    writer_next_port;
   logic          writer_next_beat;
   logic          collide;
+  logic [1:0][7:0] busy_before;
+  logic [1:0]    upper_before;
+  logic [2:0]    delay;
+  logic          busy_then;
+  logic          upper_then;
   logic          yielded;
   logic          beat_done;
   logic          activate;
@@ -165,7 +173,45 @@ module csa_top_rplrx
   assign writer_next_valid = writer_take | (writer_valid & ~writer_finish);
   assign writer_next_port = writer_take ? source_info.port : writer_info.port;
   assign writer_next_beat = ~writer_take & (writer_beat | (writer_valid & beat_done));
-  assign collide = drain_busy[writer_next_port] & (drain_upper == writer_next_beat) & ~yielded;
+
+  // Find the drain read that the beat would meet at its pair
+  // A pair performs a drain read DRAIN_DELAY half_clk cycles after the notch
+  // launched it, so the beat meets the read launched that much earlier. Half 0 of
+  // a drain slot is launched at its closing quarter_clk edge and half 1 at the
+  // middle edge after it, so even delays meet half 0 and odd ones half 1.
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      busy_before <= '0;
+    end else begin
+      busy_before <= {busy_before[0], drain_busy};
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    upper_before <= {upper_before[0], drain_upper};
+  end
+
+  assign delay = DRAIN_DELAY[writer_next_port];
+
+  always_comb begin
+    case (2'((delay + 3'd1) >> 1))
+      2'd0: begin
+        busy_then = drain_busy[writer_next_port];
+        upper_then = drain_upper;
+      end
+      2'd1: begin
+        busy_then = busy_before[0][writer_next_port];
+        upper_then = upper_before[0];
+      end
+      default: begin
+        busy_then = busy_before[1][writer_next_port];
+        upper_then = upper_before[1];
+      end
+    endcase
+  end
+
+  // Hold the beat back for that read
+  assign collide = busy_then & ((upper_then == writer_next_beat) ^ ~delay[0]) & ~yielded;
 
   always_ff @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
@@ -261,7 +307,7 @@ module csa_top_rplrx
   assign rpl_rx_snpcrd = snp_give & rst_quarter_n;
 
   // Check that the response credits bound the waiting lines
-  compdata_overflow: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  compdata_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
     !(rx_compdata && held_valid));
 
 endmodule

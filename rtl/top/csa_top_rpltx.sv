@@ -55,11 +55,13 @@ module csa_top_rpltx (
     end
   end
 
-  assign req_credit = link_up & (req_count != 4'd0);
-  assign rsp_credit = link_up & (rsp_count != 4'd0);
+  // Let a credit that has just come in be spent in the same cycle, which keeps the
+  // credit loop through the drain's four cycles within the EIB's 8 credits
+  assign req_credit = link_up & ((req_count != 4'd0) | req_given);
+  assign rsp_credit = link_up & ((rsp_count != 4'd0) | rsp_given);
 
   // Check that the link gives at most 15 credits of each class
-  credit_overflow: assert property (@(posedge clk_quarter) disable iff (!rst_quarter_n)
+  credit_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
     !(req_given && req_count == 4'd15 && !spend_req) && !(rsp_given && rsp_count == 4'd15 && !spend_rsp));
 
 endmodule
