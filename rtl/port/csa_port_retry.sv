@@ -58,7 +58,10 @@ module csa_port_retry
     .count    (store_count)
   );
 
-  assign retry_room = store_count < STORE_W'(RETRY_DEPTH);
+  // Leave one record of margin for the credit pipeline
+  // A credit leaves three cycles after this decision, and a retried request can
+  // join the store in between while PCrdGrant and DBIDResp take the RSP slots.
+  assign retry_room = store_count < STORE_W'(RETRY_DEPTH - 1);
 
   // Record the requester when its RetryAck leaves
   assign retry_valid = !store_empty & !queue_full;
