@@ -213,6 +213,13 @@ def check_pins(checker, level, design, settings, sizes):
                 span_ok = port is not None and port[2] <= x <= port[2] + sizes["csa_port"][0]
                 if not (edge_ok and span_ok):
                     faults.append(f"{name} not on the outer edge beside u_port{index}")
+            elif re.match(r"scan_(in|out)\[\d\]", name):
+                index = int(re.search(r"\[(\d)\]", name).group(1))
+                port = design["components"].get(f"u_port{index}")
+                edge_ok = on_bottom if index < 5 else on_top
+                gap_ok = port is not None and port[2] - 12.0 <= x <= port[2]
+                if not (edge_ok and gap_ok):
+                    faults.append(f"{name} not on the outer edge just left of u_port{index}")
             else:
                 notch_x = sorted(set(xs))[1]
                 notch_y = sorted(set(ys))[1]

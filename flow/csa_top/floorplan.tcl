@@ -109,11 +109,23 @@ foreach name [concat $long_arm $short_arm] {
   incr index
 }
 
-# Put the clock root, replay link, register port and test pins on the
-# notch's bottom edge, core_clk at the corner
+# Put each chain's scan pins on the outer edge, in the gap just left of its
+# partition, since chain k ends in u_portk. At the notch, the far end of
+# u_port0's chain missed the functional output budget by 205 ps.
+set index 0
+foreach name [concat $long_arm $short_arm] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set edge_y [expr {$index < 5 ? 0 : $die_height}]
+  set gap_x [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}]
+  place_pin -pin_name scan_in\[$index\] -layer M5 -location [list [expr {$gap_x - 0.5}] $edge_y] -force_to_die_boundary
+  place_pin -pin_name scan_out\[$index\] -layer M5 -location [list [expr {$gap_x + 0.5}] $edge_y] -force_to_die_boundary
+  incr index
+}
+
+# Put the clock root, replay link, register port and test control pins on
+# the notch's bottom edge, core_clk at the corner
 set notch_pins [port_bits {core_clk scan_clk test_mode scan_en core_rst_n eib_clk
-  rpl_tx_* rpl_rx_* reg_clk csr_rst_n csr_req csr_write csr_addr* csr_wdata* csr_ack csr_rdata*
-  scan_in* scan_out*}]
+  rpl_tx_* rpl_rx_* reg_clk csr_rst_n csr_req csr_write csr_addr* csr_wdata* csr_ack csr_rdata*}]
 place_pin_row $notch_pins {M3 M5} [expr {$notch_x + 0.5}] [expr {$die_width - 1.0}] $notch_y inner
 
 # Cut rows around the macros and partitions, and insert taps. Row pieces
