@@ -155,7 +155,9 @@ Pins
      - bottom edge, each pin straight below its partition pin, on the same layer
    * - ``chi5_*`` to ``chi7_*``
      - top edge, each pin straight above its partition pin
-   * - ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``, ``core_rst_n``, ``eib_clk``, ``rpl_tx_*``, ``rpl_rx_*``, ``csr_*``, ``reg_clk``, ``scan_in``, ``scan_out``
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the outer edge of partition k, in the gap just left of it, on M5, because chain k ends in ``u_portk``
+   * - ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``, ``core_rst_n``, ``eib_clk``, ``rpl_tx_*``, ``rpl_rx_*``, ``csr_*``, ``reg_clk``
      - the notch's bottom edge, in that order from the notch corner, on M3 and M5
 
 Every port gets a buffer, which the placer puts in the edge strip between the pin and the partition.
