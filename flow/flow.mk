@@ -144,3 +144,11 @@ check-floorplan-case:
 	if [ $$status -eq 1 ] && grep -q "chi_rxreqflit\[0\] on the left edge" $(PORT_LAYOUT)/check_floorplan_case.log; then \
 	  echo "check-floorplan-case: the side-edge pin was caught"; \
 	else echo "check-floorplan-case: the side-edge pin was not caught (exit $$status)"; exit 1; fi
+
+# Small pictures for the README, made from the layout pictures
+# ImageMagick shrinks them and cuts their palette, so they stay small enough to commit.
+.PHONY: readme-images
+readme-images:
+	@mkdir -p doc/images
+	convert $(TOP_LAYOUT)/3_place.png -resize 900x -colors 48 doc/images/csa_top_place.png
+	convert $(PORT_LAYOUT)/3_place.png -resize 360x -colors 48 doc/images/csa_port_place.png
