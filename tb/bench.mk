@@ -8,12 +8,12 @@ BENCH_PERIOD := 1.25
 
 .PHONY: bench bench-build
 
-bench-build: $(BENCH_DIR)/obj/Vcsa_tb
+bench-build: $(BENCH_DIR)/obj/Vtb
 
 # Build with at most three compile jobs
-$(BENCH_DIR)/obj/Vcsa_tb: $(BENCH_FILES) design.json
+$(BENCH_DIR)/obj/Vtb: $(BENCH_FILES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module csa_tb -j 3 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb -j 3 \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_FILES)
 
 # Run every test, judge each by its last line of its own output
@@ -21,7 +21,7 @@ bench: bench-build
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/Vcsa_tb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/obj/Vtb +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \

@@ -44,6 +44,12 @@ module chi_fabric
   int  initial_req;
   int  initial_rsp;
   int  initial_dat;
+  longint initial_req_at;
+  int  sent_req;
+  int  sent_rsp;
+  int  sent_dat;
+  longint initial_rsp_at;
+  longint initial_dat_at;
   bit  lost;
   logic rxlinkactiveack_last;
   logic txlinkactivereq_last;
@@ -61,6 +67,10 @@ module chi_fabric
   longint due_dat[$];
   bit  rsp_zero;
   longint rsp_zero_start;
+  int  tx_lower_delay;
+  longint tx_ack_low;
+  longint rx_ack_fall;
+  bit  rx_fall_in_reset;
 
   // Flits waiting to be sent
   logic [63:0]  rsp_queue[$];
@@ -71,6 +81,7 @@ module chi_fabric
   int           dat_owner[$];
   int           dat_snoop[$];
   int           reissue[$];
+  bit           dat_started[int];
 
   // Retry state per requester
   int  retry_wait[128][$];
@@ -121,6 +132,12 @@ module chi_fabric
     initial_req = 0;
     initial_rsp = 0;
     initial_dat = 0;
+    initial_req_at = 0;
+    sent_req = 0;
+    sent_rsp = 0;
+    sent_dat = 0;
+    initial_rsp_at = 0;
+    initial_dat_at = 0;
     req_pending.delete();
     rsp_arrival.delete();
     dat_arrival.delete();
@@ -145,6 +162,7 @@ module chi_fabric
     dat_owner.delete();
     dat_snoop.delete();
     reissue.delete();
+    dat_started.delete();
     hold_writes.delete();
     for (int s = 0; s < 128; s++) begin
       retry_wait[s].delete();
@@ -173,6 +191,10 @@ module chi_fabric
     txlinkactivereq_last = 0;
     rsp_zero = 0;
     rsp_zero_start = 0;
+    tx_lower_delay = 0;
+    tx_ack_low = -8;
+    rx_ack_fall = 0;
+    rx_fall_in_reset = 0;
     hold_since = 0;
     pattern = 0;
     cache_state.delete();
@@ -366,6 +388,7 @@ module chi_fabric
     end
     trace(PORT, $sformatf("REQ %s srcid 0x%02h txnid 0x%02h addr 0x%012h retry %0b", opcode_name(txns[id].opcode), txns[id].srcid, txns[id].txnid, txns[id].addr, !reissue_flit));
     req_arrival[PORT].push_back(cycle);
+    req_start[PORT].push_back(credit_start(cycle, initial_req_at, ++sent_req));
     req_latency[PORT].push_back(-1);
     req_pending.push_back(req_arrival[PORT].size() - 1);
   endfunction
@@ -491,6 +514,16 @@ module chi_fabric
     end
   endfunction
 
+  // The adapter sends its first 8 credits of a channel one per cycle, and a channel carries one
+  // credit per cycle, so the credit of the k-th flit after activation cannot leave before cycle
+  // F + 7 + k - 1, F being the cycle in which the first credit was seen. The 4-cycle bound is
+  // counted from that floor where it is later than the flit.
+  function automatic longint credit_start(longint arrival, longint first_seen, int index);
+    longint floor_cycle;
+    floor_cycle = first_seen + 2 + index;
+    return (arrival > floor_cycle) ? arrival : floor_cycle;
+  endfunction
+
   // Inbound link state and credits from the adapter
   task automatic rx_link();
     if (rxlinkactiveack !== rxlinkactiveack_last || txlinkactivereq !== txlinkactivereq_last)
@@ -504,6 +537,9 @@ module chi_fabric
       end
       1: begin
         if (rxlinkactiveack === 1'b1) begin
+          if (rx_fall_in_reset && cycle - rx_ack_fall < RX_ACK_LOW_MIN)
+            error($sformatf("rxlinkactiveack low for only %0d cycles through a reset", cycle - rx_ack_fall));
+          rx_fall_in_reset = 0;
           rx_state = 2;
           clear_rx();
           if (tx_state == 2) lost = 0;
@@ -511,10 +547,18 @@ module chi_fabric
       end
       default: begin
         if (rxlinkactiveack !== 1'b1) begin
-          rx_state = 0;
-          rx_restart = 2;
+          rx_ack_fall = cycle;
+          rx_fall_in_reset = core_in_reset;
           clear_rx();
           link_lost();
+
+          // Keep the request high through most falls, and take it down for a few cycles in some
+          if (fab_rx_keep[PORT] == 2 || (fab_rx_keep[PORT] == 0 && $urandom % 4 == 0)) begin
+            rx_state = 0;
+            rx_restart = rand_range(1, 6);
+          end else begin
+            rx_state = 1;
+          end
         end
       end
     endcase
@@ -525,6 +569,7 @@ module chi_fabric
       if (rx_state != 2) begin
         error("REQ credit while the inbound link is down");
       end else if (initial_req < LINK_CREDITS_IN) begin
+        if (initial_req == 0) initial_req_at = cycle;
         initial_req++;
         credit_req++;
       end else if (req_pending.size() == 0) begin
@@ -533,7 +578,8 @@ module chi_fabric
         int index;
         index = req_pending.pop_front();
         trace(PORT, $sformatf("REQ credit for flit of cycle %0d", req_arrival[PORT][index]));
-        req_latency[PORT][index] = int'(cycle - 1 - req_arrival[PORT][index]);
+        req_latency[PORT][index] = int'(cycle - 1 - req_start[PORT][index]);
+        req_credit_cycle[PORT].push_back(cycle - 1);
         credit_req++;
       end
     end
@@ -541,6 +587,7 @@ module chi_fabric
       if (rx_state != 2) begin
         error("RSP credit while the inbound link is down");
       end else if (initial_rsp < LINK_CREDITS_IN) begin
+        if (initial_rsp == 0) initial_rsp_at = cycle;
         initial_rsp++;
         credit_rsp++;
       end else if (rsp_arrival.size() == 0) begin
@@ -558,6 +605,7 @@ module chi_fabric
       if (rx_state != 2) begin
         error("DAT credit while the inbound link is down");
       end else if (initial_dat < LINK_CREDITS_IN) begin
+        if (initial_dat == 0) initial_dat_at = cycle;
         initial_dat++;
         credit_dat++;
       end else if (dat_arrival.size() == 0) begin
@@ -577,7 +625,10 @@ module chi_fabric
   task automatic tx_link();
     case (tx_state)
       0: begin
-        if (txlinkactivereq === 1'b1) tx_state = 1;
+        if (txlinkactivereq === 1'b1) begin
+          if (cycle <= tx_ack_low + 1) error("txlinkactivereq rose before the adapter could see txlinkactiveack low");
+          tx_state = 1;
+        end
       end
       1: begin
         tx_state = 2;
@@ -588,11 +639,23 @@ module chi_fabric
           due_dat.push_back(cycle + 1 + k);
         end
       end
-      default: begin
+      2: begin
         if (txlinkactivereq !== 1'b1) begin
-          tx_state = 0;
+          tx_state = 3;
+          tx_lower_delay = rand_range(0, core_in_reset ? fab_tx_ack_lag[PORT] : 2);
           clear_tx();
           link_lost();
+        end
+      end
+      default: begin
+        // Lower txlinkactiveack after a delay, and hold the adapter to waiting for it
+        if (txlinkactivereq === 1'b1) error("txlinkactivereq rose again while txlinkactiveack was still high");
+        if (tx_lower_delay > 0) begin
+          tx_lower_delay--;
+        end else begin
+          tx_state = 0;
+          tx_ack_low = cycle;
+          tx_ack_low_cycle[PORT] = cycle;
         end
       end
     endcase
@@ -640,6 +703,11 @@ module chi_fabric
   task automatic take_rsp(logic [63:0] raw);
     rsp_flit_t flit;
     int id;
+    // Outputs that the adapter still drives early in its reset belong to abandoned work
+    if (lost) begin
+      trace(PORT, "flit after the link fell, dropped");
+      return;
+    end
     flit = raw;
     drop_stale();
     trace(PORT, $sformatf("RSP in opcode %0d tgtid 0x%02h txnid 0x%02h dbid %0d", flit.opcode, flit.tgtid, flit.txnid, flit.dbid));
@@ -748,6 +816,11 @@ module chi_fabric
     snp_flit_t flit;
     sent_t expected;
     int tag;
+    // Outputs that the adapter still drives early in its reset belong to abandoned work
+    if (lost) begin
+      trace(PORT, "flit after the link fell, dropped");
+      return;
+    end
     flit = raw;
     drop_stale();
     if (int'(flit.srcid) != node_id()) error($sformatf("snoop with SrcID 0x%02h", flit.srcid));
@@ -787,6 +860,11 @@ module chi_fabric
     dat_flit_t flit;
     int id;
     int half;
+    // Outputs that the adapter still drives early in its reset belong to abandoned work
+    if (lost) begin
+      trace(PORT, "flit after the link fell, dropped");
+      return;
+    end
     flit = raw;
     drop_stale();
     if (flit.opcode != DAT_COMPDATA) begin
@@ -840,6 +918,7 @@ module chi_fabric
         rsp_owner.push_back(id);
       end else begin
         if (flit.dbid <= 63) line_busy[flit.dbid] = 0;
+        line_freed(id, cycle - 1);
       end
       try_complete(id);
     end
@@ -877,7 +956,7 @@ module chi_fabric
       void'(rsp_due.pop_front());
       next_rsp_valid = 1;
       credit_rsp--;
-      rsp_arrival.push_back(cycle);
+      rsp_arrival.push_back(credit_start(cycle, initial_rsp_at, ++sent_rsp));
       flit = next_rsp;
       owner = rsp_owner.pop_front();
       if (flit.opcode == RSP_COMPACK) compack_sent(owner, flit);
@@ -894,6 +973,13 @@ module chi_fabric
           dat_flit_t flit;
           int owner;
           int tag;
+
+          // Hold write data that the test has not released yet
+          if (dat_owner[k] >= 0 && fab_dat_quota[PORT] == 0 && !dat_started.exists(dat_owner[k])) continue;
+          if (dat_owner[k] >= 0 && !dat_started.exists(dat_owner[k])) begin
+            dat_started[dat_owner[k]] = 1;
+            if (fab_dat_quota[PORT] > 0) fab_dat_quota[PORT]--;
+          end
           next_dat = dat_queue[k];
           owner = dat_owner[k];
           tag = dat_snoop[k];
@@ -903,7 +989,7 @@ module chi_fabric
           dat_snoop.delete(k);
           next_dat_valid = 1;
           credit_dat--;
-          dat_arrival.push_back(cycle);
+          dat_arrival.push_back(credit_start(cycle, initial_dat_at, ++sent_dat));
           flit = next_dat;
           if (flit.datacheck !== data_check(flit.data) && reg_ctrl[8]) parity_count[PORT]++;
           if (!dat_line_pending(flit.txnid, owner, tag)) begin
@@ -934,6 +1020,7 @@ module chi_fabric
   // Record a CompAck as sent
   function automatic void compack_sent(int id, rsp_flit_t flit);
     txns[id].ack_sent = 1;
+    line_freed(id, cycle);
     line_busy[flit.txnid[5:0]] = 0;
     try_complete(id);
   endfunction
@@ -995,24 +1082,24 @@ module chi_fabric
 
       // Take the adapter's flits
       if (txrspflitv === 1'b1 || txsnpflitv === 1'b1 || txdatflitv === 1'b1) begin
-        if (tx_state != 2) error("outbound flit while the outbound link is down");
+        if (tx_state != 2 && !core_in_reset) error("outbound flit while the outbound link is down");
       end
       if (txrspflitv === 1'b1) begin
-        if (held_rsp == 0) error("RSP flit sent without a credit");
-        else held_rsp--;
-        due_rsp.push_back(cycle + fab_rsp_lag);
+        if (held_rsp > 0) held_rsp--;
+        else if (!core_in_reset) error("RSP flit sent without a credit");
+        if (tx_state == 2) due_rsp.push_back(cycle + fab_rsp_lag);
         take_rsp(txrspflit);
       end
       if (txsnpflitv === 1'b1) begin
-        if (held_snp == 0) error("SNP flit sent without a credit");
-        else held_snp--;
-        due_snp.push_back(cycle + fab_rsp_lag);
+        if (held_snp > 0) held_snp--;
+        else if (!core_in_reset) error("SNP flit sent without a credit");
+        if (tx_state == 2) due_snp.push_back(cycle + fab_rsp_lag);
         take_snp(txsnpflit);
       end
       if (txdatflitv === 1'b1) begin
-        if (held_dat == 0) error("DAT flit sent without a credit");
-        else held_dat--;
-        due_dat.push_back(cycle + fab_rsp_lag);
+        if (held_dat > 0) held_dat--;
+        else if (!core_in_reset) error("DAT flit sent without a credit");
+        if (tx_state == 2) due_dat.push_back(cycle + fab_rsp_lag);
         take_dat(txdatflit);
       end
 

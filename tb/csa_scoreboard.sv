@@ -14,6 +14,14 @@ package csa_scoreboard;
   bit     finished = 0;
   int     debug_port = -1;
 
+  // Reset of the adapter as the testbench applies it
+  bit      core_in_reset = 0;
+  longint  reset_first_cycle = 0;
+  realtime reset_first_ns = 0;
+  longint  tx_ack_low_cycle[PORTS];
+  longint  rpl_ack_low_cycle = 0;
+  longint  abandon_cycles[PORTS][$];
+
   // Transactions
   txn_t     txns[MAX_TXNS];
   int       txn_count = 0;
@@ -43,7 +51,10 @@ package csa_scoreboard;
   // Credit return figures
   int     credit_worst = 0;
   int     credit_samples = 0;
+  int     retry_waiting_worst = 0;
   longint req_arrival[PORTS][$];
+  longint req_start[PORTS][$];
+  longint req_credit_cycle[PORTS][$];
   int     req_latency[PORTS][$];
 
   // PCrdGrant figures
@@ -72,6 +83,9 @@ package csa_scoreboard;
   int fab_max_outstanding[PORTS];
   int fab_ack_delay = 1;
   bit fab_bad_snoop_parity[PORTS];
+  int fab_tx_ack_lag[PORTS];
+  int fab_rx_keep[PORTS];
+  int fab_dat_quota[PORTS];
 
   // Home controls
   bit home_link_on = 0;
@@ -84,6 +98,10 @@ package csa_scoreboard;
   int home_snoop_port[$];
   int home_snoop_opcode[$];
   bit home_ack_snoop = 0;
+  bit home_hold_answers = 0;
+  int home_req_release = 0;
+  bit home_hold_compdata[PORTS];
+  int home_compdata_release[PORTS];
 
   // Reporting
   function automatic longint now_cycle();
@@ -114,6 +132,12 @@ package csa_scoreboard;
       fab_max_outstanding[p] = 48;
       live_count[p] = 0;
       fab_bad_snoop_parity[p] = 0;
+      fab_tx_ack_lag[p] = 2;
+      fab_rx_keep[p] = 0;
+      fab_dat_quota[p] = -1;
+      home_hold_compdata[p] = 0;
+      home_compdata_release[p] = 0;
+      tx_ack_low_cycle[p] = 0;
     end
     for (int t = 0; t < 256; t++) snoops[t].active = 0;
   endfunction
@@ -176,10 +200,12 @@ package csa_scoreboard;
           !(txns[id].fabric_done && txns[id].home_done)) begin
         if (!txns[id].fabric_done) live_count[port]--;
         txns[id].abandoned = 1;
+        line_freed(id, now_cycle());
         close_if_done(id);
       end
     end
     port_epoch[port]++;
+    abandon_cycles[port].push_back(now_cycle());
     home_dat[port].delete();
     home_rsp[port].delete();
     home_snp[port].delete();
@@ -214,6 +240,35 @@ package csa_scoreboard;
   function automatic void home_complete(int id);
     txns[id].home_done = 1;
     close_if_done(id);
+  endfunction
+
+  // Buffer lines held by requests, for the PCrdGrant proviso
+  function automatic bit needs_line(int id);
+    if (txns[id].cls == CLS_DATALESS) return txns[id].expcompack;
+    return 1;
+  endfunction
+
+  function automatic void line_freed(int id, longint cycle);
+    if (txns[id].line_free == 0) txns[id].line_free = cycle;
+  endfunction
+
+  // Holding intervals of one port: from acceptance, or from the grant of a resent request
+  function automatic void line_intervals(int port, ref longint from_cycle[$], ref longint to_cycle[$]);
+    from_cycle.delete();
+    to_cycle.delete();
+    for (int id = 0; id < txn_count; id++) begin
+      if (txns[id].port != port || txns[id].attempt < 0 || !needs_line(id)) continue;
+      if (attempts[port][txns[id].attempt].retried) continue;
+      from_cycle.push_back(attempts[port][txns[id].attempt].reissue ? txns[id].grant_cycle : attempts[port][txns[id].attempt].cycle);
+      to_cycle.push_back((txns[id].line_free == 0) ? 64'h7FFF_FFFF_FFFF_FFFF : txns[id].line_free);
+    end
+  endfunction
+
+  function automatic int lines_held(longint at, ref longint from_cycle[$], ref longint to_cycle[$]);
+    int count;
+    count = 0;
+    foreach (from_cycle[k]) if (from_cycle[k] <= at && to_cycle[k] > at) count++;
+    return count;
   endfunction
 
   // Quiet when every issued transaction has finished
@@ -281,40 +336,152 @@ package csa_scoreboard;
         last_line[line_key] = a.dep_seq;
         last_id[order_key] = a.dep_seq;
       end
+      check_entries(p);
     end
+  endfunction
+
+  // Table entries, generations and tags as the request headers show them. An entry changes its
+  // generation at each reuse, holds one request from acceptance until its header leaves, and a
+  // tag names the youngest older request of the same line that is still open.
+  function automatic void check_entries(int port);
+    int  last_user[int];
+    int  open_line[logic [42:0]];
+    int  epoch;
+    epoch = -1;
+    foreach (attempts[port][k]) begin
+      attempt_t a;
+      int id;
+      int entry;
+      logic [42:0] line_key;
+      a = attempts[port][k];
+      id = a.id;
+      if (a.epoch != epoch) begin
+        last_user.delete();
+        open_line.delete();
+        epoch = a.epoch;
+      end
+      if (a.retried || !a.departed) continue;
+      entry = txns[id].hdr_entry;
+      line_key = {txns[id].ns, txns[id].addr[47:6]};
+
+      // Reuse of an entry
+      if (last_user.exists(entry)) begin
+        int older;
+        older = last_user[entry];
+        if (txns[older].hdr_gen == txns[id].hdr_gen)
+          fail($sformatf("port %0d entry %0d reused with the same generation %0d: %s", port, entry, txns[id].hdr_gen, txn_text(id)));
+        if (txns[older].depart_at > a.cycle)
+          fail($sformatf("port %0d entry %0d taken at cycle %0d while its request left only at %0d: %s",
+                         port, entry, a.cycle, txns[older].depart_at, txn_text(id)));
+      end
+      last_user[entry] = id;
+
+      // Tag against the youngest older request of the same line
+      if (open_line.exists(line_key)) begin
+        int older;
+        older = open_line[line_key];
+        if (txns[older].depart_at > a.cycle + 8) begin
+          if (!txns[id].hdr_tag_valid || txns[id].hdr_tag_entry != txns[older].hdr_entry || txns[id].hdr_tag_gen != txns[older].hdr_gen)
+            fail($sformatf("port %0d request tagged %0b entry %0d gen %0d, the older request of its line is entry %0d gen %0d: %s",
+                           port, txns[id].hdr_tag_valid, txns[id].hdr_tag_entry, txns[id].hdr_tag_gen,
+                           txns[older].hdr_entry, txns[older].hdr_gen, txn_text(id)));
+        end else if (txns[older].depart_at + 8 < a.cycle && txns[id].hdr_tag_valid) begin
+          fail($sformatf("port %0d request tagged with entry %0d although no older request of its line was open: %s",
+                         port, txns[id].hdr_tag_entry, txn_text(id)));
+        end
+      end else if (txns[id].hdr_tag_valid) begin
+        fail($sformatf("port %0d request tagged with entry %0d without an older request of its line: %s", port, txns[id].hdr_tag_entry, txn_text(id)));
+      end
+      open_line[line_key] = id;
+    end
+  endfunction
+
+  // Last cycle before a given one in which the fabric of a port abandoned its transactions
+  function automatic longint abandon_before(int port, longint at);
+    longint last;
+    last = -1;
+    foreach (abandon_cycles[port][k]) if (abandon_cycles[port][k] <= at) last = abandon_cycles[port][k];
+    return last;
   endfunction
 
   // Whether the port's P-credit queue was full when a flit arrived
   function automatic bit pcredit_full(int port, longint arrival);
     int waiting;
+    longint since;
+    since = abandon_before(port, arrival);
     waiting = 0;
-    foreach (attempts[port][k]) if (attempts[port][k].retried && attempts[port][k].cycle < arrival) waiting++;
-    foreach (grant_cycle[port][k]) if (grant_cycle[port][k] < arrival) waiting--;
+    foreach (attempts[port][k])
+      if (attempts[port][k].retried && attempts[port][k].cycle < arrival && attempts[port][k].cycle > since) waiting++;
+    foreach (grant_cycle[port][k]) if (grant_cycle[port][k] < arrival && grant_cycle[port][k] > since) waiting--;
     return waiting >= PCREDIT_DEPTH;
   endfunction
 
-  // Worst REQ credit return, leaving out flits that met a full RetryAck store
+  // Worst REQ credit return. The bound holds for a retry burst of up to 32 requests that starts
+  // with an empty RetryAck store, so flits after the 32nd retried request of a burst are left out,
+  // and so are flits that met a full P-credit queue.
   function automatic void finish_req_credits();
     for (int p = 0; p < PORTS; p++) begin
       longint retried_from[$];
       longint retried_to[$];
+      longint burst_start[$];
+      longint burst_end[$];
+      int     burst_first[$];
       foreach (attempts[p][k]) begin
         if (attempts[p][k].retried) begin
           retried_from.push_back(attempts[p][k].cycle);
           retried_to.push_back(attempts[p][k].retry_cycle);
         end
       end
-      foreach (req_arrival[p][k]) begin
-        int held;
-        held = 0;
+
+      // Join records that wait at the same time into bursts; attempts are in arrival order
+      foreach (retried_from[j]) begin
+        if (burst_end.size() > 0 && retried_from[j] < burst_end[$]) begin
+          if (retried_to[j] > burst_end[$]) burst_end[$] = retried_to[j];
+        end else begin
+          burst_start.push_back(retried_from[j]);
+          burst_end.push_back(retried_to[j]);
+          burst_first.push_back(j);
+        end
+      end
+
+      // Records waiting at once, against the 24 of the store
+      foreach (retried_from[j]) begin
+        int waiting;
+        waiting = 0;
+        foreach (retried_from[i]) if (retried_from[i] <= retried_from[j] && retried_to[i] > retried_from[j]) waiting++;
+        if (waiting > retry_waiting_worst) retry_waiting_worst = waiting;
+        if (waiting > RETRY_RECORDS)
+          fail($sformatf("port %0d has %0d retried requests waiting for RetryAck at cycle %0d, the store holds %0d",
+                         p, waiting, retried_from[j], RETRY_RECORDS));
+      end
+
+      // No REQ credit while 16 records wait. A record counts from two cycles after its flit, and
+      // until the cycle in which its RetryAck leaves.
+      foreach (req_credit_cycle[p][c]) begin
+        int waiting;
+        waiting = 0;
         foreach (retried_from[j])
-          if (retried_from[j] < req_arrival[p][k] && retried_to[j] >= req_arrival[p][k]) held++;
-        if (held >= RETRY_DEPTH) continue;
+          if (retried_from[j] + 2 <= req_credit_cycle[p][c] && retried_to[j] > req_credit_cycle[p][c]) waiting++;
+        if (waiting > RETRY_CREDIT_LIMIT)
+          fail($sformatf("port %0d returned a REQ credit at cycle %0d with %0d retried requests waiting for RetryAck",
+                         p, req_credit_cycle[p][c], waiting));
+      end
+
+      foreach (req_arrival[p][k]) begin
+        int in_burst;
+        in_burst = 0;
+        foreach (burst_start[b]) begin
+          if (burst_start[b] <= req_arrival[p][k] && burst_end[b] >= req_arrival[p][k]) begin
+            foreach (retried_from[j]) if (j >= burst_first[b] && retried_from[j] <= req_arrival[p][k]) in_burst++;
+          end
+        end
+        if (in_burst > RETRY_BURST) continue;
         if (pcredit_full(p, req_arrival[p][k])) continue;
         credit_samples++;
         if (req_latency[p][k] > credit_worst) credit_worst = req_latency[p][k];
         if (req_latency[p][k] > CREDIT_RETURN_LIMIT)
-          fail($sformatf("port %0d REQ credit returned %0d cycles after its flit (cycle %0d)", p, req_latency[p][k], req_arrival[p][k]));
+          fail($sformatf("port %0d REQ credit returned %0d cycles after its flit (cycle %0d, %0d retried in its burst)",
+                         p, req_latency[p][k], req_arrival[p][k], in_burst));
       end
     end
   endfunction
@@ -328,20 +495,33 @@ package csa_scoreboard;
       int d;
       int g;
       int waiting;
+      int x;
       longint pending[$];
+      longint line_from[$];
+      longint line_to[$];
+      line_intervals(p, line_from, line_to);
       retry_arrival[p].sort();
       r = 0;
       d = 0;
       g = 0;
       waiting = 0;
+      x = 0;
       while (g < grant_cycle[p].size()) begin
         longint t_r;
         longint t_d;
         longint t_g;
+        longint t_x;
         t_r = (r < retry_arrival[p].size()) ? retry_arrival[p][r] : 64'h7FFF_FFFF_FFFF_FFFF;
         t_d = (d < depart_cycle[p].size()) ? depart_cycle[p][d] : 64'h7FFF_FFFF_FFFF_FFFF;
         t_g = grant_cycle[p][g];
-        if (t_r <= t_d && t_r <= t_g) begin
+        t_x = (x < abandon_cycles[p].size()) ? abandon_cycles[p][x] : 64'h7FFF_FFFF_FFFF_FFFF;
+
+        // A reset of the adapter voids every retried requester and freed entry
+        if (t_x <= t_r && t_x <= t_d && t_x <= t_g) begin
+          waiting = 0;
+          pending.delete();
+          x++;
+        end else if (t_r <= t_d && t_r <= t_g) begin
           waiting++;
           r++;
         end else if (t_d <= t_g) begin
@@ -353,7 +533,11 @@ package csa_scoreboard;
             longint t_free;
             bit starved;
             t_free = pending.pop_front();
+
+            // The bound holds only while a line is free for the retried request
             starved = 0;
+            for (longint t = t_free; t <= t_g && !starved && t_g - t_free > PCRDGRANT_LIMIT; t++)
+              if (lines_held(t, line_from, line_to) >= REQUEST_LINES) starved = 1;
             foreach (rsp_zero_from[p][z])
               if (rsp_zero_from[p][z] <= t_g && rsp_zero_to[p][z] >= t_free) starved = 1;
             if (!starved) begin

@@ -20,6 +20,18 @@ package csa_tb_pkg;
   localparam int CSR_ACK_MAX = 16;
   localparam int PCREDIT_DEPTH = 64;
 
+  // Reset and link figures of the interface
+  localparam int RESET_QUIET_CYCLES = 5;
+  localparam int RPL_QUIET_CYCLES = 16;
+  localparam int RX_ACK_LOW_MIN = 27;
+  localparam int CSR_ACK_LATE = 3;
+
+  // RetryAck store and buffer lines
+  localparam int RETRY_RECORDS = 24;
+  localparam int RETRY_CREDIT_LIMIT = 16;
+  localparam int RETRY_BURST = 32;
+  localparam int REQUEST_LINES = 60;
+
   // Figure limits of the specification
   localparam int CREDIT_RETURN_LIMIT = 4;
   localparam int PCRDGRANT_LIMIT = 6;
@@ -99,6 +111,13 @@ package csa_tb_pkg;
     longint      depart_at;
     longint      answer_at;
     longint      done_cycle;
+    longint      line_free;
+    // request header as it left
+    int          hdr_entry;
+    bit          hdr_gen;
+    bit          hdr_tag_valid;
+    int          hdr_tag_entry;
+    bit          hdr_tag_gen;
   } txn_t;
 
   // One REQ flit sent

@@ -37,6 +37,9 @@ module eib_home
   // Inbound replay link, home to adapter
   int  rx_state;
   int  rx_restart;
+  int  tx_lower_delay;
+  longint edges;
+  longint tx_ack_low_edge;
   int  rsp_credits;
   int  snp_credits[PORTS];
   bit  lost;
@@ -120,6 +123,8 @@ module eib_home
     due_rsp.delete();
     rx_state = 0;
     rx_restart = 0;
+    tx_lower_delay = 0;
+    tx_ack_low_edge = -4;
     rsp_credits = 0;
     for (int p = 0; p < PORTS; p++) snp_credits[p] = 0;
     lost = 0;
@@ -138,6 +143,7 @@ module eib_home
     rpl_rx_data = '0;
     enabled = 0;
     cycle = 0;
+    edges = 0;
     mem.delete();
     sharers.delete();
     owner.delete();
@@ -334,7 +340,7 @@ module eib_home
   function automatic void schedule();
     bit blocked[logic [41:0]];
     int k;
-    k = 0;
+    k = home_hold_answers ? pending.size() : 0;
     while (k < pending.size()) begin
       int id;
       logic [41:0] line_addr;
@@ -452,9 +458,17 @@ module eib_home
     end
     txns[id].departed = 1;
     txns[id].depart_at = cycle - 4;
+    if (data_valid) line_freed(id, cycle - 4);
     txns[id].home_line = header.line;
     attempts[port][txns[id].attempt].departed = 1;
     attempts[port][txns[id].attempt].dep_seq = dep_count[port]++;
+    txns[id].hdr_entry = header.entry;
+    txns[id].hdr_gen = header.gen;
+    txns[id].hdr_tag_valid = header.tag_valid;
+    txns[id].hdr_tag_entry = header.tag_entry;
+    txns[id].hdr_tag_gen = header.tag_gen;
+    if (int'(header.entry) >= TXN_DEPTH || (header.tag_valid && int'(header.tag_entry) >= TXN_DEPTH))
+      error($sformatf("header names entry %0d, tag entry %0d of a table of %0d: %s", header.entry, header.tag_entry, TXN_DEPTH, txn_text(id)));
     depart_cycle[port].push_back(cycle - 4);
     if (data_valid) drain_depart.push_back(cycle - 4);
     pending.push_back(id);
@@ -530,6 +544,7 @@ module eib_home
           end
           write_data.delete(id);
           busy.delete(line_addr);
+          line_freed(id, cycle - 4);
           home_complete(id);
         end
       end
@@ -549,11 +564,12 @@ module eib_home
     if (data_valid) error("byte enables with rpl_tx_data_valid");
     if (int'(mask.srcid) != txns[id].srcid || int'(mask.line) != txns[id].home_line || port != txns[id].port || !mask.rsp_class || mask.rsvd != 0)
       error($sformatf("byte-enable word srcid 0x%02h line %0d port %0d for %s", mask.srcid, mask.line, port, txn_text(id)));
-    if (mask.be !== txns[id].be) error($sformatf("byte enables 0x%016h, the requester sent 0x%016h", mask.be, txns[id].be));
+    if (mask.be !== txns[id].be) error($sformatf("byte enables 0x%016h, the requester sent 0x%016h: %s", mask.be, txns[id].be, txn_text(id)));
     line_addr = txns[id].addr[47:6];
     mem[line_addr] = merge_line(mem_line(line_addr), write_data[id], mask.be);
     ref_write(txns[id].addr, txns[id].data, txns[id].be);
     write_data.delete(id);
+    line_freed(id, cycle - 4);
     await_data.delete(line_key(port, txns[id].home_line));
     busy.delete(line_addr);
     message = reply(id, NK_COMP);
@@ -572,6 +588,13 @@ module eib_home
     header = raw.hdr;
     port = raw.port;
     if (tx_state != 2) error("rpl_tx_valid while the outbound replay link is down");
+
+    // Drop what the adapter still sends after core_clk sampled its reset; the requesters have
+    // abandoned it, and the home abandons the rest when the replay link falls
+    if (core_in_reset) begin
+      trace(9, "home: message during a reset of the adapter dropped");
+      return;
+    end
     if (^rpl_tx_hdr === 1'bx) begin
       error("rpl_tx_hdr has unknown bits");
       return;
@@ -606,16 +629,22 @@ module eib_home
   // Outbound link of the adapter
   task automatic tx_link();
     case (tx_state)
-      0: if (rpl_tx_linkactivereq === 1'b1) tx_state = 1;
+      0: begin
+        if (rpl_tx_linkactivereq === 1'b1) begin
+          if (edges <= tx_ack_low_edge + 1) error("rpl_tx_linkactivereq rose before the adapter could see rpl_tx_linkactiveack low");
+          tx_state = 1;
+        end
+      end
       1: begin
         tx_state = 2;
         if (rx_state == 2) lost = 0;
         for (int k = 0; k < RPL_REQ_GIVE; k++) due_req.push_back(cycle + 4 + 4 * k);
         for (int k = 0; k < RPL_RSP_GIVE; k++) due_rsp.push_back(cycle + 4 + 4 * k);
       end
-      default: begin
+      2: begin
         if (rpl_tx_linkactivereq !== 1'b1) begin
-          tx_state = 0;
+          tx_state = 3;
+          tx_lower_delay = rand_range(0, 3);
           held_req = 0;
           held_rsp = 0;
           due_req.delete();
@@ -623,12 +652,27 @@ module eib_home
           link_lost();
         end
       end
+      default: begin
+        // Lower the acknowledge a few edges late, and hold the adapter to waiting for it
+        if (rpl_tx_linkactivereq === 1'b1) error("rpl_tx_linkactivereq rose again while rpl_tx_linkactiveack was still high");
+        if (tx_lower_delay > 0) begin
+          tx_lower_delay--;
+        end else begin
+          tx_state = 0;
+          tx_ack_low_edge = edges;
+          rpl_ack_low_cycle = cycle;
+        end
+      end
     endcase
     next_tx_ack = (tx_state != 0);
     next_req_credit = 0;
     next_rsp_credit = 0;
     if (tx_state == 2) begin
-      if (!home_hold_req_credits && !(home_hold_while_snoop && directed_left > 0) && owed_req > 0) begin
+      if (owed_req > 0 && !home_hold_req_credits && !(home_hold_while_snoop && directed_left > 0)) begin
+        owed_req--;
+        due_req.push_back(cycle);
+      end else if (owed_req > 0 && home_req_release > 0) begin
+        home_req_release--;
         owed_req--;
         due_req.push_back(cycle);
       end
@@ -662,9 +706,15 @@ module eib_home
       end
       default: begin
         if (rpl_rx_linkactiveack !== 1'b1) begin
-          rx_state = 0;
-          rx_restart = 2;
           link_lost();
+
+          // Keep the request high through most falls
+          if ($urandom % 4 == 0) begin
+            rx_state = 0;
+            rx_restart = 2;
+          end else begin
+            rx_state = 1;
+          end
         end
       end
     endcase
@@ -699,9 +749,11 @@ module eib_home
       int slot;
       slot = (snp_turn + turn) % (3 * PORTS);
       if (slot < 2 * PORTS) begin
+        if (slot % 2 == 1 && home_hold_compdata[slot / 2] && home_compdata_release[slot / 2] == 0) continue;
         if (out_hdr[slot].size() > 0 && rsp_credits > 0) begin
           ntf_t message;
           int id;
+          if (slot % 2 == 1 && home_hold_compdata[slot / 2]) home_compdata_release[slot / 2]--;
           message = out_hdr[slot].pop_front();
           id = out_id[slot].pop_front();
           next_data = out_data[slot].pop_front();
@@ -779,6 +831,7 @@ module eib_home
 
   always @(posedge eib_clk) begin
     cycle = now_cycle();
+    edges++;
     if (!checks_on) begin
       if (enabled) begin
         enabled = 0;

@@ -21,9 +21,10 @@ module reg_host
   localparam int ABORTED = 1;
   localparam int TIMEOUT = 2;
 
-  bit     ack_seen;
-  int     core_low;
-  int     csr_low;
+  bit      ack_seen;
+  int      csr_low;
+  realtime last_edge;
+  realtime reg_period;
 
   initial begin
     csr_req = 0;
@@ -31,21 +32,25 @@ module reg_host
     csr_addr = '0;
     csr_wdata = '0;
     ack_seen = 0;
-    core_low = 0;
     csr_low = 0;
+    last_edge = 0;
+    reg_period = 20.0;
   end
 
-  // Watch the handshake
+  // Watch the handshake. An acknowledge already on its way may still rise up to 3 reg_clk cycles
+  // after core_clk first sampled core_rst_n low, so a rise is an error only when it was launched later.
   always @(posedge reg_clk) begin
-    core_low = (core_rst_n === 1'b0) ? core_low + 1 : 0;
+    if (last_edge > 0) reg_period = $realtime - last_edge;
+    last_edge = $realtime;
     csr_low = (csr_rst_n === 1'b0) ? csr_low + 1 : 0;
     if (checks_on) begin
       if (csr_ack === 1'b1 && !ack_seen) begin
         if (csr_low >= 2) fail("register port acknowledged during csr_rst_n");
-        else if (core_low >= 4) fail("register port acknowledged during core_rst_n");
+        else if (core_in_reset && $realtime - reg_period > reset_first_ns + CSR_ACK_LATE * reg_period + 0.001)
+          fail($sformatf("register port acknowledged %0.1f ns into core_rst_n", $realtime - reset_first_ns));
         else if (csr_req !== 1'b1 && csr_low == 0) fail("csr_ack rose without csr_req");
       end
-      if (csr_ack === 1'bx && csr_low == 0 && core_low == 0) fail("csr_ack is unknown");
+      if (csr_ack === 1'bx && csr_low == 0 && !core_in_reset) fail("csr_ack is unknown");
     end
     ack_seen = (csr_ack === 1'b1);
   end

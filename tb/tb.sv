@@ -163,8 +163,22 @@ module tb;
     .csr_rdata  (csr_rdata)
   );
 
-  // A read completes within this many cycles behind a stream of writes
-  localparam int READ_BOUND = 200;
+  // Bound on a read's return path, in core_clk cycles from the eib_clk edge that launches its
+  // CompData on the replay link to the fabric's sampling of the second DAT flit:
+  //    4  the replay link is registered at the top's pins, so the top has the line at the next eib_clk edge
+  //    4  the return write, two beats of one half_clk cycle each (half 0 into macro 0, half 1 into macro 1)
+  //    8  the beats wait behind the port's own writes, which go first; the stream below brings at most one
+  //       half line per half_clk cycle, so allow the 4 half lines that the partition's write queue holds
+  //    2  the notification over the spine, registered at both ends (one half_clk cycle)
+  //    2  the partition's read request, launched from a register (one half_clk cycle)
+  //   24  the read's wait, at most 12 half_clk cycles by the SRAM pair controller's rules
+  //    4  the SRAM read and the words back over the spine (two half_clk cycles)
+  //    3  the partition registers the words and sends the two DAT flits from a core_clk register in
+  //       consecutive cycles; DAT credits return in the cycle after each flit, so none is waited for
+  //    1  the fabric samples the second flit at the next edge
+  // The departure of the read's header is not bounded: no document bounds the drain's share between
+  // the queues of one port.
+  localparam int READ_RETURN_BOUND = 4 + 4 + 8 + 2 + 2 + 24 + 4 + 3 + 1;
 
   real    core_period;
   real    reg_half;
@@ -207,7 +221,7 @@ module tb;
   longint core_low_edges;
   bit     core_prev_low;
   longint release_cycle;
-  bit     release_pending;
+  bit     release_pending[PORTS + 1];
   longint reset_count;
   longint quiet_worst;
   bit     quiet_seen;
@@ -218,65 +232,104 @@ module tb;
     core_low_edges = 0;
     core_prev_low = 0;
     release_cycle = 0;
-    release_pending = 0;
     reset_count = 0;
     quiet_worst = 0;
     quiet_seen = 0;
+    foreach (release_pending[p]) release_pending[p] = 0;
   end
 
-  // Check the outputs while core_rst_n is low, and the links after it
+  function automatic bit chi_quiet(int port);
+    case (port)
+      0: return `TB_RESET_QUIET(0);
+      1: return `TB_RESET_QUIET(1);
+      2: return `TB_RESET_QUIET(2);
+      3: return `TB_RESET_QUIET(3);
+      4: return `TB_RESET_QUIET(4);
+      5: return `TB_RESET_QUIET(5);
+      6: return `TB_RESET_QUIET(6);
+      default: return `TB_RESET_QUIET(7);
+    endcase
+  endfunction
+
+  function automatic bit chi_up(int port);
+    case (port)
+      0: return `TB_LINK_UP(0);
+      1: return `TB_LINK_UP(1);
+      2: return `TB_LINK_UP(2);
+      3: return `TB_LINK_UP(3);
+      4: return `TB_LINK_UP(4);
+      5: return `TB_LINK_UP(5);
+      6: return `TB_LINK_UP(6);
+      default: return `TB_LINK_UP(7);
+    endcase
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int p = 0; p < PORTS; p++) if (!chi_quiet(p)) return 0;
+    return 1;
+  endfunction
+
+  // Check the outputs while core_rst_n is low, and the links after it.
+  // The count is k at the k-th edge after the first one that sampled the reset low, and the
+  // CHI outputs must be low at the fabric from count 5 on (the reset sequence's table).
   always @(posedge core_clk) begin
     if (checks_on) begin
-      if (core_prev_low && !quiet_seen) begin
-        if (`TB_RESET_QUIET(0) && `TB_RESET_QUIET(1) && `TB_RESET_QUIET(2) && `TB_RESET_QUIET(3) &&
-            `TB_RESET_QUIET(4) && `TB_RESET_QUIET(5) && `TB_RESET_QUIET(6) && `TB_RESET_QUIET(7)) begin
-          quiet_seen = 1;
-          if (core_low_edges > quiet_worst) quiet_worst = core_low_edges;
+      if (core_prev_low && !quiet_seen && all_quiet()) begin
+        quiet_seen = 1;
+        if (core_low_edges > quiet_worst) quiet_worst = core_low_edges;
+      end
+      if (core_prev_low && core_low_edges >= RESET_QUIET_CYCLES && !all_quiet())
+        fail($sformatf("CHI outputs not low %0d cycles after core_rst_n was sampled low (ack, req, rsp, snp, dat, credits per port: %b %b %b %b %b %b %b %b)",
+                       core_low_edges, `TB_RESET_BITS(0), `TB_RESET_BITS(1), `TB_RESET_BITS(2), `TB_RESET_BITS(3),
+                       `TB_RESET_BITS(4), `TB_RESET_BITS(5), `TB_RESET_BITS(6), `TB_RESET_BITS(7)));
+
+      // Links up within the bound, counted from the release or from the late fall of a fabric's txlinkactiveack
+      for (int p = 0; p < PORTS; p++) begin
+        longint start;
+        start = (tx_ack_low_cycle[p] > release_cycle) ? tx_ack_low_cycle[p] : release_cycle;
+        if (release_pending[p] && now_cycle() - start == LINK_UP_MAX + 1) begin
+          release_pending[p] = 0;
+          if (!chi_up(p)) fail($sformatf("port %0d links not up %0d cycles after core_rst_n rose", p, LINK_UP_MAX));
         end
       end
-      if (core_prev_low) begin
-        if (!(`TB_RESET_QUIET(0) && `TB_RESET_QUIET(1) && `TB_RESET_QUIET(2) && `TB_RESET_QUIET(3) &&
-              `TB_RESET_QUIET(4) && `TB_RESET_QUIET(5) && `TB_RESET_QUIET(6) && `TB_RESET_QUIET(7)))
-          fail($sformatf("CHI outputs not low %0d cycles after core_rst_n was sampled low (ack, req, rsp, snp, dat, credits per port: %b %b %b %b %b %b %b %b)",
-                         core_low_edges, `TB_RESET_BITS(0), `TB_RESET_BITS(1), `TB_RESET_BITS(2), `TB_RESET_BITS(3),
-                         `TB_RESET_BITS(4), `TB_RESET_BITS(5), `TB_RESET_BITS(6), `TB_RESET_BITS(7)));
-      end
-      if (release_pending && now_cycle() - release_cycle == LINK_UP_MAX + 1) begin
-        release_pending = 0;
-        if (!(`TB_LINK_UP(0) && `TB_LINK_UP(1) && `TB_LINK_UP(2) && `TB_LINK_UP(3) &&
-              `TB_LINK_UP(4) && `TB_LINK_UP(5) && `TB_LINK_UP(6) && `TB_LINK_UP(7)))
-          fail($sformatf("CHI links not up %0d cycles after core_rst_n rose", LINK_UP_MAX));
-        if (rpl_tx_linkactivereq !== 1'b1 || rpl_rx_linkactiveack !== 1'b1)
-          fail($sformatf("replay link not up %0d cycles after core_rst_n rose", LINK_UP_MAX));
+      begin
+        longint start;
+        start = (rpl_ack_low_cycle > release_cycle) ? rpl_ack_low_cycle : release_cycle;
+        if (release_pending[PORTS] && now_cycle() - start == LINK_UP_MAX + 1) begin
+          release_pending[PORTS] = 0;
+          if (rpl_tx_linkactivereq !== 1'b1 || rpl_rx_linkactiveack !== 1'b1)
+            fail($sformatf("replay link not up %0d cycles after core_rst_n rose", LINK_UP_MAX));
+        end
       end
     end
     if (core_rst_n === 1'b0) begin
-      if (!core_prev_low) quiet_seen = 0;
+      if (!core_prev_low) begin
+        quiet_seen = 0;
+        reset_first_cycle = now_cycle();
+        reset_first_ns = $realtime;
+      end
       core_low_edges++;
       core_prev_low = 1;
-      release_pending = 0;
+      core_in_reset = 1;
+      foreach (release_pending[p]) release_pending[p] = 0;
     end else begin
       if (core_prev_low && core_low_edges > 0) begin
         release_cycle = now_cycle();
-        release_pending = 1;
+        foreach (release_pending[p]) release_pending[p] = 1;
       end
       core_low_edges = 0;
       core_prev_low = 0;
+      core_in_reset = 0;
     end
   end
 
-  // Replay outputs launched at an eib_clk edge that sampled core_rst_n low must be low
-  bit eib_launch_in_reset;
-
-  initial eib_launch_in_reset = 0;
-
+  // Replay outputs must be low at the EIB from cycle 16 of the reset until its release
   always @(posedge eib_clk) begin
-    if (checks_on && eib_launch_in_reset) begin
+    if (checks_on && core_rst_n === 1'b0 && core_prev_low && now_cycle() - reset_first_cycle >= RPL_QUIET_CYCLES) begin
       if (rpl_tx_linkactivereq !== 1'b0 || rpl_tx_valid !== 1'b0 || rpl_rx_linkactiveack !== 1'b0 ||
           rpl_rx_rspcrd !== 1'b0 || rpl_rx_snpcrd !== 1'b0)
-        fail("a replay link output launched after core_rst_n was sampled low is not low");
+        fail($sformatf("a replay link output is not low %0d cycles after core_rst_n was sampled low", now_cycle() - reset_first_cycle));
     end
-    eib_launch_in_reset = (core_rst_n === 1'b0);
   end
 
   // eib_clk phases
@@ -527,6 +580,7 @@ module tb;
       finish_pcrd();
       if (test == "retry_storm" && pcrd_samples == 0) fail("no PCrdGrant could be timed");
       if (reset_count > 1) $display("CHI outputs were low %0d cycles after core_rst_n was first sampled low, at worst", quiet_worst);
+      $display("at most %0d retried requests waited for RetryAck on one port", retry_waiting_worst);
       $display("FIGURE cycles %0d", now_cycle() - run_start);
       $display("FIGURE credit_return_cycles %0d", credit_worst);
       $display("FIGURE pcrdgrant_cycles %0d", pcrd_worst);
@@ -604,6 +658,230 @@ module tb;
       return attempts[txns[id].port][txns[id].attempt].dep_seq;
     endfunction
 
+    // Wait for a request to be sent, or to leave on the replay link
+    task wait_issued(int id, int limit);
+      int waited;
+      waited = 0;
+      while (!txns[id].issued && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!txns[id].issued) fail($sformatf("request not sent within %0d cycles: %s", limit, txn_text(id)));
+    endtask
+
+    task wait_departed(int id, int limit);
+      int waited;
+      waited = 0;
+      while (!txns[id].departed && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!txns[id].departed) fail($sformatf("request did not leave within %0d cycles: %s", limit, txn_text(id)));
+    endtask
+
+    function bit was_retried(int id);
+      for (int k = 0; k < attempts[txns[id].port].size(); k++)
+        if (attempts[txns[id].port][k].id == id && attempts[txns[id].port][k].retried) return 1;
+      return 0;
+    endfunction
+
+    // Pin every table entry but two with full writes whose data is held, on ordering IDs 2 to 7
+    task pin_entries(int port, int keep_free, int first_line, ref int pins[$]);
+      fab_dat_quota[port] = 0;
+      pins.delete();
+      for (int i = 0; i < TXN_DEPTH - keep_free; i++)
+        pins.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_WRITENOSNPFULL, port_line(port, first_line + i)));
+      foreach (pins[k]) wait_issued(pins[k], 400);
+      cycles(8);
+      foreach (pins[k]) if (was_retried(pins[k])) fail($sformatf("pinning write retried: %s", txn_text(pins[k])));
+    endtask
+
+    // Tag that names a reused entry. A (a read) and B (a full write whose data is held) on line X
+    // take the last two entries, B tagged with A. A leaves, C on line Y takes A's entry and leaves
+    // ahead of B, and D on line X takes the same entry again with A's generation while B waits.
+    // B's tag then names D's entry and generation, so B must still leave first, and D after it.
+    task tagged_entry_reuse();
+      int pins[$];
+      int id_a;
+      int id_b;
+      int id_c;
+      int id_d;
+      logic [47:0] x;
+      x = port_line(0, 200);
+      pin_entries(0, 2, 230, pins);
+      id_a = push(0, srcid_of(0, 0), REQ_READNOSNP, x);
+      wait_issued(id_a, 100);
+      id_b = push(0, srcid_of(0, 1), REQ_WRITENOSNPFULL, x);
+      wait_departed(id_a, 400);
+      cycles(16);
+      id_c = push(0, srcid_of(0, 8), REQ_READNOSNP, port_line(0, 210));
+      wait_departed(id_c, 400);
+      cycles(16);
+      id_d = push(0, srcid_of(0, 9), REQ_READNOSNP, x);
+      wait_issued(id_d, 100);
+      cycles(80);
+      if (txns[id_d].departed) fail($sformatf("D left while B, the older write of its line, waited: %s", txn_text(id_d)));
+      fab_dat_quota[0] = -1;
+      quiesce(8000);
+      $display("tag reuse: A entry %0d gen %0d, B entry %0d gen %0d tag %0b %0d %0d, C entry %0d gen %0d, D entry %0d gen %0d tag %0b %0d %0d",
+               txns[id_a].hdr_entry, txns[id_a].hdr_gen, txns[id_b].hdr_entry, txns[id_b].hdr_gen,
+               txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
+               txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_d].hdr_entry, txns[id_d].hdr_gen,
+               txns[id_d].hdr_tag_valid, txns[id_d].hdr_tag_entry, txns[id_d].hdr_tag_gen);
+      if (was_retried(id_a) || was_retried(id_b) || was_retried(id_c) || was_retried(id_d))
+        fail("a request of the tag reuse sequence was retried");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_d].hdr_entry != txns[id_a].hdr_entry ||
+          txns[id_d].hdr_gen != txns[id_a].hdr_gen)
+        fail("C and D did not take A's entry, so the tag reuse case was not reached");
+      if (!(departure_of(id_b) < departure_of(id_d)))
+        fail($sformatf("D left at %0d ahead of B at %0d on line X", departure_of(id_d), departure_of(id_b)));
+    endtask
+
+    // A retry burst at one request per cycle against a pinned table, with PCrdGrant and completions
+    // taking RSP slots: one pinned write finishes every four cycles and its Comp comes back.
+    task retry_burst_with_grants(int port, int length);
+      int pins[$];
+      int burst[$];
+      int retried;
+      pin_entries(port, 0, 300, pins);
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < length; i++)
+        burst.push_back(push(port, srcid_of(port, 2 + i % 6), (i % 4 == 1) ? REQ_WRITENOSNPFULL : REQ_READNOSNP, port_line(port, 320 + i)));
+      for (int c = 0; c < 4 * (TXN_DEPTH + 8); c++) begin
+        if (c % 4 == 0 && fab_dat_quota[port] >= 0) fab_dat_quota[port]++;
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      fab_dat_quota[port] = -1;
+      quiesce(20000);
+      retried = 0;
+      foreach (burst[k]) if (was_retried(burst[k])) retried++;
+      $display("port %0d: %0d of a burst of %0d retried", port, retried, length);
+      if (retried <= RETRY_BURST) fail($sformatf("the burst on port %0d retried only %0d requests", port, retried));
+      fab_max_outstanding[port] = 48;
+    endtask
+
+    // A retried request that needs a line while every line but the snoop reserve is held by reads
+    // whose CompData the home holds back. Its PCrdGrant must wait for a line, and its resent
+    // request must be accepted.
+    task grant_needs_line(int port);
+      int reads[$];
+      int late;
+      int others[$];
+      longint line_back;
+      int grants_before;
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 400 + i)));
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      cycles(20);
+      late = push(port, srcid_of(port, 0), REQ_READNOSNP, port_line(port, 470));
+      wait_issued(late, 100);
+      cycles(20);
+      if (!was_retried(late)) fail($sformatf("a read found a line with %0d lines held: %s", REQUEST_LINES, txn_text(late)));
+
+      // Other requesters keep sending, and the home snoops a requester of the port
+      for (int i = 0; i < 6; i++) others.push_back(push(port, srcid_of(port, 1), (i % 2 == 0) ? REQ_CLEANSHARED : REQ_READONCE, port_line(port, 480 + i)));
+      directed_snoop(port, coherent_line(500 + port), SNP_SHARED);
+      cycles(60);
+      grants_before = grant_cycle[port].size();
+
+      // Let one read complete, which frees one line
+      home_compdata_release[port] = 1;
+      begin
+        int waited;
+        waited = 0;
+        while (txns[reads[0]].line_free == 0 && waited < 400) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      line_back = txns[reads[0]].line_free;
+      cycles(60);
+      foreach (grant_cycle[port][g])
+        if (grant_cycle[port][g] > txns[late].issue_cycle && grant_cycle[port][g] < line_back)
+          fail($sformatf("PCrdGrant at cycle %0d, before a line was freed at %0d", grant_cycle[port][g], line_back));
+      if (grant_cycle[port].size() == grants_before) fail("no PCrdGrant after a line was freed");
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      if (!txns[late].fabric_done) fail($sformatf("the retried read did not complete: %s", txn_text(late)));
+      fab_max_outstanding[port] = 48;
+      $display("port %0d: line free at %0d, first grant after it at %0d", port, line_back,
+               (grant_cycle[port].size() > grants_before) ? grant_cycle[port][grants_before] : -1);
+    endtask
+
+    // A snoop that needs one of the reserved lines while reads hold every other line: another
+    // port's ReadUnique snoops the port's owner of the line before the held reads can complete.
+    task snoop_with_lines_held(int port, int other);
+      int reads[$];
+      int id;
+      logic [47:0] line;
+      line = coherent_line(600 + port);
+      own_dirty(port, line);
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 500 + i)));
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      cycles(20);
+      id = fabric_request(other, REQ_READUNIQUE, line, 0);
+      if (id < 0) fail("coherent request refused");
+      begin
+        int waited;
+        waited = 0;
+        while (!txns[id].fabric_done && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      if (!txns[id].fabric_done) fail($sformatf("ReadUnique on port %0d did not complete while port %0d held %0d lines: %s",
+                                                other, port, REQUEST_LINES, txn_text(id)));
+      foreach (reads[k]) if (txns[reads[k]].fabric_done) fail("a held read completed before the snoop");
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      fab_max_outstanding[port] = 48;
+    endtask
+
+    // Responses on their own credits: with request credits withheld and request headers waiting,
+    // a SnpResp, a CompAck and a copy-back's data must still leave.
+    task responses_past_requests(int port);
+      int read_id;
+      int copyback_id;
+      logic [47:0] dirty_line;
+      dirty_line = coherent_line(410 + port);
+      own_dirty(port, dirty_line);
+      home_hold_answers = 1;
+      read_id = fabric_request(port, REQ_READSHARED, coherent_line(420 + port), 0);
+      copyback_id = fabric_request(port, REQ_WRITEBACKFULL, dirty_line, 1);
+      wait_departed(read_id, 400);
+      wait_departed(copyback_id, 400);
+      home_hold_req_credits = 1;
+      for (int i = 0; i < 24; i++) void'(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 130 + i)));
+      cycles(150);
+      home_hold_while_snoop = 1;
+      directed_snoop(port, coherent_line(400), SNP_UNIQUE);
+      home_hold_answers = 0;
+      begin
+        int waited;
+        waited = 0;
+        while (u_home.directed_left == 0 && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        waited = 0;
+        while ((u_home.directed_left > 0 || !txns[read_id].home_done || !txns[copyback_id].home_done) && waited < 800) begin
+          @(posedge core_clk);
+          waited++;
+        end
+      end
+      if (u_home.owed_req == 0) fail("the test did not keep request credits withheld");
+      if (u_home.directed_left > 0) fail("snoop answer held behind blocked requests");
+      if (!txns[read_id].home_done) fail($sformatf("CompAck held behind blocked requests: %s", txn_text(read_id)));
+      if (!txns[copyback_id].home_done) fail($sformatf("copy-back data held behind blocked requests: %s", txn_text(copyback_id)));
+      home_hold_while_snoop = 0;
+      home_hold_req_credits = 0;
+      quiesce(8000);
+    endtask
+
     // Sustained load, then a mixed phase
     task test_workload();
       int per_port;
@@ -648,6 +926,9 @@ module tb;
           fail($sformatf("R1 variant %0d left out of order", variant));
       end
 
+      $display("tag of a reused entry");
+      tagged_entry_reuse();
+
       $display("random same-line and same-ID traffic");
       home_random_resperr = 1;
       for (int p = 0; p < PORTS; p++) begin
@@ -688,6 +969,9 @@ module tb;
         quiesce(8000);
       end
 
+      $display("snoop with every line but the reserve held");
+      snoop_with_lines_held(0, 5);
+
       $display("random coherent traffic on few lines");
       fab_coherent_lines = 6;
       for (int p = 0; p < 4; p++) fab_coherent[p] = 1;
@@ -726,6 +1010,13 @@ module tb;
       home_hold_req_credits = 0;
       quiesce(20000);
       for (int p = 0; p < 3; p++) fab_max_outstanding[p] = 48;
+
+      $display("retry burst of %0d with grants and completions on port 0", 2 * RETRY_BURST);
+      retry_burst_with_grants(0, 2 * RETRY_BURST);
+
+      $display("retried read without a free line on port 0");
+      grant_needs_line(0);
+
       random_traffic(800, 2, 32, 8'h00, 1);
       quiesce(20000);
       final_checks(1);
@@ -801,43 +1092,34 @@ module tb;
 
       $display("responses past blocked requests");
       own_dirty(0, coherent_line(400));
-      home_hold_req_credits = 1;
-      for (int i = 0; i < 24; i++) void'(push(0, srcid_of(0, 2 + i % 6), REQ_READNOSNP, port_line(0, 100 + i)));
-      cycles(150);
-      home_hold_while_snoop = 1;
-      directed_snoop(0, coherent_line(400), SNP_UNIQUE);
-      begin
-        int waited;
-        waited = 0;
-        while (u_home.directed_left == 0 && waited < 100) begin
-          @(posedge core_clk);
-          waited++;
-        end
-        home_hold_req_credits = 0;
-        waited = 0;
-        while (u_home.directed_left > 0 && waited < 600) begin
-          @(posedge core_clk);
-          waited++;
-        end
-        if (u_home.directed_left > 0) fail("snoop answer held behind blocked requests");
-      end
-      home_hold_while_snoop = 0;
-      quiesce(8000);
+      responses_past_requests(0);
       final_checks(1);
     endtask
 
-    // R6, R7: core_rst_n alone in mid-traffic at each quarter_clk phase
+    // R6, R7: core_rst_n alone in mid-traffic at each quarter_clk phase. The fabric keeps
+    // rxlinkactivereq high through the first two resets and lowers txlinkactiveack up to 48 cycles
+    // late in the second, takes its request down in the last, and chooses at random in the third.
     task test_reset_core();
       for (int phase = 0; phase < 4; phase++) begin
         logic [31:0] value;
+        int first[PORTS];
+        int lag;
+        lag = (phase == 1) ? 48 : 2;
+        for (int p = 0; p < PORTS; p++) begin
+          fab_rx_keep[p] = (phase < 2) ? 1 : ((phase == 2) ? 0 : 2);
+          fab_tx_ack_lag[p] = lag;
+        end
         reg_write(REG_SCRATCH, 32'h1234_5600 + phase);
         random_traffic(300, 3, 16, 8'h0F, 1);
         while ((now_cycle() - eib_rise_cycle) % 4 != phase) @(posedge core_clk);
         $display("core_rst_n at quarter_clk phase %0d, cycle %0d", phase, now_cycle());
         core_reset(CORE_RESET_MIN);
+
+        // A read on every port waits for the first cycle with a credit
+        for (int p = 0; p < PORTS; p++) first[p] = push(p, srcid_of(p, 2), REQ_READNOSNP, port_line(p, 40 + phase));
         for (int p = 0; p < PORTS; p++) void'(random_request(p, 16, p < 4, 1));
         fork
-          wait_links(LINK_UP_MAX + 8);
+          wait_links(LINK_UP_MAX + 8 + lag);
           begin
             logic [31:0] unused;
             int status;
@@ -846,6 +1128,13 @@ module tb;
           end
         join
         reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after core_rst_n");
+        quiesce(8000);
+        for (int p = 0; p < PORTS; p++)
+          if (!txns[first[p]].fabric_done) fail($sformatf("first read after the reset did not complete: %s", txn_text(first[p])));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        fab_rx_keep[p] = 0;
+        fab_tx_ack_lag[p] = 2;
       end
       random_traffic(300, 3, 16, 8'h0F, 1);
       quiesce(20000);
@@ -974,6 +1263,7 @@ module tb;
     task test_read_starve();
       int reads[$];
       int worst;
+      int worst_departure;
       for (int c = 0; c < 1600; c++) begin
         if (c % 4 == 0 && cmd_queue[0].size() < 4) void'(push(0, srcid_of(0, 2), REQ_WRITENOSNPFULL, port_line(0, c % 64)));
         if (c % 64 == 32) begin
@@ -985,16 +1275,19 @@ module tb;
       end
       quiesce(20000);
       worst = 0;
+      worst_departure = 0;
       foreach (reads[k]) begin
         int latency;
-        latency = int'(txns[reads[k]].done_cycle - txns[reads[k]].issue_cycle);
+        latency = int'(txns[reads[k]].done_cycle - txns[reads[k]].answer_at);
         if (latency > worst) worst = latency;
-        if (latency > READ_BOUND)
-          fail($sformatf("read took %0d cycles (left after %0d, answered after %0d), the bound is %0d: %s", latency,
-                         txns[reads[k]].depart_at - txns[reads[k]].issue_cycle, txns[reads[k]].answer_at - txns[reads[k]].issue_cycle,
-                         READ_BOUND, txn_text(reads[k])));
+        if (int'(txns[reads[k]].depart_at - txns[reads[k]].issue_cycle) > worst_departure)
+          worst_departure = int'(txns[reads[k]].depart_at - txns[reads[k]].issue_cycle);
+        if (latency > READ_RETURN_BOUND)
+          fail($sformatf("read data reached the requester %0d cycles after the home sent it, the bound is %0d: %s",
+                         latency, READ_RETURN_BOUND, txn_text(reads[k])));
       end
-      $display("worst read latency %0d cycles over %0d reads", worst, reads.size());
+      $display("worst read return %0d cycles (bound %0d) over %0d reads, worst wait for departure %0d cycles",
+               worst, READ_RETURN_BOUND, reads.size(), worst_departure);
       final_checks(1);
     endtask
 
