@@ -63,6 +63,17 @@
   "bench": {
     "top": "tb",
     "files": [
+      "rtl/top/csa_clkgen.sv",
+      "rtl/top/csa_regport.sv",
+      "rtl/top/csa_rstgen.sv",
+      "rtl/top/csa_top.sv",
+      "rtl/top/csa_top_drain.sv",
+      "rtl/top/csa_top_hdrbus.sv",
+      "rtl/top/csa_top_hdrq.sv",
+      "rtl/top/csa_top_pair.sv",
+      "rtl/top/csa_top_phase.sv",
+      "rtl/top/csa_top_rplrx.sv",
+      "rtl/top/csa_top_rpltx.sv",
       "tb/csa_tb_pkg.sv",
       "tb/csa_scoreboard.sv",
       "tb/chi_fabric.sv",

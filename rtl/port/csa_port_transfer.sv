@@ -392,7 +392,11 @@ module csa_port_transfer
         resp[i] <= dat_resp;
         resperr[i] <= dat_resperr;
         responder[i] <= dat_srcid;
-        byte_enables[i][dat_half * BE_W +: BE_W] <= dat_be;
+        if (dat_half) begin
+          byte_enables[i][63:32] <= dat_be;
+        end else begin
+          byte_enables[i][31:0] <= dat_be;
+        end
       end
       if (rsp_match[i]) begin
         resp[i] <= rsp_resp;
