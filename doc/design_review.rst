@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document.
 
 .. list-table::
    :header-rows: 1
@@ -18,100 +18,100 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - high
      - Headers enter their ID queues in acceptance order. A header that shares its line with an older open entry is tagged with it, and the drain does not take it until that entry has drained. Generation bits keep a tag from naming a reused entry.
      - bench run ordering, pipeline model
-     - test written, not yet run
+     - passes (bench B2 on 4a0ce2d, pipeline model)
    * - R2
      - The home sends CompData for X to a requester and then snoops X to it. The snoop needs no SRAM access and overtakes the data by about 30 cycles, so two caches own X. CompAck had no way back to the home.
      - high
      - CompAck goes to the home as a response, with reserved header words and response credits. The home snoops a line to a requester only after that requester's CompAck for it.
      - bench run snoop_race, message model
-     - test written, not yet run
+     - passes (bench, message model)
    * - R3
      - With the table full and one REQ flit per cycle, outbound RSP must carry PCrdGrant, RetryAck, DBIDResp and Comp, about six flits in four cycles. RetryAck records pile up until a REQ credit returns late, or writes starve.
      - high
      - RSP and DAT credits return unconditionally. Outbound RSP serves PCrdGrant, then RetryAck, then completions with one slot in four. The specification derives the longest retry burst that keeps the REQ credit bound.
      - bench run retry_storm, pipeline model
-     - test written, not yet run
+     - passes (bench, pipeline model)
    * - R4
      - Port 0 has a write and a snoop open, and the requester sends SnpRespData first. With only data and parity on DAT, the snoop's data lands in the write's line, and an 8-byte partial write reaches the home as a full line.
      - high
      - DAT carries the CHI control fields and byte enables, and inbound data is matched by TxnID. A partial write sends its byte enables to the home in a second header word.
      - bench run snoop_data
-     - test written, not yet run
+     - passes (bench)
    * - R5
      - A 128-bit request header and its next pointer need 134 bits, more than a header SRAM word holds.
      - medium
      - A packed header of at most 119 bits and a 9-bit pointer fill the 128-bit word.
      - bench run header_wrap
-     - test written, not yet run
+     - passes (bench)
    * - R6
      - ``core_rst_n`` pulses alone while the fabric holds 8 credits of each channel. The port then gives 8 more, the fabric holds 16, and the first read after the reset hangs for want of a TXDAT credit.
      - high
      - Every CHI direction and the replay link have an activation handshake. Credits exist only while a link is active, and a reset takes every link down.
      - bench run reset_core
-     - test written, not yet run
+     - passes (bench)
    * - R7
      - Holding the dividers in reset stops ``half_clk`` and ``quarter_clk``, so their domains never see their synchronous reset, and the replay link shows stale data after the release.
      - high
      - The dividers stop only briefly and run again during the reset. Each domain holds its reset for a stated number of its own edges, and the domains leave reset in a stated order.
      - bench run reset_core, phase simulation
-     - test written, not yet run
+     - passes (bench, phase simulation)
    * - R8
      - Eight writes interleave their data flits at full rate, all first halves and then all second halves. A pair ganged to 512 bits writes one half line per ``half_clk`` cycle and needs a gather store larger than the partition.
      - high
      - The two macros of a pair are addressed separately. Each half line is written on arrival into whichever macro is free, and a map bit per line records which.
      - bench run interleave
-     - test written, not yet run
+     - passes (bench)
    * - R9
      - Five partitions 130 um wide and four channels of 10 um need 690 um on a die 680 um long.
      - high
      - Smaller partitions and a shorter die, whose sizes the floorplan document derives and the first synthesis corrects.
      - floorplan check, placed floorplan
-     - test written, not yet run
+     - passes (floorplan check, run P2)
    * - R10
      - The 84 um header SRAMs do not fit an 80 um spine, and twelve 33 um data SRAMs with halos and controllers need about 495 um where 410 um were planned.
      - high
      - Two SRAM rows with a corridor between them. The notch is shallower than the short arm, so the header SRAMs stand upright under it, since their pins on M4 keep them from being turned.
      - floorplan check, placed floorplan
-     - test written, not yet run
+     - passes (floorplan check, run P2)
    * - R11
      - The top's estimate of 16,000 cells leaves out about 9,800 port buffers and the SRAMs' hold buffers. At 100 ps of core-to-half skew, each partition would need about 4,500 hold buffers.
      - medium
      - The estimates are corrected at the first synthesis, and the core-to-half skew is designed for 30 ps.
      - cell counts in the run records, crossing table
-     - test written, not yet run
+     - cell counts recorded (runs S1, P2); crossing table not yet written
    * - R12
      - Per-port 128-bit header buses and 512-bit drain and return buses need about 2,300 horizontal wires in the spine, against about 1,800 free tracks on M4 and M6.
      - medium
      - One shared header bus each way, and drain and return data at 256 bits per ``half_clk`` beat, about 950 wires in all.
      - top global route
-     - test written, not yet run
+     - fails: the top does not route yet (run P2)
    * - S1
      - A cache sends a copy-back, and the adapter answers with an early DBIDResp and takes the dirty data. A snoop of that line then reaches the cache, which no longer holds it, and misses the data that waits in the adapter.
      - high
      - Copy-backs and partial writes go to the home first and get CompDBIDResp or DBIDResp only after the home's grant.
      - bench run snoop_race, message model
-     - test written, not yet run
+     - passes (bench, message model)
    * - S2
      - ``core_rst_n`` alone, asserted in mid-phase, clears the dividers and gives the EIB, which keeps running, a short ``eib_clk`` pulse.
      - high
      - The dividers finish their high phase, stay low for at least 4 ``core_clk`` cycles and restart aligned, so no ``eib_clk`` phase is shorter than 2.5 ns.
      - bench run reset_core, phase simulation
-     - test written, not yet run
+     - passes (bench, phase simulation)
    * - S3
      - Interleaved data flits bring two second halves that must both go into the same macro in one ``half_clk`` cycle.
      - high
      - The partition owns the line map and keeps a write queue of 4 half lines ahead of the macros. At most 4 transfers are open, each with at most one forced second half, so the queue never overflows.
      - bench run interleave
-     - test written, not yet run
+     - passes (bench)
    * - S4
      - Responses share the ordering queues with requests. When the home holds its request credits until a snoop response arrives, that response waits behind a blocked request and the port deadlocks.
      - high
      - Each port has a separate response queue, with its own header words and replay credits, which the drain serves independently. A response never waits behind a request.
      - bench run header_wrap, message model
-     - test written, not yet run
+     - passes (bench, message model)
    * - S5
      - With a fixed order of partition writes, return writes, drain reads and partition reads, steady write and drain traffic on a port keeps its partition reads out, and the read data is never sent.
      - medium
      - Partition writes stay first. A partition read that has waited 4 ``half_clk`` cycles goes ahead of return writes and drain reads, and the partition opens no new data transfer while it waits, which bounds the wait at 12 ``half_clk`` cycles.
      - bench run read_starve
-     - test written, not yet run
+     - passes (bench)

@@ -1,0 +1,163 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty in, before the clock tree unless the stage says otherwise. A dash means the stage does not give the figure. The record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `S1 first synthesis`_
+     - work tree before 579ca60
+     - csa_port
+     - synthesis
+     - 0 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 29,778 cells, 4,418 um2
+   * - `S1 first synthesis`_
+     - work tree before 2863760
+     - csa_top
+     - synthesis
+     - not timed (see record)
+     - -
+     - -
+     - -
+     - -
+     - 45,871 own cells, 6,414 um2
+   * - `P1 first placement`_
+     - work tree before 2863760
+     - csa_port
+     - global and detailed placement
+     - +88
+     - 0
+     - -
+     - 1% of the die over 100%
+     - -
+     - 31,475 cells, 60.2% placed
+   * - `P1 first placement`_
+     - work tree before 2863760
+     - csa_top
+     - global and detailed placement
+     - -107
+     - -1.23
+     - -
+     - 44% of the die over 100%
+     - -
+     - 101,294 cells, 57.5% placed
+   * - `C1 integration run`_
+     - 6b7f884 with the bench of the work tree
+     - csa_port
+     - global and detailed placement
+     - +18
+     - 0
+     - -
+     - 0.0998 (placement density)
+     - -
+     - 31,557 cells, 5,147 um2
+   * - `P2 chained spine buses`_
+     - 6c3f674
+     - csa_top
+     - global and detailed placement
+     - +155
+     - 0
+     - -
+     - 21% of the die over 100%
+     - -
+     - 92,665 cells, 50.3% starting, 56.6% placed
+   * - `B2 bench on the fixed RTL`_
+     - RTL 4a0ce2d, testbench 4564d6b
+     - csa_top (partition in place)
+     - bench, 12 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+S1 first synthesis
+------------------
+
+The partition was synthesized at 800 MHz with TXN_DEPTH 16 from the first complete RTL. It gave 29,778 cells, of which 22,432 are neither buffers, inverters nor ties, with 8,078 flip-flops and 4,418 um2 of cell area, and met 1250 ps by synthesis's estimate. The specification plans 22,000 cells, so TXN_DEPTH stays at 16. ASAP7 has no flip-flop with an enable, and each register that holds its value costs a mux, which is about 5,000 of the cells.
+
+The top's own logic gave 45,871 cells (35,269 without buffers, inverters and ties) and 10,089 flip-flops, against an estimate of 16,000 cells. The spine registers at both ends and the drain arbiter's per-entry tables make up most of it. The size check allows 48,000, so the estimate in the documents was corrected. The behavioural clock mux let synthesis merge the root mux into the bypass muxes, which left 10,001 flip-flops untimed (SDC-003). The clock mux and clock buffer wrappers now instantiate kit cells (commit 6b7f884).
+
+P1 first placement
+------------------
+
+Both levels were floorplanned and placed from the first netlists. The partition placed at 58.2% starting utilization and met timing (+88 ps). The top placed at 50.3% as the specification defines it, with 10,478 port buffers and 13,796 repair buffers, and missed by 107 ps on CHI outputs (``chi1_txdatflit``), ``scan_out[6]`` and the header SRAM address.
+
+The top's trial route found 44% of the die over capacity, with the worst spot at (293, 242) um, at the notch corner where the spine meets the shared logic::
+
+  [WARNING GRT-9042] The design will not route. ... 44% of the die asks for over 100%,
+  and what passes 115% adds up to 777508 tracks, 360358 gcell edges lack tracks.
+
+About 4,240 nets cross the spine at x = 298 um against about 1,500 horizontal tracks. The drain arbiter built its data bus as one OR of the eight pairs' 256-bit outputs, so 2,048 wires converged on it, and the header bus added about 610. The fix is a chained bus along the spine through the pair controllers, which the design review's R12 already asked for.
+
+C1 integration run
+------------------
+
+The CI target was run once on the integrated design to time it. The partition went from RTL to placement with scan in 34 s (29,067 cells after synthesis, 31,557 placed, +18 ps). The placed netlist was proved equal to the RTL, the placed-design check and the floorplan check passed, and each refused its bad case. Early sign-off passed every judged check at both levels (SIGNOFF PARTIAL). The top's early run takes about 8.5 minutes with the partition's timing views. The bench did not build under sign-off, because the bench's top module had been renamed while design.json still named the old one.
+
+P2 chained spine buses
+----------------------
+
+The top was placed again after the drain and header buses were rebuilt as one chained bus along the spine (commit 1b982ec) and the scan pins were moved beside their partitions (commit 6c3f674). The top's own logic grew to 52,103 cells with 11,740 flip-flops, since each column of pairs registers the bus. The first placement of this RTL, with the scan pins still at the notch, missed by 205 ps only on ``scan_out[0]`` and ``scan_out[5]`` in functional mode, because chain k ends in ``u_portk`` and u_port0 lies at the far end of the long arm. With each chain's pins on the outer edge beside its partition, the top placed with 155 ps of setup slack at SS and no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P1
+     - P2
+   * - setup WNS at SS
+     - -107 ps
+     - +155 ps
+   * - die over 100% at the trial route
+     - 44%
+     - 21%
+   * - tracks over 115%
+     - 777,508
+     - 177,671
+   * - worst spot
+     - 1131% at (293, 242) um
+     - 383% at (263, 104) um
+
+The top still does not route. The worst spot has moved from the notch corner to the bottom SRAM row, between the pairs of u_port2 and u_port3. Each partition's spine pins (about 1,300 wires) lie on its inner edge and must reach the pair controller in the gap of about 20 um between the two SRAMs of its pair, over macros that block the lower layers. The next floorplan puts the pair controllers in a logic row between each partition and its SRAMs, and widens that gap.
+
+B2 bench on the fixed RTL
+-------------------------
+
+Sign-off's design and bench checks passed at the top (design 14 of 14, bench 17 of 17 items), and all twelve runs passed under ``make bench``, in 12.3 s of simulation. The figures that the locked limits hold came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Worst over the runs
+   * - credit_return_cycles
+     - 4
+     - 4 (reset_core), 3 in every other run
+   * - pcrdgrant_cycles
+     - 6
+     - 6 (retry_storm)
+   * - drain_cycles_per_line
+     - 4.0
+     - 4.00 (workload)
+
+Before this run, the bench had found three design faults, each fixed at its cause: a spine capture register taken twice while the divided clocks stop at the start of a reset (commit 1b982ec), a REQ credit returned with 17 records waiting (commit 4a0ce2d), and, earlier, entries held back for ordering tags, which delayed PCrdGrant by up to 41 cycles (undone in commit 099a9a4).
+
+Mutants could not be drawn at either level. With no mutant on, the workload and reset runs fail on the RTL as sign-off reads it, where the bench's simulator passes: the byte enables 63:32 of a partial write's second header word read 0, and the first register read after a reset returns 0. The first is addressed by commit 1f31cf3. The second is open.
