@@ -78,7 +78,8 @@ ci-scan-case: scan-port-case
 	$(CI_MARK)
 
 # Utilization, channels and SLVT share, and their bad case
-ci-measure-port: measure-port
+ci-measure-port: $(PORT_LAYOUT)/csa_port.lef
+	$(MAKE) --no-print-directory measure-port
 	$(CI_MARK)
 
 ci-measure-case: measure-case
@@ -93,7 +94,7 @@ ci-early-port: $(PORT_LAYOUT)/3_place.odb
 	signoff run signoff/csa_port.toml --early $(PORT_LAYOUT)/3_place.def -j 4 --out $(CI_OUT)/early_port
 	$(CI_MARK)
 
-ci-early-top: $(TOP_SYNTH)/synth.v views-port
+ci-early-top: $(TOP_SYNTH)/synth.v views-port-placed
 	signoff run signoff/csa_top.toml --early $(TOP_SYNTH)/synth.v -j 4 --out $(CI_OUT)/early_top \
 	  -D port_slow=$(PORT_LAYOUT)/csa_port_ss.lib -D port_typical=$(PORT_LAYOUT)/csa_port_tt.lib -D port_fast=$(PORT_LAYOUT)/csa_port_ff.lib
 	$(CI_MARK)

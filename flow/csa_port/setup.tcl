@@ -5,8 +5,8 @@ set layout_dir $::env(LAYOUT_DIR)
 set design csa_port
 file mkdir $layout_dir
 
-# Pin runs to four threads so that every run repeats exactly
-set_thread_count 4
+# Pin runs to eight threads so that every run repeats exactly
+set_thread_count 8
 
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/stage.tcl

@@ -1,0 +1,46 @@
+# Timing scenes at the slow and fast corners
+
+# Read the fast corner's libraries beside the slow ones of setup.tcl
+proc corner_libraries {corner} {
+  global lib_dir vt_names
+  set files {}
+  foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+foreach library [corner_libraries FF] {
+  read_liberty $library
+}
+
+# Time setup and hold at both corners, in the functional mode
+proc define_func_scenes {} {
+  define_scene ss -liberty [corner_libraries SS]
+  define_scene ff -liberty [corner_libraries FF]
+}
+
+# Report clock trees and slack scene by scene
+proc report_trees {} {
+  foreach scene {ss ff} {
+    puts "clock trees at $scene"
+    report_clock_latency -scenes $scene
+    report_clock_skew -scenes $scene
+    report_clock_skew -hold -scenes $scene
+  }
+}
+
+proc report_scenes {} {
+  foreach scene {ss ff} {
+    puts "timing at $scene"
+    report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
+    report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
+  }
+  report_tns
+  report_tns -min
+  report_worst_slack -max
+  report_worst_slack -min
+}
