@@ -1,6 +1,11 @@
 include = "signoff/csa_top.limits.toml"
 design = "design.json"
 
+# core_clk, half_clk and quarter_clk leave one root with rising edges aligned,
+# and eib_clk is quarter_clk forwarded; their crossings are plain synchronous
+# paths timed in one core_clk period
+related_clocks = [["core_clk", "half_clk"], ["core_clk", "quarter_clk"], ["half_clk", "quarter_clk"], ["quarter_clk", "eib_clk"]]
+
 # Timing views of the partition; an early run before all three exist can name the
 # slow view for every corner with -D
 [vars]
