@@ -86,11 +86,31 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - -
      - -
      - -
+   * - R1 first route of csa_port (its own record)
+     - a333d4f with the layout scripts of a0749a4
+     - csa_port
+     - routed, filled, GDS, whole sign-off
+     - +159
+     - 0
+     - +1.6 ps (shift, FF), +9.2 ps (func, FF)
+     - 0
+     - 0 router, 0 deck (18,856 stock markers)
+     - 35,932 cells, 5,561 um2, 65.0%
+   * - `R2 whole sign-off of csa_port`_
+     - a4096c3
+     - csa_port
+     - routed, GDS, whole sign-off (25 checks pass, 3 fail)
+     - +159
+     - 0
+     - +1.6 ps (shift, FF), +9.2 ps (func, FF)
+     - 0
+     - 0 (18,856 stock markers)
+     - 35,932 cells, 65.0%
 
 S1 first synthesis
 ------------------
 
-The partition was synthesized at 800 MHz with TXN_DEPTH 16 from the first complete RTL. It gave 29,778 cells, of which 22,432 are neither buffers, inverters nor ties, with 8,078 flip-flops and 4,418 um2 of cell area, and met 1250 ps by synthesis's estimate. The specification plans 22,000 cells, so TXN_DEPTH stays at 16. ASAP7 has no flip-flop with an enable, and each register that holds its value costs a mux, which is about 5,000 of the cells.
+The partition was synthesized at 800 MHz with TXN_DEPTH 16 from the first complete RTL. It gave 29,778 cells, of which 22,432 are neither buffers, inverters nor ties, with 8,078 flip-flops and 4,418 um2 of cell area, and met 1250 ps by synthesis's estimate. The specification plans about 22,000 cells. The logic without buffers and inverters matches that at TXN_DEPTH 16, while the whole count is about 7,000 higher, because ASAP7's flops here have only an inverted output and each needs an inverter to keep its polarity. TXN_DEPTH 12 would save only about a quarter of the table's 6,000 cells, so TXN_DEPTH stays at 16 and the documents give the count with and without those inverters. ASAP7 has no flip-flop with an enable, and each register that holds its value costs a mux, which is about 5,000 of the cells.
 
 The top's own logic gave 45,871 cells (35,269 without buffers, inverters and ties) and 10,089 flip-flops, against an estimate of 16,000 cells. The spine registers at both ends and the drain arbiter's per-entry tables make up most of it. The size check allows 48,000, so the estimate in the documents was corrected. The behavioural clock mux let synthesis merge the root mux into the bypass muxes, which left 10,001 flip-flops untimed (SDC-003). The clock mux and clock buffer wrappers now instantiate kit cells (commit 6b7f884).
 
@@ -161,3 +181,41 @@ Sign-off's design and bench checks passed at the top (design 14 of 14, bench 17 
 Before this run, the bench had found three design faults, each fixed at its cause: a spine capture register taken twice while the divided clocks stop at the start of a reset (commit 1b982ec), a REQ credit returned with 17 records waiting (commit 4a0ce2d), and, earlier, entries held back for ordering tags, which delayed PCrdGrant by up to 41 cycles (undone in commit 099a9a4).
 
 Mutants could not be drawn at either level. With no mutant on, the workload and reset runs fail on the RTL as sign-off reads it, where the bench's simulator passes: the byte enables 63:32 of a partial write's second header word read 0, and the first register read after a reset returns 0. The first is addressed by commit 1f31cf3. The second is open.
+
+R2 whole sign-off of csa_port
+-----------------------------
+
+The partition was rebuilt from commit a4096c3 with ``make layout-port`` and signed off with ``signoff run signoff/csa_port.toml -j 8``. Against run R1, the partition's bench now also reads the top's RTL, the structure check lists the 170 inputs that nothing reads with their reasons, and the three clocks are related. Sign-off's verdict was SIGNOFF FAIL, with 25 checks passing and three failing::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 73.333 % (at least 85), 22 of 30 caught
+  FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from seed1, seed2, seed3, ones:
+        %Error: csa_top_pair.sv:195: Assertion failed in tb.dut.u_pair2.read_overflow
+  ERROR record       runs/signoff.csv has no row for csa_port
+
+Every layout, timing and deck check passed, as did coverage (90% bar), bench, equivalence, the RTL comparison, structure and crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS / TT / FF
+     - +158.5 / +354.1 / +427.2 ps
+   * - hold slack, func, SS / TT / FF
+     - +32.5 / +17.9 / +9.2 ps
+   * - hold slack, shift, FF
+     - +1.6 ps
+   * - clock latency, skew, slew
+     - 228.5 ps, 31.0 ps, 25.6 ps
+   * - power on the workload run
+     - 10.39 mW
+   * - static IR drop
+     - 0.217% (1.52 mV), limit 0.8%
+   * - DRC, router violations
+     - 0, 0
+   * - placed cells, utilization
+     - 35,932, 65.0%
+
+The mutants that survive need better tests. The gate-level runs stop on an assertion of the top's RTL that fires from a random start state before reset has acted. The shift-mode hold slack of 1.6 ps at FF is the thinnest margin, because the flow repairs hold in the functional mode only. All three misses stand in the pending list.
