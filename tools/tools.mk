@@ -91,43 +91,41 @@ PORT_EQ = $(BUILD)/csa_port/eq
 PORT_CLOCKS = core_clk half_clk quarter_clk
 EQ_WALL_S ?= 3600
 
+# One equivalence run of the partition against its RTL
+# $(1) folder, $(2) what is compared, $(3) more reference options, $(4) the command
+# that puts the netlist at $(1)/in/synth.v, $(5) libraries, $(6) a line more for the job
+define run_eq_port
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@echo "reference of csa_port$(2)"
+	@$(GATESYN) ref --top csa_port --lib "$(SYNTH_LIBS)" --findings $(1)/in/ref.found $(3) \
+	    -o $(1)/in/ref.v $(RTL_PORT) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; exit 1)
+	@$(4)
+	@cp -r $(PORT_SYNTH)/stages $(1)/in/stages
+	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(5)" $(1)/in/ref.found $(EQ_WALL_S) > $(1)/job.yaml
+	$(if $(6),@echo "$(6)" >> $(1)/job.yaml)
+	@echo "equivalence of csa_port$(2): $(1)/eq.log"
+	@cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
+	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+endef
+
 .PHONY: eq-port
 eq-port: $(PORT_SYNTH)/synth.v
-	@rm -rf $(PORT_EQ)
-	@mkdir -p $(PORT_EQ)/in
-	@echo "reference of csa_port"
-	@$(GATESYN) ref --top csa_port --lib "$(SYNTH_LIBS)" --findings $(PORT_EQ)/in/ref.found \
-	    -o $(PORT_EQ)/in/ref.v $(RTL_PORT) > $(PORT_EQ)/ref.log 2>&1 || (tail -20 $(PORT_EQ)/ref.log; exit 1)
-	@cp $(PORT_SYNTH)/synth.v $(PORT_EQ)/in/synth.v
-	@cp -r $(PORT_SYNTH)/stages $(PORT_EQ)/in/stages
-	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(SYNTH_LIBS)" $(PORT_EQ)/in/ref.found $(EQ_WALL_S) > $(PORT_EQ)/job.yaml
-	@echo "equivalence of csa_port: $(PORT_EQ)/eq.log"
-	@cd $$(realpath $(PORT_EQ)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
-	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+	$(call run_eq_port,$(PORT_EQ),,,cp $(PORT_SYNTH)/synth.v $(PORT_EQ)/in/synth.v,$(SYNTH_LIBS),)
 
 # Equivalence of the placed partition with its RTL
 # The placed netlist has scan flops and stitched chains. The check holds scan_en
 # and test_mode at 0 and takes scan_out off both sides, whose chains the RTL lacks.
 PORT_EQ_PLACED = $(BUILD)/csa_port/eq_placed
 PORT_PLACED_NETLIST = $(BUILD)/csa_port/layout/3_place.v
+PORT_EQ_PLACED_CONSTANTS = constants: {scan_en: 0, test_mode: 0}
 
 $(PORT_PLACED_NETLIST): $(BUILD)/csa_port/layout/3_place.odb flow/csa_port/netlist.tcl
 	LAYOUT_DIR=$(BUILD)/csa_port/layout $(PNR) flow/csa_port/netlist.tcl > $(BUILD)/csa_port/layout/netlist.log 2>&1 || (tail -20 $(BUILD)/csa_port/layout/netlist.log; exit 1)
 
 .PHONY: eq-port-placed
 eq-port-placed: $(PORT_PLACED_NETLIST)
-	@rm -rf $(PORT_EQ_PLACED)
-	@mkdir -p $(PORT_EQ_PLACED)/in
-	@echo "reference of csa_port without scan_out"
-	@$(GATESYN) ref --top csa_port --lib "$(SYNTH_LIBS)" --findings $(PORT_EQ_PLACED)/in/ref.found --remove-port scan_out \
-	    -o $(PORT_EQ_PLACED)/in/ref.v $(RTL_PORT) > $(PORT_EQ_PLACED)/ref.log 2>&1 || (tail -20 $(PORT_EQ_PLACED)/ref.log; exit 1)
-	@python3 scripts/cut_port.py $(PORT_PLACED_NETLIST) $(PORT_EQ_PLACED)/in/synth.v scan_out
-	@cp -r $(PORT_SYNTH)/stages $(PORT_EQ_PLACED)/in/stages
-	@tclsh tools/eq_job.tcl csa_port "$(PORT_CLOCKS)" "$(SYNTH_LIBS_ALL_VT)" $(PORT_EQ_PLACED)/in/ref.found $(EQ_WALL_S) > $(PORT_EQ_PLACED)/job.yaml
-	@echo "constants: {scan_en: 0, test_mode: 0}" >> $(PORT_EQ_PLACED)/job.yaml
-	@echo "equivalence of placed csa_port: $(PORT_EQ_PLACED)/eq.log"
-	@cd $$(realpath $(PORT_EQ_PLACED)) && $(EQCHECK) --config job.yaml > eq.log 2>&1; \
-	    status=$$?; tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+	$(call run_eq_port,$(PORT_EQ_PLACED), after placement without scan_out,--remove-port scan_out,python3 scripts/cut_port.py $(PORT_PLACED_NETLIST) $(PORT_EQ_PLACED)/in/synth.v scan_out,$(SYNTH_LIBS_ALL_VT),$(PORT_EQ_PLACED_CONSTANTS))
 
 # Scan shift simulation
 # A gate-level run in four states from unknown, with the cells' specify blocks left
