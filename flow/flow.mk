@@ -80,7 +80,7 @@ $(eval $(call stage_inputs,$(PORT_LAYOUT)/4_cts,$(PORT_LAYOUT)/3_place.odb $(POR
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/5_route,$(PORT_LAYOUT)/4_cts.odb $(PORT_SDC) flow/csa_port/route.tcl $(PORT_SCENES) $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/final,$(PORT_LAYOUT)/5_route.odb $(PORT_SDC) flow/csa_port/final.tcl $(PORT_SCENES) $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/gds,$(PORT_LAYOUT)/final.def flow/lib/gds.py $(PORT_GDS_CELLS)))
-$(eval $(call stage_inputs,$(PORT_VIEWS)/views,$(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef $(PORT_SDC) flow/csa_port/routed_views.tcl $(PORT_SETUP)))
+$(eval $(call stage_inputs,$(PORT_VIEWS)/views,$(PORT_LAYOUT)/final.odb $(PORT_LAYOUT)/final.spef $(PORT_SDC) flow/csa_port/views.tcl $(PORT_SETUP)))
 
 $(PORT_LAYOUT)/4_cts.odb: $(PORT_LAYOUT)/4_cts.inputs
 	$(PORT_ENV) $(PNR) flow/csa_port/clock.tcl > $(PORT_LAYOUT)/4_cts.log 2>&1 || (tail -20 $(PORT_LAYOUT)/4_cts.log; exit 1)
@@ -102,10 +102,10 @@ $(PORT_LAYOUT)/final.gds: $(PORT_LAYOUT)/gds.inputs
 
 # Views of the routed partition, each corner in a session of its own
 $(PORT_VIEWS)/csa_port_ss.lib: $(PORT_VIEWS)/views.inputs
-	$(PORT_ENV) VIEW_DIR=$(PORT_VIEWS) CORNER=SS $(PNR) flow/csa_port/routed_views.tcl > $(PORT_VIEWS)/views_ss.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_ss.log; exit 1)
+	$(PORT_ENV) VIEW_STAGE=final VIEW_DIR=$(PORT_VIEWS) CORNER=SS $(PNR) flow/csa_port/views.tcl > $(PORT_VIEWS)/views_ss.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_ss.log; exit 1)
 
 $(PORT_VIEWS)/csa_port_tt.lib $(PORT_VIEWS)/csa_port_ff.lib: $(PORT_VIEWS)/csa_port_%.lib: $(PORT_VIEWS)/csa_port_ss.lib
-	$(PORT_ENV) VIEW_DIR=$(PORT_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/csa_port/routed_views.tcl > $(PORT_VIEWS)/views_$*.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_$*.log; exit 1)
+	$(PORT_ENV) VIEW_STAGE=final VIEW_DIR=$(PORT_VIEWS) CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) flow/csa_port/views.tcl > $(PORT_VIEWS)/views_$*.log 2>&1 || (tail -20 $(PORT_VIEWS)/views_$*.log; exit 1)
 
 $(PORT_VIEWS)/csa_port.lef: $(PORT_VIEWS)/csa_port_ss.lib
 
