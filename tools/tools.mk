@@ -127,6 +127,13 @@ $(PORT_PLACED_NETLIST): $(BUILD)/csa_port/layout/3_place.odb flow/csa_port/netli
 eq-port-placed: $(PORT_PLACED_NETLIST)
 	$(call run_eq_port,$(PORT_EQ_PLACED), after placement without scan_out,--remove-port scan_out,python3 scripts/cut_port.py $(PORT_PLACED_NETLIST) $(PORT_EQ_PLACED)/in/synth.v scan_out,$(SYNTH_LIBS_ALL_VT),$(PORT_EQ_PLACED_CONSTANTS))
 
+# Phase and four-state simulations
+# Each ends in the option that names the top module. The simulator runs in four
+# states, so every register starts unknown. One simulation thread runs beside
+# the main thread.
+SIM_RUN = $(POPPY) sim --threads 1 --build-threads 2 --top
+SIM_4STATE = $(POPPY) sim --threads 1 --build-threads 2 --top
+
 # Scan shift simulation
 # A gate-level run in four states from unknown, with the cells' specify blocks left
 # out, so that no timing is simulated. SCAN_SIM ends in the option that names the
