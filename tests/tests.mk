@@ -45,7 +45,7 @@ XPROP_FILES := $(TEST_RTL) \
 define test_sim
 	@test -n "$(strip $(2))" || { echo "simulator command not set (tools/tools.mk defines SIM_RUN and SIM_4STATE)"; exit 1; }
 	@mkdir -p $(1)
-	cd $(1) && bash -o pipefail -c '$(strip $(2)) $(3) $(4) +incdir+$(CURDIR)/tests/common +seed=$(TEST_SEED) $(addprefix $(CURDIR)/,$(5)) 2>&1 | tee run.log'
+	cd $(1) && bash -o pipefail -c '$(strip $(2)) $(3) $(4) +incdir+$(CURDIR)/tests/common +seed=$(TEST_SEED) $(abspath $(5)) 2>&1 | tee run.log'
 endef
 
 .PHONY: phase
