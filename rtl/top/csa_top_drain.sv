@@ -548,8 +548,19 @@ module csa_top_drain
     drn_line <= head_message.hdr.line;
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_quarter) begin
+    if (rst_quarter_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the queue never overflows
-  queue_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
+  queue_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(grant_valid && queue_count == 3'(SLOTS_Q) && !tx_fire));
+`endif
 
 endmodule

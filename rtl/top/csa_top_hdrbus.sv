@@ -101,8 +101,19 @@ module csa_top_hdrbus #(
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (rst_half_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the partition never sends into full slots
-  slot_overflow: assert property (@(posedge clk_half) disable iff (rst_half_n !== 1'b1)
+  slot_overflow: assert property (@(posedge clk_half) disable iff (!reset_seen || rst_half_n !== 1'b1)
     !(hdr_valid && held == 2'd2));
+`endif
 
 endmodule

@@ -181,8 +181,19 @@ module csa_top_hdrq
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_quarter) begin
+    if (rst_quarter_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a free word is left for every enqueue
-  free_word: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
+  free_word: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(enq_valid && enq_free == 64'd0));
+`endif
 
 endmodule

@@ -191,8 +191,19 @@ module csa_top_pair #(
   // Put the drained half on this pair's part of the chain
   assign drain_data = ({256{drain_select[0]}} & rd_data0) | ({256{drain_select[1]}} & rd_data1);
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (rst_half_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that at most two reads are outstanding
-  read_overflow: assert property (@(posedge clk_half) disable iff (rst_half_n !== 1'b1)
+  read_overflow: assert property (@(posedge clk_half) disable iff (!reset_seen || rst_half_n !== 1'b1)
     !(rd_valid && read_count == 2'd2 && !read_go));
+`endif
 
 endmodule

@@ -306,8 +306,19 @@ module csa_top_rplrx
   assign rpl_rx_rspcrd = rsp_give & rst_quarter_n;
   assign rpl_rx_snpcrd = snp_give & rst_quarter_n;
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_quarter) begin
+    if (rst_quarter_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the response credits bound the waiting lines
-  compdata_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
+  compdata_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(rx_compdata && held_valid));
+`endif
 
 endmodule

@@ -60,8 +60,19 @@ module csa_top_rpltx (
   assign req_credit = link_up & ((req_count != 4'd0) | req_given);
   assign rsp_credit = link_up & ((rsp_count != 4'd0) | rsp_given);
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_quarter) begin
+    if (rst_quarter_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the link gives at most 15 credits of each class
-  credit_overflow: assert property (@(posedge clk_quarter) disable iff (rst_quarter_n !== 1'b1)
+  credit_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(req_given && req_count == 4'd15 && !spend_req) && !(rsp_given && rsp_count == 4'd15 && !spend_rsp));
+`endif
 
 endmodule
