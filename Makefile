@@ -40,4 +40,5 @@ include models/model.mk
 include tests/tests.mk
 include tests/scan/scan.mk
 include scripts/measure.mk
+include scripts/timing.mk
 include ci.mk
