@@ -42,3 +42,4 @@ include tests/scan/scan.mk
 include scripts/measure.mk
 include scripts/timing.mk
 include ci.mk
+include signoff.mk

@@ -96,5 +96,5 @@ ci-early-port: $(PORT_LAYOUT)/3_place.odb
 
 ci-early-top: $(TOP_SYNTH)/synth.v views-port-placed
 	signoff run signoff/csa_top.toml --early $(TOP_SYNTH)/synth.v -j 4 --out $(CI_OUT)/early_top \
-	  -D port_slow=$(PORT_LAYOUT)/csa_port_ss.lib -D port_typical=$(PORT_LAYOUT)/csa_port_tt.lib -D port_fast=$(PORT_LAYOUT)/csa_port_ff.lib
+	  -D port_views=$(PORT_LAYOUT)
 	$(CI_MARK)

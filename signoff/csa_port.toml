@@ -6,10 +6,14 @@ design = "designs/csa_port.json"
 # period, which the timing checks judge
 related_clocks = [["core_clk", "half_clk"], ["core_clk", "quarter_clk"], ["half_clk", "quarter_clk"]]
 
+# The build folder, which a full rebuild moves
+[vars]
+build = "build"
+
 [files]
-synth = "build/csa_port/synth/synth.v"
-def = "build/csa_port/layout/final.def"
-gds = "build/csa_port/layout/final.gds"
+synth = "$build/csa_port/synth/synth.v"
+def = "$build/csa_port/layout/final.def"
+gds = "$build/csa_port/layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -6,17 +6,19 @@ design = "design.json"
 # paths timed in one core_clk period
 related_clocks = [["core_clk", "half_clk"], ["core_clk", "quarter_clk"], ["half_clk", "quarter_clk"], ["quarter_clk", "eib_clk"]]
 
-# Timing views of the partition; an early run before all three exist can name the
-# slow view for every corner with -D
+# The build folder, which a full rebuild moves, and the routed partition's views.
+# An early run before they exist names the placed partition's views with -D.
 [vars]
-port_slow = "build/csa_port/layout/csa_port_ss.lib"
-port_typical = "build/csa_port/layout/csa_port_tt.lib"
-port_fast = "build/csa_port/layout/csa_port_ff.lib"
+build = "build"
+port_views = "$build/csa_port/views"
+port_slow = "$port_views/csa_port_ss.lib"
+port_typical = "$port_views/csa_port_tt.lib"
+port_fast = "$port_views/csa_port_ff.lib"
 
 [files]
-synth = "build/csa_top/synth/synth.v"
-def = "build/csa_top/layout/final.def"
-gds = "build/csa_top/layout/final.gds"
+synth = "$build/csa_top/synth/synth.v"
+def = "$build/csa_top/layout/final.def"
+gds = "$build/csa_top/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -59,8 +61,9 @@ model = ["rtl/models/fakeram_256x128.sv"]
 # Port partition, hardened once and placed eight times
 [[macro]]
 name = "csa_port"
-lef = "build/csa_port/layout/csa_port.lef"
-gds = "build/csa_port/layout/final.gds"
+lef = "$port_views/csa_port.lef"
+gds = "$build/csa_port/layout/final.gds"
+report = "$build/signoff/csa_port/report.json"
 lib = { slow = "$port_slow", typical = "$port_typical", fast = "$port_fast" }
 
 # Register port crossings
