@@ -40,7 +40,11 @@ module csa_clkgen (
   assign stopping = stop_start || (stop_sequence[3:0] != 4'b0000);
   assign restart = stop_sequence[4];
 
-  always_ff @(posedge root_clk) begin
+  // Clock the sequencer from the core_clk tree, so that only the dividers sit
+  // at the root. A register at the root would pull the core_clk domain's mean
+  // arrival, which the port budgets count from, far ahead of the partitions'
+  // registers. The dividers still sample the sequence in the same cycle.
+  always_ff @(posedge clk_core) begin
     stop_sequence <= {stop_sequence[3:0], stop_start};
     restarted <= !core_rst_n && (restarted || restart);
   end
