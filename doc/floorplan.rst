@@ -10,7 +10,7 @@ Sizes are given in microns. Horizontal positions are multiples of 1.728 um, the 
 Running the flow
 ----------------
 
-Each level runs in stages, and each stage writes a database, a DEF and a log to the level's layout folder (``build/csa_port/layout``, ``build/csa_top/layout``). A stage is run again only when the content of its inputs changes (netlist, constraints, scripts or the previous stage's database), since make compares digests, not dates. Runs use four threads and repeat exactly.
+Each level runs in stages, and each stage writes a database, a DEF and a log to the level's layout folder (``build/csa_port/layout``, ``build/csa_top/layout``). A stage is run again only when the content of its inputs changes (netlist, constraints, scripts or the previous stage's database), since make compares digests, not dates. Runs use a fixed number of threads, so they repeat exactly: eight in the partition, four in the top's floorplan and placement and eight in its later stages.
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +102,21 @@ Top
    * - die width
      - 2 strips, 5 partitions, 4 channels
      - 501.12
+   * - access row
+     - between each partition and its SRAM row, for the partition's spine pins
+     - 15.12
    * - spine height
-     - two data SRAM rows (46.8 each), keep-outs and corridor
-     - 105.3
+     - two access rows, two data SRAM rows (46.8 each) and the corridor (7.38)
+     - 131.22
    * - die height
      - 2 strips, 2 partitions, spine
-     - 316.98
+     - 342.9
    * - notch width
      - die width less the short arm, its channels and 2 strips
      - 200.448
    * - notch depth
-     - die height less the stack under the notch, rounded to 0.54
-     - 73.44
+     - as planned, checked against the stack under the notch
+     - 59.4
    * - core margin
      - 4 rows on every edge, the notch's too
      - 1.08
@@ -121,22 +124,26 @@ Top
      - M2 to M7, only M7 over the partitions
      -
 
-The top places each partition as a hard block from the placed partition's views: an abstract whose obstructions cover M1 to M6 over the whole partition, and a slow-corner timing model written without the port drivers (``make place-port`` writes both). The long arm's partitions stand at y = 5.4, and their copies at x = 5.184 + k x 100.224 (k = 0 to 4). The short arm's stand at y = 211.14 with the orientation MX, at the first three of those positions.
+The top places each partition as a hard block from the placed partition's views: an abstract whose obstructions cover M1 to M6 over the whole partition, and a slow-corner timing model written without the port drivers (``make place-port`` writes both). The long arm's partitions stand at y = 5.4, and their copies at x = 5.184 + k x 100.224 (k = 0 to 4). The short arm's stand at y = 237.06 with the orientation MX, at the first three of those positions.
 
 Spine and SRAMs
 ~~~~~~~~~~~~~~~
 
-Each port's pair of ``fakeram7_64x256`` (33.25 x 46.8) stands beside its partition: on the spine's bottom row for the long arm (y = 108.0) and on its top row for the short arm (y = 162.18). Macro 0 is flush with the partition's left edge and mirrored (MY), macro 1 flush with its right edge (R0). Their pins, which the LEF puts on the left edge on M4, then face the 23.356 um between them, where the pair's controller, its hold buffers and the spine's pipeline registers are placed. That leaves 19.04 um of rows after the keep-outs, wide enough for taps.
+Each partition has about 1,360 spine pins along its inner edge, on M3 and M5. Those under an SRAM can leave only sideways, on M2, M4 and M6, so an access row of 15.12 um separates each partition from its SRAM row. About 600 wires leave on each side of the pair's gap, and the access row's M2, M4 and M6 tracks hold them with room for the power straps. Without it, the first trial route of the top asked for 370% of the tracks at the partitions' inner edges, and 20% of the die was over capacity.
 
-The corridor between the two SRAM rows is 7.344 um from macro to macro and holds 5.184 um of rows. Most spine wires run above the SRAMs on M6, whose obstructions end at M4, and the corridor carries M4.
+Each port's pair of ``fakeram7_64x256`` (33.25 x 46.8) stands beside its partition: on the spine's bottom row for the long arm (y = 120.96) and on its top row for the short arm (y = 175.14). Macro 0 stands at the partition's left edge and is mirrored (MY), macro 1 at its right edge (R0), and each stands 3.024 um out over the channel. Their pins, which the LEF puts on the left edge on M4, then face the 29.404 um between them, where the 1,048 SRAM pins and the partition's 1,024 data wires meet, and where the pair's controller, its hold buffers and the spine's pipeline registers are placed.
 
-The two ``fakeram_256x128`` header SRAMs (16.72 x 84) cannot be turned, because their pins are on M4, so they stand upright under the notch at y = 156.96, above the pairs of ``u_port3`` and ``u_port4``. They are centred under the notch, 23.356 um apart, with the left one mirrored so that both face the queue manager between them. This stack sets the notch's depth:
+The corridor between the two SRAM rows is 7.38 um from macro to macro. Most spine wires run above the SRAMs on M6, whose obstructions end at M4, and the corridor carries M4.
+
+A soft placement blockage covers the access row under the notch, above ``u_port3`` and ``u_port4``. Without it the shared logic under the notch spread into that row, and the trial route asked for 142% of the tracks at the pins of ``u_port3``. With it, the trial route of the placed top asks for 127% at its tightest point and 5% of the die is over capacity. Repair can still place buffers there.
+
+The two ``fakeram_256x128`` header SRAMs (16.72 x 84) cannot be turned, because their pins are on M4, so they stand upright under the notch at y = 169.92, above the pairs of ``u_port3`` and ``u_port4``. They are centred under the notch, 34.56 um apart, with the left one mirrored so that both face the queue managers between them. The notch keeps its planned depth of 59.4 um, and the floorplan script stops if the stack under it would not fit:
 
 .. math::
 
-   y_{notch} = 5.4 + 100.44 + 2.16 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 243.12 \rightarrow 243.54
+   y_{notch} = 342.9 - 59.4 = 283.5 \geq 5.4 + 100.44 + 15.12 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 256.08
 
-With the first estimate of the outline (a die 265 um tall, a notch 60 um deep and partitions 75 um tall) the region under the notch above the long arm was 125 um tall, against the 137.28 um that a data pair and a header SRAM need with their keep-outs and the core margin. The notch is therefore shallower than first planned.
+The 27 um above the header SRAMs give the shared logic under the notch room that a deeper notch would take away.
 
 Keep-outs
 ~~~~~~~~~

@@ -5,7 +5,11 @@ TOP_NETLIST ?= $(BUILD)/csa_top/synth/synth.v
 PORT_SDC ?= flow/sdc/csa_port_func.sdc
 TOP_SDC ?= flow/sdc/csa_top_func.sdc
 PORT_LAYOUT ?= $(BUILD)/csa_port/layout
+PORT_VIEWS ?= $(BUILD)/csa_port/views
 TOP_LAYOUT ?= $(BUILD)/csa_top/layout
+
+# The top reads the routed partition's views
+TOP_PORT_VIEWS ?= $(PORT_VIEWS)
 IMAGE_TOOL ?= openroad
 
 # The router's command comes from tools/tools.mk
@@ -30,12 +34,12 @@ $(eval $(call stage_inputs,$(PORT_LAYOUT)/1_floorplan,$(PORT_NETLIST) $(PORT_SDC
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/2_pdn,$(PORT_LAYOUT)/1_floorplan.odb flow/csa_port/pdn.tcl $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/3_place,$(PORT_LAYOUT)/2_pdn.odb $(PORT_SDC) flow/csa_port/place.tcl $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/views,$(PORT_LAYOUT)/3_place.odb $(PORT_SDC) flow/csa_port/views.tcl $(PORT_SETUP)))
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(PORT_LAYOUT)/csa_port.lef $(PORT_LAYOUT)/csa_port_ss.lib flow/csa_top/floorplan.tcl $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_VIEWS)/csa_port.lef $(TOP_PORT_VIEWS)/csa_port_ss.lib flow/csa_top/floorplan.tcl $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/2_pdn,$(TOP_LAYOUT)/1_floorplan.odb flow/csa_top/pdn.tcl $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/3_place,$(TOP_LAYOUT)/2_pdn.odb $(TOP_SDC) flow/csa_top/place.tcl $(TOP_SETUP)))
 
 PORT_ENV = LAYOUT_DIR=$(PORT_LAYOUT) NETLIST=$(PORT_NETLIST) SDC=$(PORT_SDC)
-TOP_ENV = LAYOUT_DIR=$(TOP_LAYOUT) PORT_LAYOUT_DIR=$(PORT_LAYOUT) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
+TOP_ENV = LAYOUT_DIR=$(TOP_LAYOUT) PORT_LAYOUT_DIR=$(TOP_PORT_VIEWS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
 
 # Partition stages
 $(PORT_LAYOUT)/1_floorplan.odb: $(PORT_LAYOUT)/1_floorplan.inputs
@@ -61,7 +65,6 @@ views-port-placed: $(PORT_LAYOUT)/csa_port_ss.lib $(PORT_LAYOUT)/csa_port_tt.lib
 $(PORT_LAYOUT)/csa_port.lef: $(PORT_LAYOUT)/csa_port_ss.lib
 
 # Partition from the clock tree to GDS
-PORT_VIEWS ?= $(BUILD)/csa_port/views
 PORT_SCENES := flow/csa_port/corners.tcl
 ASAP7_GDS := $(FLOW_HOME)/platforms/asap7/gds
 PORT_GDS_CELLS := $(foreach vt,R L SL,$(ASAP7_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -109,7 +112,7 @@ $(PORT_VIEWS)/csa_port_tt.lib $(PORT_VIEWS)/csa_port_ff.lib: $(PORT_VIEWS)/csa_p
 
 $(PORT_VIEWS)/csa_port.lef: $(PORT_VIEWS)/csa_port_ss.lib
 
-# Top stages, on the placed partition's abstract
+# Top stages
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/1_floorplan.inputs
 	$(TOP_ENV) $(PNR) flow/csa_top/floorplan.tcl > $(TOP_LAYOUT)/1_floorplan.log 2>&1 || (tail -20 $(TOP_LAYOUT)/1_floorplan.log; exit 1)
 
@@ -118,6 +121,45 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/2_pdn.inputs
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/3_place.inputs
 	$(TOP_ENV) $(PNR) flow/csa_top/place.tcl > $(TOP_LAYOUT)/3_place.log 2>&1 || (tail -20 $(TOP_LAYOUT)/3_place.log; exit 1)
+
+# Top from the clock tree to GDS
+TOP_SCENES := flow/csa_top/corners.tcl
+TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef
+
+.PHONY: cts-top route-top final-top gds-top
+cts-top: $(TOP_LAYOUT)/4_cts.odb
+route-top: $(TOP_LAYOUT)/5_route.odb
+final-top: $(TOP_LAYOUT)/final.odb
+gds-top: $(TOP_LAYOUT)/final.gds
+
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) flow/csa_top/clock.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds flow/lib/gds.py $(PORT_GDS_CELLS)))
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.inputs
+	$(TOP_ENV) $(PNR) flow/csa_top/clock.tcl > $(TOP_LAYOUT)/4_cts.log 2>&1 || (tail -20 $(TOP_LAYOUT)/4_cts.log; exit 1)
+
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.inputs
+	$(TOP_ENV) $(PNR) flow/csa_top/route.tcl > $(TOP_LAYOUT)/5_route.log 2>&1 || (tail -20 $(TOP_LAYOUT)/5_route.log; exit 1)
+
+$(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.inputs
+	$(TOP_ENV) $(PNR) flow/csa_top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 || (tail -20 $(TOP_LAYOUT)/final.log; exit 1)
+
+$(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.spef $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.odb
+
+# Stream the top with the kit's cells and the routed partition's own stream.
+# The kit's SRAMs have no layout and stay black boxes.
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/gds.inputs
+	$(GDS_TOOL) -zz -r flow/lib/gds.py -rd def_file=$(TOP_LAYOUT)/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd top_name=csa_top \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd cell_gds="$(PORT_GDS_CELLS)" \
+	  -rd block_gds=$(PORT_LAYOUT)/final.gds -rd black_boxes='fakeram.*' > $(TOP_LAYOUT)/gds.log 2>&1 || (tail -20 $(TOP_LAYOUT)/gds.log; exit 1)
+
+# Write the top's bump feed points into its sign-off configuration
+.PHONY: bump-sources
+bump-sources: $(TOP_LAYOUT)/2_pdn.odb
+	python3 scripts/bump_sources.py $(TOP_LAYOUT)/bumps.txt signoff/csa_top.bumps.toml
 
 # Pictures of the placed levels
 layout-images: $(PORT_LAYOUT)/3_place.png $(TOP_LAYOUT)/3_place.png
@@ -128,13 +170,13 @@ $(PORT_LAYOUT)/3_place.png: $(PORT_LAYOUT)/3_place.odb flow/lib/image.tcl
 
 $(TOP_LAYOUT)/3_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_LAYOUT)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
-	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(PORT_LAYOUT)/csa_port.lef" \
+	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef" \
 	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/3_place_image.log 2>&1
 
 # Hold the placed levels to the floorplan and scan targets
 check-floorplan: $(PORT_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 	python3 scripts/check_floorplan.py --level csa_port --layout $(PORT_LAYOUT)
-	python3 scripts/check_floorplan.py --level csa_top --layout $(TOP_LAYOUT) --port-lef $(PORT_LAYOUT)/csa_port.lef
+	python3 scripts/check_floorplan.py --level csa_top --layout $(TOP_LAYOUT) --port-lef $(TOP_PORT_VIEWS)/csa_port.lef
 
 # The check must refuse a partition with a pin on a side edge, and say so
 check-floorplan-case:

@@ -106,6 +106,53 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - 0
      - 0 (18,856 stock markers)
      - 35,932 cells, 65.0%
+   * - `P3 top floorplan for routing`_
+     - work tree after 74c53b7
+     - csa_top
+     - global and detailed placement, trial route
+     - +268
+     - 0
+     - -
+     - 5% of the die over 100%, 127% at the tightest spot
+     - -
+     - 83,898 cells, 41.9% starting, 45.1% placed
+
+P3 top floorplan for routing
+----------------------------
+
+The placed database of run P2 was found to hold no register of the chained spine buses (no ``drain_hop`` or ``hdr_hop`` instance in its DEF): the top had not been synthesized again after the buses were chained. With the current netlist, the trial route still failed, and a count of the nets that cross the spine showed why: the partitions' spine pins lie under the SRAM rows, which stood 2.16 um above the partitions, so the pins could leave only sideways in that strip. Four floorplans were placed from the same netlist, each judged by the trial route of the placement stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Trial route
+     - Tightest spot
+     - Die over 100%
+   * - P2's, with the current netlist
+     - will not route, 114.6 violations a net
+     - 370% at (263, 104) um
+     - 20%
+   * - access rows of 15.12 um between partitions and pairs
+     - may not route, 4.0 a net
+     - 152% at (363, 104) um
+     - 10%
+   * - the same, with soft blockages over both access rows
+     - will not route, 5.9 a net
+     - 149% at (424, 195) um
+     - 11%
+   * - access rows, pair gaps of 29.4 um, notch 59.4 um deep
+     - will route but crowded, 2.9 a net
+     - 142% at (371, 104) um
+     - 7%
+   * - the same, with a soft blockage over the access row under the notch
+     - will route, 1.3 a net
+     - 127% at (368, 180) um
+     - 5%
+
+The access rows give the pins about 600 tracks on each side of the pair's gap. Blocking both access rows pushed the shared logic into the pair gaps and made things worse. Widening the gap by standing each SRAM 3.024 um out over the channel, and keeping the notch at its planned 59.4 um, gave the shared logic under the notch 27 um more height. The last step keeps that logic out of the access row of ``u_port3`` and ``u_port4``, which it had crowded. The die grew from 501.12 x 316.98 um to 501.12 x 342.9 um (0.160 mm2 without the notch), and the top's starting utilization fell to 41.9% against a target of at most 52%.
+
+The top's synthesis of this run has 52,103 cells, 52,044 without buffers and ties, against sign-off's bar of 48,000, so the size check fails (signoff/pending).
 
 S1 first synthesis
 ------------------

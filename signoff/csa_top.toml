@@ -1,4 +1,4 @@
-include = "signoff/csa_top.limits.toml"
+include = ["signoff/csa_top.limits.toml", "signoff/csa_top.bumps.toml"]
 design = "design.json"
 
 # core_clk, half_clk and quarter_clk leave one root with rising edges aligned,

@@ -16,7 +16,6 @@ set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set strip 5.184
 set strip_y 5.4
 set channel 10.368
-set spine 105.3
 set margin 1.08
 set data_width 33.25
 set data_height 46.8
@@ -25,17 +24,29 @@ set header_height 84.0
 set halo_x 2.16
 set halo_y 1.08
 
+# Leave an access row between each partition and its pair. Each partition has
+# about 1,360 spine pins along its inner edge on M3 and M5, and those under an
+# SRAM can only leave sideways on M2 to M6, about 600 wires on each side of the
+# pair's gap. 15.12 um of M2, M4 and M6 holds them with room for power.
+set access 15.12
+set corridor 7.38
+set spine [expr {2 * ($access + $data_height) + $corridor}]
+
 set die_width [expr {2 * $strip + 5 * $port_width + 4 * $channel}]
 set bottom_top [expr {$strip_y + $port_height}]
 set short_y [expr {$bottom_top + $spine}]
 set die_height [expr {$short_y + $port_height + $strip_y}]
 set notch_x [expr {$strip + 3 * $port_width + 2 * $channel + $strip}]
 
-# Derive the notch depth from what stands under it, a long-arm pair and
-# above that the upright header SRAMs
-set data_y [expr {$bottom_top + 2 * $halo_y}]
+# Keep the notch at its planned depth, which leaves room above the upright
+# header SRAMs for the shared logic
+set data_y [expr {$bottom_top + $access}]
 set header_y [expr {$data_y + $data_height + 2 * $halo_y}]
-set notch_y [expr {ceil(($header_y + $header_height + $halo_y + $margin) / 0.54) * 0.54}]
+set notch_depth 59.4
+set notch_y [expr {$die_height - $notch_depth}]
+if {$notch_y < $header_y + $header_height + $halo_y + $margin} {
+  error "floorplan: the header SRAMs reach into the notch"
+}
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um, partition %.3f x %.3f um" \
         $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $port_width $port_height]
 
@@ -64,8 +75,11 @@ foreach name $short_arm x [lrange $port_x 0 2] {
 }
 
 # Place each pair beside its partition with the pins facing the controller
-# between the two macros
-set short_data_y [expr {$short_y - 2 * $halo_y - $data_height}]
+# between the two macros. Each macro stands 3.024 um out over the channel,
+# which widens the gap to 29.4 um for the 1,048 SRAM pins and the partition's
+# 1,024 data wires that meet there.
+set overhang 3.024
+set short_data_y [expr {$short_y - $access - $data_height}]
 foreach index {0 1 2 3 4 5 6 7} {
   if {$index < 5} {
     set x [lindex $port_x $index]
@@ -76,13 +90,21 @@ foreach index {0 1 2 3 4 5 6 7} {
   }
   set macro0 u_pair$index.u_sram0.u_macro
   set macro1 u_pair$index.u_sram1.u_macro
-  place_macro -macro_name $macro0 -location [list $x $y] -orientation MY
-  place_macro -macro_name $macro1 -location [list [expr {$x + $port_width - $data_width}] $y] -orientation R0
+  place_macro -macro_name $macro0 -location [list [expr {$x - $overhang}] $y] -orientation MY
+  place_macro -macro_name $macro1 -location [list [expr {$x + $port_width - $data_width + $overhang}] $y] -orientation R0
 }
+
+# Keep the shared logic out of the access row under the notch, where it
+# crowded the pins of u_port3 and u_port4 (a trial route asked for 142% there).
+# The blockage is soft, so repair may still put buffers in the row.
+set block [ord::get_db_block]
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$notch_x - $strip}]] [ord::microns_to_dbu $bottom_top] \
+                [ord::microns_to_dbu [expr {$die_width - $margin}]] [ord::microns_to_dbu $data_y]]
+$blockage setSoft
 
 # Place the header SRAMs upright under the notch, facing their queue
 # manager between them. They cannot turn, because their pins are on M4.
-set controller_gap [expr {$port_width - 2 * $data_width}]
+set controller_gap 34.56
 set notch_middle [expr {($notch_x + $die_width) / 2}]
 set header0 u_hdrq0.u_sram.u_macro
 set header1 u_hdrq1.u_sram.u_macro
