@@ -20,7 +20,7 @@ PORT_SETUP := flow/csa_port/setup.tcl $(FLOW_LIB)
 TOP_SETUP := flow/csa_top/setup.tcl $(FLOW_LIB)
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: floorplan place place-port place-top layout-images check-floorplan check-floorplan-case FORCE
+.PHONY: floorplan place place-port place-top layout-images layout-images-final check-floorplan check-floorplan-case FORCE
 
 floorplan: $(PORT_LAYOUT)/1_floorplan.odb $(TOP_LAYOUT)/1_floorplan.odb
 place: place-port place-top
@@ -173,6 +173,18 @@ $(TOP_LAYOUT)/3_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/image.tcl
 	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef" \
 	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/3_place_image.log 2>&1
 
+# Pictures of the routed levels
+layout-images-final: $(PORT_LAYOUT)/final.png $(TOP_LAYOUT)/final.png
+
+$(PORT_LAYOUT)/final.png: $(PORT_LAYOUT)/final.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PORT_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_LEFS= IMAGE_RESOLUTION=0.1 \
+	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(PORT_LAYOUT)/final_image.log 2>&1
+
+$(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef" \
+	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/final_image.log 2>&1
+
 # Hold the placed levels to the floorplan and scan targets
 check-floorplan: $(PORT_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 	python3 scripts/check_floorplan.py --level csa_port --layout $(PORT_LAYOUT)
@@ -194,3 +206,10 @@ readme-images:
 	@mkdir -p doc/images
 	convert $(TOP_LAYOUT)/3_place.png -resize 900x -colors 48 doc/images/csa_top_place.png
 	convert $(PORT_LAYOUT)/3_place.png -resize 360x -colors 48 doc/images/csa_port_place.png
+
+# The same for the routed levels
+.PHONY: readme-images-final
+readme-images-final: layout-images-final
+	@mkdir -p doc/images
+	convert $(TOP_LAYOUT)/final.png -resize 900x -colors 48 doc/images/csa_top_final.png
+	convert $(PORT_LAYOUT)/final.png -resize 360x -colors 48 doc/images/csa_port_final.png

@@ -116,6 +116,28 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - 5% of the die over 100%, 127% at the tightest spot
      - -
      - 83,898 cells, 41.9% starting, 45.1% placed
+   * - `R3 partition sign-off with records`_
+     - 2bdf849 (partition layout of a4096c3)
+     - csa_port
+     - whole sign-off (26 checks pass, 2 open)
+     - +158.5
+     - 0
+     - +1.6 ps (shift, FF)
+     - 0
+     - 0 (18,856 stock markers)
+     - 29,107 synthesized cells, 5,560.9 um2
+
+R3 partition sign-off with records
+----------------------------------
+
+The partition's layout was unchanged since run R2. The top's RTL, which the partition's bench also reads, now waits for the first reset before its assertions check, and clocks the divider sequencer from the core_clk tree. ``signoff run signoff/csa_port.toml -j 6 --record`` ended in SIGNOFF OPEN: 26 checks passed, and the two that failed are on the pending list::
+
+  OPEN  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from ones: BENCH FAIL replay link: response credit
+        while the inbound replay link is down, after: 11250 ns cycle 10
+  OPEN  mutants      1 of 2 items passed
+
+Gate-level simulation now passes from the three random start states in every run, and fails only from the all-ones start state, at cycle 10, on the bench's replay link check. The interface lets the replay outputs settle until cycle 16 of a reset, so the check starts too early. Sign-off wrote its 16 figures to ``runs/signoff.csv``, among them setup slack +158.5 ps, hold slack +1.6 ps, 10.39 mW and 29,107 synthesized cells.
 
 P3 top floorplan for routing
 ----------------------------
