@@ -124,7 +124,7 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/3_place.inputs
 
 # Top from the clock tree to GDS
 TOP_SCENES := flow/csa_top/corners.tcl
-TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef
+TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(abspath $(TOP_PORT_VIEWS)/csa_port.lef)
 
 .PHONY: cts-top route-top final-top gds-top
 cts-top: $(TOP_LAYOUT)/4_cts.odb
@@ -135,7 +135,7 @@ gds-top: $(TOP_LAYOUT)/final.gds
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) flow/csa_top/clock.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds flow/lib/gds.py $(PORT_GDS_CELLS)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(TOP_PORT_VIEWS)/csa_port.lef flow/lib/gds.py $(PORT_GDS_CELLS)))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.inputs
 	$(TOP_ENV) $(PNR) flow/csa_top/clock.tcl > $(TOP_LAYOUT)/4_cts.log 2>&1 || (tail -20 $(TOP_LAYOUT)/4_cts.log; exit 1)
