@@ -126,6 +126,41 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - 0
      - 0 (18,856 stock markers)
      - 29,107 synthesized cells, 5,560.9 um2
+   * - `R4 first route of csa_top`_
+     - aa90849
+     - csa_top
+     - clock tree, routed, filled, GDS
+     - -228 (dividers)
+     - -0.45
+     - -719 ps (func, divider scan path)
+     - 0
+     - 2,190 router markers (2,067 at the notch's pins)
+     - 94,921 cells, 11,646 um2
+
+R4 first route of csa_top
+-------------------------
+
+The top was taken from the placement of run P3 through clock tree, routing, fill and GDS (``make gds-top``). The first clock tree, built from the core_clk port, went through the clock generator's muxes and put the dividers at its leaves: core_clk reached the partitions at about 550 ps and half_clk at over 1,200 ps. The trees are now built on the three mux outputs, and the two earlier ones are padded at their roots to the latest arrival at the partitions' clock pins (core_clk by 7 buffers, half_clk by 3, all within 7 ps of quarter_clk's 623.5 ps). The divider sequencer moved onto the core_clk tree (commit deaa7c7), since at the root it pulled the core_clk mean arrival, and with it every CHI budget, 800 ps ahead of the partitions.
+
+Post-route repair_design inserted 38,295 buffers on long global-route wires and overflowed the routing, so the route stage repairs timing only. Detailed routing completed with 2,190 markers: 2,067 lie between the replay link and register pins on the notch's edge and the notch, which the router counts as an obstruction, and 123 are spacing markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS unless named
+     - After the tree
+     - Routed and extracted
+   * - setup WNS
+     - -239 ps
+     - -228 ps
+   * - hold WNS
+     - -750 ps
+     - -719 ps
+   * - cells
+     - 92,915
+     - 94,921
+
+The setup miss is ``core_rst_n`` into the divider registers, which sit at the root while the port's budget counts from the tree. The hold miss is a scan path from ``u_clkgen.quarter_div`` into a drain register at the tree's leaves. Both need the dividers out of the scan chains and ``core_rst_n`` through a register first. After the tree, hold repair put about 15,000 buffers on the CHI inputs, because the tree gives the partitions' pins less insertion credit than their views state. The top's whole sign-off and flat timing were started on this layout at the end of the pass, and their results are not in this record.
 
 R3 partition sign-off with records
 ----------------------------------
