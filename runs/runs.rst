@@ -160,7 +160,41 @@ Post-route repair_design inserted 38,295 buffers on long global-route wires and 
      - 92,915
      - 94,921
 
-The setup miss is ``core_rst_n`` into the divider registers, which sit at the root while the port's budget counts from the tree. The hold miss is a scan path from ``u_clkgen.quarter_div`` into a drain register at the tree's leaves. Both need the dividers out of the scan chains and ``core_rst_n`` through a register first. After the tree, hold repair put about 15,000 buffers on the CHI inputs, because the tree gives the partitions' pins less insertion credit than their views state. The top's whole sign-off and flat timing were started on this layout at the end of the pass, and their results are not in this record.
+The setup miss is ``core_rst_n`` into the divider registers, which sit at the root while the port's budget counts from the tree. The hold miss is a scan path from ``u_clkgen.quarter_div`` into a drain register at the tree's leaves. Both need the dividers out of the scan chains and ``core_rst_n`` through a register first. After the tree, hold repair put about 15,000 buffers on the CHI inputs, because the tree gives the partitions' pins less insertion credit than their views state. The top's whole sign-off was started on this layout at the end of the pass, and its result is not in this record. The project's own clock, crossing and flat timing scripts ran on it (``make timing-top``, with the routed partition's netlist and parasitics in all eight copies, each corner in a session of its own, about a minute a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - insertion delay core_clk, half_clk, quarter_clk
+     - 861, 917, 892 ps
+     - 468, 491, 476 ps
+     - 595, 714, 714 ps at SS
+   * - skew within core_clk (the dividers at the root included)
+     - 750 ps
+     - 410 ps
+     - 100 ps
+   * - skew within half_clk, quarter_clk
+     - 46, 22 ps
+     - 41, 23 ps
+     - 100 ps
+   * - core_clk to half_clk skew inside the partitions
+     - 34 to 56 ps
+     - 6 to 19 ps
+     - 100 ps (30 ps target)
+   * - flat setup, func (worst path at the dividers)
+     - -207.6 ps, partitions +57.6 to +79.8 ps
+     -
+     - 0
+   * - flat hold, func
+     - -719.4 ps at the top, -53 to -75 ps inside the partitions
+     -
+     - 0
+
+Flat hold inside the partitions is far worse than the partition's own +1.6 ps, so the partitions' views and the top's tree disagree by tens of picoseconds at the partitions' pins. That and the dividers are the first work of the next pass.
 
 R3 partition sign-off with records
 ----------------------------------
