@@ -164,26 +164,18 @@ bump-sources: $(TOP_LAYOUT)/2_pdn.odb
 # Pictures of the placed levels
 layout-images: $(PORT_LAYOUT)/3_place.png $(TOP_LAYOUT)/3_place.png
 
-$(PORT_LAYOUT)/3_place.png: $(PORT_LAYOUT)/3_place.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PORT_LAYOUT)/3_place.def IMAGE_FILE=$@ IMAGE_LEFS= IMAGE_RESOLUTION=0.1 \
-	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(PORT_LAYOUT)/3_place_image.log 2>&1
+# A picture of any stage's DEF, written with the stage's database
+$(PORT_LAYOUT)/%.png: $(PORT_LAYOUT)/%.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PORT_LAYOUT)/$*.def IMAGE_FILE=$@ IMAGE_LEFS= IMAGE_RESOLUTION=0.1 \
+	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(PORT_LAYOUT)/$*_image.log 2>&1
 
-$(TOP_LAYOUT)/3_place.png: $(TOP_LAYOUT)/3_place.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_LAYOUT)/3_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
+$(TOP_LAYOUT)/%.png: $(TOP_LAYOUT)/%.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_LAYOUT)/$*.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef" \
-	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/3_place_image.log 2>&1
+	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/$*_image.log 2>&1
 
 # Pictures of the routed levels
 layout-images-final: $(PORT_LAYOUT)/final.png $(TOP_LAYOUT)/final.png
-
-$(PORT_LAYOUT)/final.png: $(PORT_LAYOUT)/final.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PORT_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_LEFS= IMAGE_RESOLUTION=0.1 \
-	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(PORT_LAYOUT)/final_image.log 2>&1
-
-$(TOP_LAYOUT)/final.png: $(TOP_LAYOUT)/final.odb flow/lib/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_LAYOUT)/final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
-	  IMAGE_LEFS="$(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(TOP_PORT_VIEWS)/csa_port.lef" \
-	  $(IMAGE_TOOL) -exit flow/lib/image.tcl > $(TOP_LAYOUT)/final_image.log 2>&1
 
 # Hold the placed levels to the floorplan and scan targets
 check-floorplan: $(PORT_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
@@ -202,14 +194,17 @@ check-floorplan-case:
 # Small pictures for the README, made from the layout pictures
 # ImageMagick shrinks them and cuts their palette, so they stay small enough to commit.
 .PHONY: readme-images
-readme-images:
+# $(1) stage, $(2) the name the pictures take
+define readme_images
 	@mkdir -p doc/images
-	convert $(TOP_LAYOUT)/3_place.png -resize 900x -colors 48 doc/images/csa_top_place.png
-	convert $(PORT_LAYOUT)/3_place.png -resize 360x -colors 48 doc/images/csa_port_place.png
+	convert $(TOP_LAYOUT)/$(1).png -resize 900x -colors 48 doc/images/csa_top_$(2).png
+	convert $(PORT_LAYOUT)/$(1).png -resize 360x -colors 48 doc/images/csa_port_$(2).png
+endef
+
+readme-images:
+	$(call readme_images,3_place,place)
 
 # The same for the routed levels
 .PHONY: readme-images-final
 readme-images-final: layout-images-final
-	@mkdir -p doc/images
-	convert $(TOP_LAYOUT)/final.png -resize 900x -colors 48 doc/images/csa_top_final.png
-	convert $(PORT_LAYOUT)/final.png -resize 360x -colors 48 doc/images/csa_port_final.png
+	$(call readme_images,final,final)

@@ -30,6 +30,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
   puts "route: hold repair stopped at its buffer cap: $message"
 }
 detailed_placement
