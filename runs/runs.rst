@@ -129,7 +129,7 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
    * - `R4 first route of csa_top`_
      - aa90849
      - csa_top
-     - clock tree, routed, filled, GDS
+     - clock tree, routed, filled, GDS, whole sign-off (15 pass, 13 fail)
      - -228 (dividers)
      - -0.45
      - -719 ps (func, divider scan path)
@@ -160,7 +160,27 @@ Post-route repair_design inserted 38,295 buffers on long global-route wires and 
      - 92,915
      - 94,921
 
-The setup miss is ``core_rst_n`` into the divider registers, which sit at the root while the port's budget counts from the tree. The hold miss is a scan path from ``u_clkgen.quarter_div`` into a drain register at the tree's leaves. Both need the dividers out of the scan chains and ``core_rst_n`` through a register first. After the tree, hold repair put about 15,000 buffers on the CHI inputs, because the tree gives the partitions' pins less insertion credit than their views state. The top's whole sign-off was started on this layout at the end of the pass, and its result is not in this record. The project's own clock, crossing and flat timing scripts ran on it (``make timing-top``, with the routed partition's netlist and parasitics in all eight copies, each corner in a session of its own, about a minute a session):
+The setup miss is ``core_rst_n`` into the divider registers, which sit at the root while the port's budget counts from the tree. The hold miss is a scan path from ``u_clkgen.quarter_div`` into a drain register at the tree's leaves. Both need the dividers out of the scan chains and ``core_rst_n`` through a register first. After the tree, hold repair put about 15,000 buffers on the CHI inputs, because the tree gives the partitions' pins less insertion credit than their views state. ``signoff run signoff/csa_top.toml -j 4 --record`` on this layout ended in SIGNOFF FAIL: 15 checks passed (among them lock, design, structure, crossings, bench, coverage, grid, LVS, placement, power at 106.3 mW, parasitics, corners, macros, DRC and goals), size is open, and 13 failed. Each miss is in ``signoff/pending``. Excerpts::
+
+  FAIL  slack        26 of 36 items passed
+        fail setup/func/SS: -0.23494 ns, core_rst_n to u_clkgen.quarter_div$_DFF_P_/D
+        fail hold/func/SS: -0.7348 ns, u_clkgen.quarter_div$_DFF_P_/QN to u_drain.rdy_early_entry[26]$_DFF_P_/SI
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 1.9783 % (at most 1.7), 13.8 mV at u_pair3.u_sram1.u_macro
+        fail drop/VSS: 3.563 % (at most 1.7), 24.9 mV at u_pair0.u_sram0.u_macro
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 63 pins over; worst u_port4/test_mode 3.254 ns (at most 0.32)
+  FAIL  routing      4 of 10 items passed
+        124 markers on M3 to M6 at y = 337.5 um, the short arm's outer edge
+  ERROR clocks, sdc, constrained, exceptions: the timing audit at func SS did not finish in 60 minutes
+  FAIL  equiv, rtl: each partition's scan_in[0] is driven by the top's stitched chain
+  FAIL  gatesim: an assertion of the partition's RTL (csa_port_header) stops every run
+  FAIL  levels: no run of the partition has judged its current GDS
+  FAIL  mutants: nothing fails under the pending row csa_top:mutants
+
+The top's mutants now pass their bar, so that pending row is gone. Sign-off's router check does not count the 2,067 markers that the router left at the notch's pins, but it finds 124 others at the short arm's outer edge. The figures are in ``runs/signoff.csv``.
+
+The project's own clock, crossing and flat timing scripts ran on it (``make timing-top``, with the routed partition's netlist and parasitics in all eight copies, each corner in a session of its own, about a minute a session):
 
 .. list-table::
    :header-rows: 1
