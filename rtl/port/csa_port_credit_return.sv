@@ -36,7 +36,18 @@ module csa_port_credit_return
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never owe more than the fabric can hold
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1 || link_up !== 1'b1) owed + held <= FULL);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1 || link_up !== 1'b1) owed + held <= FULL);
+`endif
 
 endmodule

@@ -51,8 +51,19 @@ module csa_port_fifo #(
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check for overflow and underflow
-  assert property (@(posedge clk) disable iff (run !== 1'b1) !(push && full && !pop));
-  assert property (@(posedge clk) disable iff (run !== 1'b1) !(pop && empty));
+  assert property (@(posedge clk) disable iff (!reset_seen || run !== 1'b1) !(push && full && !pop));
+  assert property (@(posedge clk) disable iff (!reset_seen || run !== 1'b1) !(pop && empty));
+`endif
 
 endmodule

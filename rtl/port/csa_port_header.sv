@@ -116,8 +116,19 @@ module csa_port_header
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credits never exceed their start values
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) bus_credits <= BUS_W'(HDR_FIFO_CREDITS));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) response_words <= WORDS_W'(HDR_RSP_WORDS));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) bus_credits <= BUS_W'(HDR_FIFO_CREDITS));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) response_words <= WORDS_W'(HDR_RSP_WORDS));
+`endif
 
 endmodule

@@ -176,10 +176,21 @@ module csa_port_lines
   assign compack_valid = |pending;
   assign compack_srcid = pending_srcid[compack_line];
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Allocate only free lines and release only held ones
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) (allocated & ~free) == '0);
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) (released & free) == '0);
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) $countones(released) == 32'(released_count));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) !(accept_line && snoop_allocate && request_pick == snoop_pick));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) (allocated & ~free) == '0);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) (released & free) == '0);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) $countones(released) == 32'(released_count));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) !(accept_line && snoop_allocate && request_pick == snoop_pick));
+`endif
 
 endmodule

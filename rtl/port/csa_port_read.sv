@@ -156,7 +156,18 @@ module csa_port_read
     chi_txdatflit <= flit;
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Data comes back only for reads in flight
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) send_first |-> outstanding != '0);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) send_first |-> outstanding != '0);
+`endif
 
 endmodule

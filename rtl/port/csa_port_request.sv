@@ -307,11 +307,22 @@ module csa_port_request
 
   assign header_valid = !order_empty;
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the table rules
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) accept |-> free_found);
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) $onehot0(same_line));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) arrival_valid |-> (accept | arrival_allowretry));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) drain_request |-> drain_entry < TXN_W'(TXN_DEPTH));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) drain_request |-> valid[drain_index] & !dbid_wait[drain_index]);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) accept |-> free_found);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) $onehot0(same_line));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) arrival_valid |-> (accept | arrival_allowretry));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) drain_request |-> drain_entry < TXN_W'(TXN_DEPTH));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) drain_request |-> valid[drain_index] & !dbid_wait[drain_index]);
+`endif
 
 endmodule

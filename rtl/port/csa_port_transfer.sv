@@ -406,11 +406,22 @@ module csa_port_transfer
     end
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Never open a used slot or match one flit twice
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) write_open |-> !valid[free_low]);
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) snoop_open |-> !valid[free_high]);
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) !(write_open && snoop_open && free_low == free_high));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) $onehot0(dat_match));
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) $onehot0(rsp_match));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) write_open |-> !valid[free_low]);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) snoop_open |-> !valid[free_high]);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) !(write_open && snoop_open && free_low == free_high));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) $onehot0(dat_match));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) $onehot0(rsp_match));
+`endif
 
 endmodule

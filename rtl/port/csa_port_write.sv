@@ -184,7 +184,18 @@ module csa_port_write
     spn_up_wr1_data <= queue[pick1].data;
   end
 
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (run === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The queue never overflows, since at most four transfers are open
-  assert property (@(posedge core_clk) disable iff (run !== 1'b1) write_push |-> open != '0);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) write_push |-> open != '0);
+`endif
 
 endmodule

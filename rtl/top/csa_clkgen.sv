@@ -21,6 +21,7 @@ module csa_clkgen (
   logic       stopping;
   logic       restart;
   logic       restarted;
+  logic       reset_sample_n;
 
   // Pick the root clock
   csa_clk_mux u_root_mux (
@@ -30,13 +31,20 @@ module csa_clkgen (
     .clk_out (root_clk)
   );
 
+  // Sample core_rst_n in the core_clk tree
+  // The dividers sit at the root, ahead of the clock arrival that the port's budget
+  // counts from, so core_rst_n reaches them only through this register.
+  always_ff @(posedge clk_core) begin
+    reset_sample_n <= core_rst_n;
+  end
+
   // Sequence the divider stop on reset
   // A stop starts at the first low sample of core_rst_n and runs to its end whatever
   // core_rst_n does meanwhile, so that no divided clock phase is ever cut short. The
   // dividers restart at the fifth edge after the start and run for the rest of the reset.
-  // From an unknown state only five edges with core_rst_n high clear the sequencer, so a
+  // From an unknown state only six edges with core_rst_n high clear the sequencer, so a
   // four-state simulation must raise core_rst_n before its first reset pulse.
-  assign stop_start = !core_rst_n && !restarted && (stop_sequence == 5'b00000);
+  assign stop_start = !reset_sample_n && !restarted && (stop_sequence == 5'b00000);
   assign stopping = stop_start || (stop_sequence[3:0] != 4'b0000);
   assign restart = stop_sequence[4];
 
@@ -46,7 +54,7 @@ module csa_clkgen (
   // registers. The dividers still sample the sequence in the same cycle.
   always_ff @(posedge clk_core) begin
     stop_sequence <= {stop_sequence[3:0], stop_start};
-    restarted <= !core_rst_n && (restarted || restart);
+    restarted <= !reset_sample_n && (restarted || restart);
   end
 
   // Count the divider pair down

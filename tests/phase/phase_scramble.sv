@@ -8,11 +8,13 @@ module phase_scramble_clkgen;
     force csa_clkgen.quarter_div = phase_pkg::scramble_bits[1];
     force csa_clkgen.stop_sequence = phase_pkg::scramble_bits[6:2];
     force csa_clkgen.restarted = phase_pkg::scramble_bits[7];
+    force csa_clkgen.reset_sample_n = phase_pkg::scramble_bits[16];
     #(0.001);
     release csa_clkgen.half_div;
     release csa_clkgen.quarter_div;
     release csa_clkgen.stop_sequence;
     release csa_clkgen.restarted;
+    release csa_clkgen.reset_sample_n;
   end
 
 endmodule

@@ -204,7 +204,7 @@ module phase_tb;
     scan_running = 1'b0;
     #(5.0);
     scramble_bits = $urandom;
-    $display("phase: %0.3f ns: clock unit state 0x%04h", $realtime, scramble_bits[15:0]);
+    $display("phase: %0.3f ns: clock unit state 0x%05h", $realtime, scramble_bits[16:0]);
     -> scramble;
     #(5.0);
     test_mode = 1'b0;
