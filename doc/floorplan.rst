@@ -5,7 +5,7 @@ The die is a rectangle with its top-right corner notched out for the emulator in
 
 The layout scripts are in ``flow/``. ``flow/csa_port`` and ``flow/csa_top`` hold each level's setup, floorplan, power grid and placement steps, and ``flow/lib`` the few procedures that both levels share (pin rows, scan swap and stitching, stage reports). Every size below is computed by the floorplan scripts from the netlist and the partition's abstract, so you only need to change a figure here when you change a rule.
 
-Sizes are given in microns. Horizontal positions are multiples of 1.728 um, the common step of the M3, M5 and M7 tracks and of the 0.054 um placement site, so every partition copy, mirrored or not, lands on the same tracks. Vertical positions are multiples of 0.54 um, two rows.
+Sizes are given in microns. Horizontal positions are multiples of 1.728 um, the common step of the M3, M5 and M7 tracks and of the 0.054 um placement site, so every partition copy, mirrored or not, lands on the same tracks. Vertical positions are multiples of 0.54 um, two rows, except that the short arm's partitions stand 0.012 um lower. Mirrored, their pins would otherwise sit one M4 track off from the long arm's, and a wire ending on such a pin overhangs it into the partition.
 
 Running the flow
 ----------------
@@ -172,9 +172,9 @@ Every port gets a buffer, which the placer puts in the edge strip between the pi
 Power
 ~~~~~
 
-The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top has rows, and M7 straps (0.544 um) with a VDD and a VSS strap every 10.8 um across the whole die. Over a partition the M7 straps land on its M6 pins. The SRAMs' M4 pins are joined from the M5 straps. Vias between M6 and M7 use a cut pitch of 0.078 um, since the default arrays break the V6 spacing rule.
+The top's grid has M1 and M2 rails, M5 and M6 straps as in the partition where the top has rows, M7 straps (0.544 um) with a VDD and a VSS strap every 10.8 um, and a mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical) across the whole die. Signals stop at M7, so M8 and M9 carry only the supply. On M8 and M9 a VDD strap lies on every multiple of 10 um and a VSS strap 5 um beyond it, so each pad has two straps of its own net 5 um either side of its centre. Over a partition the M7 straps land on its M6 pins. The SRAMs' M4 pins are joined from the M5 straps. Vias use a cut pitch of 0.078 um from M6 to M7 and from M7 to M8, and 0.114 um from M8 to M9, because the default arrays break the V6 spacing rule and the stream's check on V8.
 
-The top is fed at a bump array on M7. Each rail's bumps are 50 um apart in both directions, and the VSS array is offset from the VDD array by 25 um in x and y, so the first VDD bump is at (25, 25) and the first VSS bump at (50, 50). Each bump feeds the nearest M7 strap of its net. The power stage writes the feed points, a line each (net, layer, x, y), to ``build/csa_top/layout/bumps.txt``. Bumps over the notch are left out.
+The top is fed at the bump array on M9. Each rail's bumps are 50 um apart in both directions, and the VSS array is offset from the VDD array by 25 um in x and y, so the first VDD bump is at (25, 25) and the first VSS bump at (50, 50). Each bump has a 16 um pad and feeds every M9 strap of its net under the pad, at the pad's centre, which gives 132 VDD and 100 VSS feed points. The power stage writes them, a line each (net, layer, x, y), to ``build/csa_top/layout/bumps.txt``. Bumps whose pad is not wholly over the die are left out.
 
 Utilization
 -----------
@@ -190,12 +190,12 @@ The check script ``scripts/check_floorplan.py`` computes both from the DEF of ea
 Scan
 ----
 
-After the floorplan every DFFHQN flop is replaced by the SDFH flop of the same drive and Vt, under the same name, with its scan enable on ``scan_en``. SDFH has only the QN output, like the flop it replaces, so shift data inverts at every stage. After the first global placement the chains are stitched by location:
+After the floorplan every DFFHQN flop is replaced by the SDFH flop of the same drive and Vt, under the same name, with its scan enable on ``scan_en``. The two divider flops of the clock generator stay plain flops and on no chain, because they clock at the root and are bypassed in shift mode. On a chain, each would launch shift data at the root into a flop at the leaves of the tree, a hold miss of about 0.7 ns. SDFH has only the QN output, like the flop it replaces, so shift data inverts at every stage. After the first global placement the chains are stitched by location:
 
 - in the partition, four chains, each over a quarter of the width, running down its left half and back up its right half, so that both ends are near the scan pins on the inner edge
-- at the top, eight chains through the top's own flops, five along the long arm and three along the short arm, each ending at ``u_portk/scan_in[0]``; the netlist then carries chain k through the partition's four chains to ``scan_out[k]``
+- at the top, eight chains through the top's own flops, five along the long arm and three along the short arm. The netlist carries chain k from ``scan_in[k]`` through the partition's four chains, and the top's part of it starts at ``u_portk/scan_out[3]`` and ends at ``scan_out[k]``. Each partition's scan input thus stays on the net that the RTL gives it, and equivalence checking compares it.
 
-A synchronizer's first stage is always put straight ahead of its second stage, and no chain ends on one. The chain order is written to ``scan_chains.txt`` in each level's layout folder, one line per flop in shift order. Repair may put buffers or inverters into the chain wires, so a shift test must count the inverters from the netlist. ``scan_en`` is buffered by the repair step, which holds every net to a fanout of 24.
+A synchronizer's first stage is always put straight ahead of its second stage, and no chain ends on one. The chain order is written to ``scan_chains.txt`` in each level's layout folder, one line per flop in shift order. Repair may put buffers or inverters into the chain wires, so a shift test must count the inverters from the netlist. ``scan_en`` and ``test_mode`` are buffered by the repair step, which holds every net to a fanout of 24. The placement step lifts their case analysis for port buffering and repair, which pass by nets held constant.
 
 Checks
 ------
@@ -216,6 +216,6 @@ Checks
    * - chains
      - chain count, every scan flop in one chain, wiring in the recorded order through buffers, no chain ending on a synchronizer's first stage, a buffer tree on ``scan_en``
    * - layers
-     - routing layer setting, and no pin, wire or strap above M6 (partition) or M7 (top)
+     - routing layer setting, no signal wire or pin above M6 (partition) or M7 (top), and no supply strap above M6 (partition) or M9 (top)
 
 The partition's figures come from the first synthesis of its RTL. The partition's height, and with it the die's height and the notch's depth, follow from the synthesized area, so the floorplan scripts re-derive them at every synthesis.

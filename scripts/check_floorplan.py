@@ -10,8 +10,8 @@ import sys
 ASAP7 = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TARGETS = {
-    "csa_port": {"utilization": 58.0, "max_layer": "M6", "chains": 4, "pin_layers": {"M3", "M5"}},
-    "csa_top": {"utilization": 52.0, "max_layer": "M7", "chains": 8, "pin_layers": {"M3", "M5", "M7"}},
+    "csa_port": {"utilization": 58.0, "max_layer": "M6", "max_supply_layer": "M6", "chains": 4, "pin_layers": {"M3", "M5"}},
+    "csa_top": {"utilization": 52.0, "max_layer": "M7", "max_supply_layer": "M9", "chains": 8, "pin_layers": {"M3", "M5", "M7"}},
 }
 SYNC_FIRST_STAGE = re.compile(r"sync[^.]*\.meta")
 LONG_ARM = ["u_port0", "u_port1", "u_port2", "u_port3", "u_port4"]
@@ -320,7 +320,8 @@ def trace_driver(design, by_pin, pin):
             return None
         driver = None
         for inst, name in design["nets"][net]:
-            if inst == "PIN" or name in ("QN", "Y"):
+            partition_output = design["components"].get(inst, ("",))[0] == "csa_port" and name.startswith("scan_out")
+            if inst == "PIN" or name in ("QN", "Y") or partition_output:
                 if (inst, name) != pin:
                     driver = (inst, name)
         if driver is None:
@@ -361,20 +362,26 @@ def check_chains(checker, level, layout, design):
             by_pin[connection] = net
     broken = []
     for chain in chains:
-        source = ("PIN", chain["in"])
+        if level == "csa_port":
+            source = ("PIN", chain["in"])
+        else:
+            # The top's part of chain k starts at the partition's last chain,
+            # and the partition's first chain keeps the port as in the RTL
+            port = f"u_port{chain['name']}"
+            source = tuple(chain["in"].split("/", 1))
+            if source != (port, "scan_out[3]"):
+                broken.append(f"chain {chain['name']}: starts at {chain['in']}, not at {port}/scan_out[3]")
+                continue
+            if trace_driver(design, by_pin, (port, "scan_in[0]")) != ("PIN", f"scan_in[{chain['name']}]"):
+                broken.append(f"chain {chain['name']}: {port} scan_in[0] not driven by PIN scan_in[{chain['name']}]")
         for flop in chain["flops"]:
             driver = trace_driver(design, by_pin, (flop, "SI"))
             if driver != source:
                 broken.append(f"chain {chain['name']}: {flop} SI not driven by {source[0]} {source[1]}")
                 break
             source = (flop, "QN")
-        if level == "csa_port":
-            sink = ("PIN", chain["out"])
-            sink_driver = trace_driver(design, by_pin, sink)
-        else:
-            port = f"u_port{chain['name']}"
-            sink = (port, "scan_in[0]")
-            sink_driver = trace_driver(design, by_pin, sink)
+        sink = ("PIN", chain["out"])
+        sink_driver = trace_driver(design, by_pin, sink)
         if chain["flops"] and sink_driver != source:
             broken.append(f"chain {chain['name']}: {sink[0]} {sink[1]} not driven by the chain's last flop")
     for fault in broken[:10]:
@@ -407,9 +414,14 @@ def check_chains(checker, level, layout, design):
 def check_layers(checker, level, design, settings):
     limit = TARGETS[level]["max_layer"]
     checker.judge(settings.get("max_layer") == limit, f"routing layer setting {settings.get('max_layer')} is {limit}")
-    high = sorted(layer for layer in design["special_layers"] | design["wire_layers"] if layer_above(layer, limit))
+    high = sorted(layer for layer in design["wire_layers"] if layer_above(layer, limit))
     high += sorted({layer for layer, _, _ in design["pins"].values() if layer_above(layer, limit)})
-    checker.judge(not high, f"nothing above {limit} ({', '.join(high) if high else 'none'})")
+    checker.judge(not high, f"no signal wire or pin above {limit} ({', '.join(high) if high else 'none'})")
+
+    # Check the supply straps, which at the top go up to the bumps' layer
+    supply_limit = TARGETS[level]["max_supply_layer"]
+    high = sorted(layer for layer in design["special_layers"] if layer_above(layer, supply_limit))
+    checker.judge(not high, f"no supply strap above {supply_limit} ({', '.join(high) if high else 'none'})")
 
 
 def main():

@@ -70,8 +70,17 @@ for {set index 0} {$index < 5} {incr index} {
 foreach name $long_arm x $port_x {
   place_macro -macro_name $name -location [list $x $strip_y] -orientation R0
 }
+
+# Set the short arm on the M4 tracks as the mirror image of the long arm.
+# The pins reach only 0.084 um into the partition, and one track off, a
+# wire's end from the die edge overhung its pin into the partition (124
+# router markers at the outer edge in the first route).
+set m4_pitch [ord::microns_to_dbu 0.048]
+set m4_offset [ord::microns_to_dbu 0.012]
+set phase [expr {([ord::microns_to_dbu [expr {$strip_y + $short_y + $port_height}]] - 2 * $m4_offset) % $m4_pitch}]
+set short_port_y [expr {$short_y - [ord::dbu_to_microns $phase]}]
 foreach name $short_arm x [lrange $port_x 0 2] {
-  place_macro -macro_name $name -location [list $x $short_y] -orientation MX
+  place_macro -macro_name $name -location [list $x $short_port_y] -orientation MX
 }
 
 # Place each pair beside its partition with the pins facing the controller
@@ -158,5 +167,26 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Swap flops for scan flops before placement sees them
 swap_scan_flops $scan_twins scan_en
+
+# Put the two dividers back to plain flops, so that no chain passes them.
+# They clock at the root and are bypassed in shift mode; on a chain, each
+# would launch shift data at the root into a flop at the tree's leaves.
+set block [ord::get_db_block]
+set dividers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_clkgen.*_div*}]
+if {[llength $dividers] != 2} {
+  error "floorplan: found [llength $dividers] divider flops, not 2: $dividers"
+}
+foreach name $dividers {
+  set inst [$block findInst $name]
+  set scan_master [[$inst getMaster] getName]
+  set plain [lindex $scan_twins [expr {[lsearch -exact $scan_twins $scan_master] - 1}]]
+  set nets [lmap pin {D CLK QN} {[$inst findITerm $pin] getNet}]
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $plain] $name]
+  foreach pin {D CLK QN} net $nets {
+    [$inst findITerm $pin] connect $net
+  }
+}
+puts "floorplan: dividers kept out of the chains: $dividers"
 
 save_stage 1_floorplan

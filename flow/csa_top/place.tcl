@@ -7,6 +7,11 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer
 
+# Free test_mode and scan_en until repair is done. Port buffering and
+# repair pass by nets that the constraints hold constant, and both nets
+# cross the die to all eight partitions.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Buffer every port. The placer puts the buffers in the strips along the
 # die edges, between the pins and the partitions.
 buffer_ports
@@ -16,9 +21,19 @@ set density 0.60
 global_placement -density $density -skip_io
 
 # Stitch eight chains by location. The top's own flops are cut into five
-# groups along the long arm and three along the short arm. Chain k runs
-# through its group and ends at u_portk's first chain, and the RTL carries
-# it on through the partition to scan_out[k].
+# groups along the long arm and three along the short arm. Chain k leaves
+# u_portk's last chain, runs through its group and ends at the port
+# scan_out[k], so that each partition's scan input stays on its RTL net.
+proc driver_input {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/A"
+    }
+  }
+  error "place: no buffer drives $port"
+}
+
 set flops [scan_flops]
 set by_height [lmap item [lsort -real -index 0 [lmap inst $flops {list [lindex [inst_center $inst] 1] $inst}]] {lindex $item 1}]
 set lower_count [expr {[llength $by_height] * 5 / 8}]
@@ -27,18 +42,18 @@ set groups [concat [split_even [lrange $by_height 0 [expr {$lower_count - 1}]] 5
 set chains {}
 foreach group $groups name [concat $long_arm $short_arm] {
   set index [string range $name 6 end]
-  set sink [[[ord::get_db_block] findInst $name] findITerm scan_in\[0\]]
-  set box [$sink getBBox]
-  set sink_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set source [[[ord::get_db_block] findInst $name] findITerm scan_out\[3\]]
+  set box [$source getBBox]
+  set source_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set mean_x 0.0
   foreach inst $group {
     set mean_x [expr {$mean_x + [lindex [inst_center $inst] 0] / [llength $group]}]
   }
-  # Walk toward the partition's scan pin
-  set chain [order_serpentine $group x 4.32 [expr {$sink_x < $mean_x}]]
+  # Walk away from the partition's scan pin
+  set chain [order_serpentine $group x 4.32 [expr {$source_x > $mean_x}]]
   set chain [keep_synchronizers $chain $sync_first_stage]
-  stitch_chain $chain [port_net scan_in\[$index\]] inst $name/scan_in\[0\]
-  lappend chains $index scan_in\[$index\] "$name/scan_in\[0\] .. $name/scan_out\[3\] scan_out\[$index\]" $chain
+  stitch_chain $chain [$source getNet] inst [driver_input scan_out\[$index\]]
+  lappend chains $index $name/scan_out\[3\] scan_out\[$index\] $chain
 }
 write_chains $layout_dir/scan_chains.txt $chains
 
@@ -49,6 +64,7 @@ estimate_parasitics -placement
 # Repair slew, load and fanout, which also gives scan_en its buffer tree
 set_max_fanout 24 [current_design]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -25,8 +25,8 @@ report_worst_slack -min
 # Repair timing on global-route wires, and route again what the repair
 # changed. repair_design is left out here: on these wires it took 7,635 nets
 # for long wires and inserted 38,295 buffers, which overflowed the routing.
-# Hold repair is capped, because the two divider registers at the root hold
-# a scan path that no buffer count can mend.
+# Hold repair is capped, so that a path that no buffer count can mend stops
+# it instead of filling the channels.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
