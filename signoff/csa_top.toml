@@ -1,6 +1,10 @@
 include = ["signoff/csa_top.limits.toml", "signoff/csa_top.bumps.toml"]
 design = "design.json"
 
+# The timing audit traces each of the top's 7,000 ports in turn, which takes over
+# an hour at func SS
+patience = 3
+
 # core_clk, half_clk and quarter_clk leave one root with rising edges aligned,
 # and eib_clk is quarter_clk forwarded; their crossings are plain synchronous
 # paths timed in one core_clk period
