@@ -19,9 +19,12 @@ estimate_parasitics -placement
 # Each partition's clock pins count with the insertion delay of its own trees,
 # which its views give.
 set_thread_count 8
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The top's trees run up to 500 um from the notch corner, so they take SLVT
+# buffers, which cut the insertion delay and with it the 5% OCV that every
+# crossing between the separate trees pays.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_nets {u_clkgen.u_core_mux.clk_out u_clkgen.u_half_mux.clk_out u_clkgen.u_quarter_mux.clk_out reg_clk}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew 40 -clk_nets $clock_nets
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 40 -clk_nets $clock_nets
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
@@ -32,17 +35,21 @@ estimate_parasitics -placement
 # that clock, at the slow corner. Inside the partition the three trees are
 # matched, so equal arrivals at these pins mean equal arrivals at its
 # registers, and the top's own registers are balanced to those by the tree.
+proc pin_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -scene ss -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc partition_arrival {clock} {
   set total 0.0
   set count 0
   foreach pin [get_pins u_port*/$clock] {
-    sta::redirect_string_begin
-    report_arrival -scene ss -digits 3 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "no arrival of $clock at [get_full_name $pin]"
-    }
-    set total [expr {$total + ($early + $late) / 2.0}]
+    set total [expr {$total + [pin_arrival $pin $clock]}]
     incr count
   }
   if {$count != 8} {
@@ -95,6 +102,38 @@ foreach {clock net} $roots {
   if {$clock ne $latest} {
     pad_clock_root $clock $net $latest BUFx4_ASAP7_75t_R
   }
+}
+
+# Pad each partition's earlier clock pins to its latest. The trees are
+# balanced over all their sinks, so the three clocks can still reach one
+# partition tens of picoseconds apart, and every crossing inside it would
+# take that as skew. Each pad goes between the leaf and the pin.
+proc pad_partition_pins {partition buffer} {
+  set clocks {core_clk half_clk quarter_clk}
+  set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set report {}
+  # Take one BUFx2 pad at SS, about 18 ps, until the first is measured
+  foreach clock $clocks latency $arrivals {
+    set pin [get_pins $partition/$clock]
+    set pads 0
+    set step 18.0
+    set start $latency
+    while {$target - $latency >= $step / 2.0 && $pads < 12} {
+      set pad [insert_buffer -load_pins [get_full_name $pin] -buffer_cell $buffer -buffer_name ${clock}_pin_pad]
+      set_dont_touch $pad
+      estimate_parasitics -placement
+      incr pads
+      set latency [pin_arrival $pin $clock]
+      set step [expr {max(($latency - $start) / $pads, 1.0)}]
+    }
+    lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
+  }
+  puts "clock: $partition pins at [join $report {, }]"
+}
+
+foreach partition [concat $long_arm $short_arm] {
+  pad_partition_pins $partition BUFx2_ASAP7_75t_SL
 }
 detailed_placement
 estimate_parasitics -placement
