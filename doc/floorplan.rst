@@ -5,7 +5,7 @@ The die is a rectangle with its top-right corner notched out for the emulator in
 
 The layout scripts are in ``flow/``. ``flow/csa_port`` and ``flow/csa_top`` hold each level's setup, floorplan, power grid and placement steps, and ``flow/lib`` the few procedures that both levels share (pin rows, scan swap and stitching, stage reports). Every size below is computed by the floorplan scripts from the netlist and the partition's abstract, so you only need to change a figure here when you change a rule.
 
-Sizes are given in microns. Horizontal positions are multiples of 1.728 um, the common step of the M3, M5 and M7 tracks and of the 0.054 um placement site, so every partition copy, mirrored or not, lands on the same tracks. Vertical positions are multiples of 0.54 um, two rows, except that the short arm's partitions stand 0.012 um lower. Mirrored, their pins would otherwise sit one M4 track off from the long arm's, and a wire ending on such a pin overhangs it into the partition.
+Sizes are given in microns. Horizontal positions are multiples of 1.728 um, the common step of the M3, M5 and M7 tracks and of the 0.054 um placement site, so every partition copy, mirrored or not, lands on the same tracks. Vertical positions are multiples of 0.54 um, two rows.
 
 Running the flow
 ----------------
@@ -135,7 +135,7 @@ Each port's pair of ``fakeram7_64x256`` (33.25 x 46.8) stands beside its partiti
 
 The corridor between the two SRAM rows is 7.38 um from macro to macro. Most spine wires run above the SRAMs on M6, whose obstructions end at M4, and the corridor carries M4.
 
-A soft placement blockage covers the access row under the notch, above ``u_port3`` and ``u_port4``. Without it the shared logic under the notch spread into that row, and the trial route asked for 142% of the tracks at the pins of ``u_port3``. With it, the trial route of the placed top asks for 127% at its tightest point and 5% of the die is over capacity. Repair can still place buffers there.
+A soft placement blockage covers the access row under the notch, above ``u_port3`` and ``u_port4``. Without it the shared logic under the notch spread into that row, and the trial route asked for 142% of the tracks at the pins of ``u_port3``. With it, the trial route of the placed top asks for 127% at its tightest point and 5% of the die is over capacity. Repair can still place buffers there. Three more soft blockages, 16 um wide, cover the mouths of the two access rows and the corridor at the inner edge of ``u_pair2``'s and ``u_pair7``'s second macro, the pair next to the notch. Every wire between that pair's gap and the shared logic passes those corners, and with cells placed in them the router left over a hundred shorts there (run R6).
 
 The two ``fakeram_256x128`` header SRAMs (16.72 x 84) cannot be turned, because their pins are on M4, so they stand upright under the notch at y = 169.92, above the pairs of ``u_port3`` and ``u_port4``. They are centred under the notch, 34.56 um apart, with the left one mirrored so that both face the queue managers between them. The notch keeps its planned depth of 59.4 um, and the floorplan script stops if the stack under it would not fit:
 

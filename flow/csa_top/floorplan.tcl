@@ -71,16 +71,8 @@ foreach name $long_arm x $port_x {
   place_macro -macro_name $name -location [list $x $strip_y] -orientation R0
 }
 
-# Set the short arm on the M4 tracks as the mirror image of the long arm.
-# The pins reach only 0.084 um into the partition, and one track off, a
-# wire's end from the die edge overhung its pin into the partition (124
-# router markers at the outer edge in the first route).
-set m4_pitch [ord::microns_to_dbu 0.048]
-set m4_offset [ord::microns_to_dbu 0.012]
-set phase [expr {([ord::microns_to_dbu [expr {$strip_y + $short_y + $port_height}]] - 2 * $m4_offset) % $m4_pitch}]
-set short_port_y [expr {$short_y - [ord::dbu_to_microns $phase]}]
 foreach name $short_arm x [lrange $port_x 0 2] {
-  place_macro -macro_name $name -location [list $x $short_port_y] -orientation MX
+  place_macro -macro_name $name -location [list $x $short_y] -orientation MX
 }
 
 # Place each pair beside its partition with the pins facing the controller
@@ -110,6 +102,18 @@ set block [ord::get_db_block]
 set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$notch_x - $strip}]] [ord::microns_to_dbu $bottom_top] \
                 [ord::microns_to_dbu [expr {$die_width - $margin}]] [ord::microns_to_dbu $data_y]]
 $blockage setSoft
+
+# Keep cells out of the mouths of the access rows and the corridor beside
+# the pair next to the notch. Every wire between its gap and the shared logic
+# passes its inner macro's corners there, and with cells placed in them the
+# router left over a hundred shorts at those corners.
+set mouth_x [expr {[lindex $port_x 2] + $port_width - $data_width + $overhang}]
+set short_top [expr {$short_data_y + $data_height}]
+foreach {low high} [list $bottom_top $data_y [expr {$data_y + $data_height}] $short_data_y $short_top $short_y] {
+  set mouth [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$mouth_x - 8.0}]] [ord::microns_to_dbu $low] \
+               [ord::microns_to_dbu [expr {$mouth_x + 8.0}]] [ord::microns_to_dbu $high]]
+  $mouth setSoft
+}
 
 # Place the header SRAMs upright under the notch, facing their queue
 # manager between them. They cannot turn, because their pins are on M4.

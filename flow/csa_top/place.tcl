@@ -7,14 +7,13 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer
 
-# Free test_mode and scan_en until repair is done. Port buffering and
-# repair pass by nets that the constraints hold constant, and both nets
-# cross the die to all eight partitions.
-unset_case_analysis [get_ports {test_mode scan_en}]
-
 # Buffer every port. The placer puts the buffers in the strips along the
-# die edges, between the pins and the partitions.
+# die edges, between the pins and the partitions. Port buffering passes by
+# inputs that the constraints hold constant, so test_mode and scan_en are
+# freed for it; both cross the die to all eight partitions.
+unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Place once for wire length, to give the chains their order
 set density 0.60
@@ -63,6 +62,7 @@ estimate_parasitics -placement
 
 # Repair slew, load and fanout, which also gives scan_en its buffer tree
 set_max_fanout 24 [current_design]
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
