@@ -34,6 +34,7 @@ module chi_fabric
 );
 
   localparam logic [47:0] COHERENT_BASE = 48'h0000_0800_0000;
+  localparam int STRAY = -2;
 
   // Inbound link, fabric to adapter
   int  rx_state;
@@ -65,6 +66,7 @@ module chi_fabric
   longint due_rsp[$];
   longint due_snp[$];
   longint due_dat[$];
+  int  snp_owed;
   bit  rsp_zero;
   longint rsp_zero_start;
   int  tx_lower_delay;
@@ -90,6 +92,7 @@ module chi_fabric
   // Buffer lines named by the adapter
   bit  line_busy[64];
   int  open_transfers;
+  int  stray_sent;
   int  hold_writes[$];
   longint hold_since;
   int  pattern;
@@ -147,6 +150,7 @@ module chi_fabric
     held_rsp = 0;
     held_snp = 0;
     held_dat = 0;
+    snp_owed = 0;
     due_rsp.delete();
     due_snp.delete();
     due_dat.delete();
@@ -170,6 +174,7 @@ module chi_fabric
     end
     for (int l = 0; l < 64; l++) line_busy[l] = 0;
     open_transfers = 0;
+    stray_sent = 0;
     line_txn.delete();
     if (to_model) abandon_port(PORT);
   endfunction
@@ -506,10 +511,11 @@ module chi_fabric
     snoops[tag].data = data;
     snoops[tag].bad_parity = fab_bad_snoop_parity[PORT] ? 2'b01 : 2'b00;
     if (with_data) begin
-      queue_line(-1, tag, srcid, txnid, DAT_SNPRESPDATA, resp, data, '1, snoops[tag].bad_parity, rand_range(0, 1), cycle);
+      queue_line(-1, tag, srcid, txnid, DAT_SNPRESPDATA, resp, data, '1, snoops[tag].bad_parity, rand_range(0, 1),
+                 cycle + rand_range(fab_snoop_delay[PORT] / 2, fab_snoop_delay[PORT]));
     end else begin
       rsp_queue.push_back(build_rsp(srcid, txnid, RSP_SNPRESP, resp));
-      rsp_due.push_back(cycle);
+      rsp_due.push_back(cycle + rand_range(fab_snoop_delay[PORT] / 2, fab_snoop_delay[PORT]));
       rsp_owner.push_back(-1);
     end
   endfunction
@@ -664,7 +670,11 @@ module chi_fabric
     next_snp_credit = 0;
     next_dat_credit = 0;
     if (tx_state == 2) begin
-      if (due_rsp.size() > 0 && due_rsp[0] <= cycle) begin
+      while (snp_owed > 0 && !fab_snp_hold[PORT]) begin
+        snp_owed--;
+        due_snp.push_back(cycle);
+      end
+      if (due_rsp.size() > 0 && due_rsp[0] <= cycle && !fab_rsp_hold[PORT]) begin
         void'(due_rsp.pop_front());
         next_rsp_credit = 1;
         held_rsp++;
@@ -963,6 +973,24 @@ module chi_fabric
       else if (flit.opcode == RSP_SNPRESP) begin
         open_transfers--;
         line_busy[flit.txnid[5:0]] = 0;
+
+        // Follow the answer with a data half that names the answered snoop
+        if (fab_stray_dat[PORT]) begin
+          dat_queue.push_front(build_dat(flit.srcid, flit.txnid, DAT_SNPRESPDATA, flit.resp, $urandom % 2, {8{$urandom}}, '1, 0));
+          dat_due.push_front(cycle + 1);
+          dat_owner.push_front(-1);
+          dat_snoop.push_front(STRAY);
+        end
+      end
+    end
+
+    // Drop a stray half that could not follow its answer at once
+    for (int k = dat_queue.size() - 1; k >= 0; k--) begin
+      if (dat_snoop[k] == STRAY && dat_due[k] < cycle) begin
+        dat_queue.delete(k);
+        dat_due.delete(k);
+        dat_owner.delete(k);
+        dat_snoop.delete(k);
       end
     end
 
@@ -992,7 +1020,10 @@ module chi_fabric
           dat_arrival.push_back(credit_start(cycle, initial_dat_at, ++sent_dat));
           flit = next_dat;
           if (flit.datacheck !== data_check(flit.data) && reg_ctrl[8]) parity_count[PORT]++;
-          if (!dat_line_pending(flit.txnid, owner, tag)) begin
+          if (tag == STRAY) begin
+            parity_count[PORT]++;
+            stray_sent++;
+          end else if (!dat_line_pending(flit.txnid, owner, tag)) begin
             open_transfers--;
             line_busy[flit.txnid[5:0]] = 0;
             drain_ready.push_back(cycle);
@@ -1030,6 +1061,11 @@ module chi_fabric
     if (rx_state != 2 || tx_state != 2) return 0;
     return credit_req != LINK_CREDITS_IN || credit_rsp != LINK_CREDITS_IN || credit_dat != LINK_CREDITS_IN ||
            held_rsp != TX_CREDITS_OUT || held_snp != TX_CREDITS_OUT || held_dat != TX_CREDITS_OUT;
+  endfunction
+
+  function automatic int credits_missing();
+    if (rx_state != 2 || tx_state != 2) return 0;
+    return 3 * LINK_CREDITS_IN + 3 * TX_CREDITS_OUT - credit_req - credit_rsp - credit_dat - held_rsp - held_snp - held_dat;
   endfunction
 
   // Issue a coherent request for a line of the cache
@@ -1093,7 +1129,8 @@ module chi_fabric
       if (txsnpflitv === 1'b1) begin
         if (held_snp > 0) held_snp--;
         else if (!core_in_reset) error("SNP flit sent without a credit");
-        if (tx_state == 2) due_snp.push_back(cycle + fab_rsp_lag);
+        if (tx_state == 2 && fab_snp_hold[PORT]) snp_owed++;
+        else if (tx_state == 2) due_snp.push_back(cycle + fab_rsp_lag);
         take_snp(txsnpflit);
       end
       if (txdatflitv === 1'b1) begin

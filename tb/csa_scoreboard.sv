@@ -86,10 +86,15 @@ package csa_scoreboard;
   int fab_tx_ack_lag[PORTS];
   int fab_rx_keep[PORTS];
   int fab_dat_quota[PORTS];
+  bit fab_stray_dat[PORTS];
+  bit fab_rsp_hold[PORTS];
+  bit fab_snp_hold[PORTS];
+  int fab_snoop_delay[PORTS];
 
   // Home controls
   bit home_link_on = 0;
   bit home_hold_req_credits = 0;
+  bit home_hold_rsp_credits = 0;
   bit home_hold_while_snoop = 0;
   int home_delay_min = 1;
   int home_delay_max = 3;
@@ -135,6 +140,10 @@ package csa_scoreboard;
       fab_tx_ack_lag[p] = 2;
       fab_rx_keep[p] = 0;
       fab_dat_quota[p] = -1;
+      fab_stray_dat[p] = 0;
+      fab_rsp_hold[p] = 0;
+      fab_snp_hold[p] = 0;
+      fab_snoop_delay[p] = 0;
       home_hold_compdata[p] = 0;
       home_compdata_release[p] = 0;
       tx_ack_low_cycle[p] = 0;
@@ -417,8 +426,9 @@ package csa_scoreboard;
   endfunction
 
   // Worst REQ credit return. The bound holds for a retry burst of up to 32 requests that starts
-  // with an empty RetryAck store, so flits after the 32nd retried request of a burst are left out,
-  // and so are flits that met a full P-credit queue.
+  // with an empty RetryAck store while the port holds an RSP credit, so flits after the 32nd
+  // retried request of a burst are left out, and so are flits of a burst in which the port ran
+  // out of RSP credits and flits that met a full P-credit queue.
   function automatic void finish_req_credits();
     for (int p = 0; p < PORTS; p++) begin
       longint retried_from[$];
@@ -469,13 +479,17 @@ package csa_scoreboard;
 
       foreach (req_arrival[p][k]) begin
         int in_burst;
+        bit starved;
         in_burst = 0;
+        starved = 0;
         foreach (burst_start[b]) begin
           if (burst_start[b] <= req_arrival[p][k] && burst_end[b] >= req_arrival[p][k]) begin
             foreach (retried_from[j]) if (j >= burst_first[b] && retried_from[j] <= req_arrival[p][k]) in_burst++;
+            foreach (rsp_zero_from[p][z])
+              if (rsp_zero_from[p][z] <= req_arrival[p][k] && rsp_zero_to[p][z] >= burst_start[b]) starved = 1;
           end
         end
-        if (in_burst > RETRY_BURST) continue;
+        if (in_burst > RETRY_BURST || starved) continue;
         if (pcredit_full(p, req_arrival[p][k])) continue;
         credit_samples++;
         if (req_latency[p][k] > credit_worst) credit_worst = req_latency[p][k];

@@ -31,6 +31,7 @@ module eib_home
   int  held_req;
   int  held_rsp;
   int  owed_req;
+  int  owed_rsp;
   longint due_req[$];
   longint due_rsp[$];
 
@@ -113,6 +114,7 @@ module eib_home
     mask_for = -1;
     directed_left = 0;
     owed_req = 0;
+    owed_rsp = 0;
   endfunction
 
   function automatic void reset_state();
@@ -531,7 +533,7 @@ module eib_home
         if (header.poison !== (txns[id].bad_parity != 0 && reg_ctrl[8])) error($sformatf("poison %0b is wrong for %s", header.poison, txn_text(id)));
         drain_depart.push_back(cycle - 4);
         write_data[id] = data;
-        if (txns[id].cls == CLS_PARTIAL) begin
+        if (txns[id].cls == CLS_PARTIAL || txns[id].opcode == REQ_WRITEBACKPTL) begin
           mask_for = id;
         end else begin
           logic [41:0] line_addr;
@@ -572,10 +574,16 @@ module eib_home
     line_freed(id, cycle - 4);
     await_data.delete(line_key(port, txns[id].home_line));
     busy.delete(line_addr);
-    message = reply(id, NK_COMP);
-    txns[id].expect_resp = 0;
-    txns[id].expect_resperr = 0;
-    send_message(message, id, 0, '0);
+
+    // A partial copy-back is complete with its data, other partial writes get Comp
+    if (txns[id].cls == CLS_COPYBACK) begin
+      home_complete(id);
+    end else begin
+      message = reply(id, NK_COMP);
+      txns[id].expect_resp = 0;
+      txns[id].expect_resperr = 0;
+      send_message(message, id, 0, '0);
+    end
   endtask
 
   // One message from the adapter
@@ -604,7 +612,8 @@ module eib_home
     if (rsp_class) begin
       if (held_rsp == 0) error("response message without a response credit");
       else held_rsp--;
-      due_rsp.push_back(cycle + 1);
+      if (home_hold_rsp_credits) owed_rsp++;
+      else due_rsp.push_back(cycle + 1);
     end else begin
       if (held_req == 0) error("request message without a request credit");
       else held_req--;
@@ -675,6 +684,10 @@ module eib_home
         home_req_release--;
         owed_req--;
         due_req.push_back(cycle);
+      end
+      if (owed_rsp > 0 && !home_hold_rsp_credits) begin
+        owed_rsp--;
+        due_rsp.push_back(cycle);
       end
       if (due_req.size() > 0 && due_req[0] <= cycle) begin
         void'(due_req.pop_front());
@@ -807,7 +820,7 @@ module eib_home
   // Credits not back once traffic has stopped
   function automatic bit credits_lost();
     if (tx_state != 2 || rx_state != 2) return 0;
-    if (held_req + due_req.size() + owed_req != RPL_REQ_GIVE || held_rsp + due_rsp.size() != RPL_RSP_GIVE) return 1;
+    if (held_req + due_req.size() + owed_req != RPL_REQ_GIVE || held_rsp + due_rsp.size() + owed_rsp != RPL_RSP_GIVE) return 1;
     if (rsp_credits != RPL_RX_RSP_MAX) return 1;
     for (int p = 0; p < PORTS; p++) if (snp_credits[p] != RPL_RX_SNP_MAX) return 1;
     return 0;
@@ -829,10 +842,21 @@ module eib_home
     $display("memory image: %0d lines compared", lines);
   endfunction
 
+  // The replay outputs may still move until cycle 16 of a reset, so the EIB reads none of them
+  // before that cycle and gives no credit or message meanwhile
+  function automatic bit settling();
+    return core_in_reset && now_cycle() - reset_first_cycle < RPL_QUIET_CYCLES;
+  endfunction
+
   always @(posedge eib_clk) begin
     cycle = now_cycle();
     edges++;
-    if (!checks_on) begin
+    if (checks_on && settling()) begin
+      rpl_tx_reqcrd <= 0;
+      rpl_tx_rspcrd <= 0;
+      rpl_rx_valid <= 0;
+      rpl_rx_data_valid <= 0;
+    end else if (!checks_on) begin
       if (enabled) begin
         enabled = 0;
         reset_state();

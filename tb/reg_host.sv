@@ -26,11 +26,21 @@ module reg_host
   realtime last_edge;
   realtime reg_period;
 
+  // Levels that the access tasks set for the next falling edge
+  logic        req_next;
+  logic        write_next;
+  logic [7:0]  addr_next;
+  logic [31:0] wdata_next;
+
   initial begin
     csr_req = 0;
     csr_write = 0;
     csr_addr = '0;
     csr_wdata = '0;
+    req_next = 0;
+    write_next = 0;
+    addr_next = '0;
+    wdata_next = '0;
     ack_seen = 0;
     csr_low = 0;
     last_edge = 0;
@@ -55,18 +65,31 @@ module reg_host
     ack_seen = (csr_ack === 1'b1);
   end
 
+  // Drive the outputs at the falling edge of reg_clk
+  // The tasks below run in the test's class and only set the levels. The simulator does not
+  // see a port change made from class code as an input event, so logic between that port and
+  // a register of a flattened design would keep its old value. A module process drives the
+  // ports instead, half a cycle before the edge that samples them, as a host with its own
+  // output registers would.
+  always @(negedge reg_clk) begin
+    csr_req <= req_next;
+    csr_write <= write_next;
+    csr_addr <= addr_next;
+    csr_wdata <= wdata_next;
+  end
+
   // One four-phase access
   task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output int status);
     @(posedge reg_clk);
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= wdata;
+    write_next = write;
+    addr_next = addr;
+    wdata_next = wdata;
     @(posedge reg_clk);
     handshake(write, addr, wdata, rdata, status);
   endtask
 
-  // An access whose csr_req rises at this edge, or at the next one
+  // An access that the design samples first at the next edge, or at the one after
   task automatic access_now(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input bit wait_edge,
                             output logic [31:0] rdata, output int status);
     if (wait_edge) @(posedge reg_clk);
@@ -79,10 +102,10 @@ module reg_host
     int limit;
     status = DONE;
     rdata = '0;
-    csr_write <= write;
-    csr_addr <= addr;
-    csr_wdata <= wdata;
-    csr_req <= 1;
+    write_next = write;
+    addr_next = addr;
+    wdata_next = wdata;
+    req_next = 1;
 
     // Wait for the acknowledge
     waited = 0;
@@ -91,7 +114,7 @@ module reg_host
       @(posedge reg_clk);
       waited++;
       if (csr_rst_n !== 1'b1) begin
-        csr_req <= 0;
+        req_next = 0;
         status = ABORTED;
         return;
       end
@@ -99,13 +122,13 @@ module reg_host
       if (csr_ack === 1'b1) break;
       if (waited > limit) begin
         fail($sformatf("register %s of 0x%02h not acknowledged within %0d reg_clk cycles", write ? "write" : "read", addr, CSR_ACK_MAX));
-        csr_req <= 0;
+        req_next = 0;
         status = TIMEOUT;
         return;
       end
     end
     rdata = csr_rdata;
-    csr_req <= 0;
+    req_next = 0;
 
     // Wait for the acknowledge to fall
     waited = 0;

@@ -226,9 +226,19 @@ module tb;
   longint quiet_worst;
   bit     quiet_seen;
 
+  // Reset levels that the test sets for the next falling clock edge
+  // A module process drives both reset pins, for the reason given in the register host.
+  logic core_rst_next;
+  logic csr_rst_next;
+
+  always @(negedge core_clk) core_rst_n <= core_rst_next;
+  always @(negedge reg_clk) csr_rst_n <= csr_rst_next;
+
   initial begin
     core_rst_n = 1'b0;
     csr_rst_n = 1'b0;
+    core_rst_next = 1'b0;
+    csr_rst_next = 1'b0;
     core_low_edges = 0;
     core_prev_low = 0;
     release_cycle = 0;
@@ -403,19 +413,19 @@ module tb;
     // Pulse core_rst_n for a number of sampled cycles
     task core_reset(int length);
       @(posedge core_clk);
-      core_rst_n <= 1'b0;
+      core_rst_next = 1'b0;
       trace(9, "core_rst_n asserted");
       reset_count++;
       reset_model_registers();
       repeat (length) @(posedge core_clk);
-      core_rst_n <= 1'b1;
+      core_rst_next = 1'b1;
     endtask
 
     task csr_reset(int length);
       @(posedge reg_clk);
-      csr_rst_n <= 1'b0;
+      csr_rst_next = 1'b0;
       repeat (length) @(posedge reg_clk);
-      csr_rst_n <= 1'b1;
+      csr_rst_next = 1'b1;
     endtask
 
     function bit links_up();
@@ -461,6 +471,28 @@ module tb;
         end
       end
       cycles(32);
+      credits_back(32);
+    endtask
+
+    function bit fabric_credits_lost();
+      return u_fabric0.credits_lost() || u_fabric1.credits_lost() || u_fabric2.credits_lost() || u_fabric3.credits_lost() ||
+             u_fabric4.credits_lost() || u_fabric5.credits_lost() || u_fabric6.credits_lost() || u_fabric7.credits_lost();
+    endfunction
+
+    // Every CHI link that is up holds all 8 credits of each channel again once traffic has stopped
+    task credits_back(int limit);
+      int waited;
+      waited = 0;
+      while (fabric_credits_lost() && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (fabric_credits_lost()) begin
+        fail($sformatf("a fabric does not hold all 8 credits of a channel %0d cycles after traffic stopped (missing per port: %0d %0d %0d %0d %0d %0d %0d %0d)",
+                       32 + limit, fabric_missing(0), fabric_missing(1), fabric_missing(2), fabric_missing(3),
+                       fabric_missing(4), fabric_missing(5), fabric_missing(6), fabric_missing(7)));
+        report_and_finish();
+      end
     endtask
 
     // Register accesses against the model
@@ -506,7 +538,7 @@ module tb;
       int id;
       logic [63:0] be;
       be = '1;
-      if (opcode_class(opcode) == CLS_PARTIAL) begin
+      if (opcode_class(opcode) == CLS_PARTIAL || opcode == REQ_WRITEBACKPTL) begin
         case ($urandom % 4)
           0: be = 64'h1 << ($urandom % 64);
           1: be = 64'hFF << (8 * ($urandom % 8));
@@ -565,9 +597,7 @@ module tb;
     task final_checks(bit read_counters);
       u_home.compare_memory();
       check_order();
-      if (u_fabric0.credits_lost() || u_fabric1.credits_lost() || u_fabric2.credits_lost() || u_fabric3.credits_lost() ||
-          u_fabric4.credits_lost() || u_fabric5.credits_lost() || u_fabric6.credits_lost() || u_fabric7.credits_lost())
-        fail("the fabric does not hold all 8 credits of a channel once traffic has stopped");
+      if (fabric_credits_lost()) fail("the fabric does not hold all 8 credits of a channel once traffic has stopped");
       if (u_home.credits_lost()) fail("the replay link did not return every credit once traffic stopped");
       if (read_counters) check_counters();
     endtask
@@ -634,6 +664,64 @@ module tb;
         6: return u_fabric6.make_dirty(addr);
         default: return u_fabric7.make_dirty(addr);
       endcase
+    endfunction
+
+    // Credits missing at one fabric, counted over its channels in both directions
+    function int fabric_missing(int port);
+      case (port)
+        0: return u_fabric0.credits_missing();
+        1: return u_fabric1.credits_missing();
+        2: return u_fabric2.credits_missing();
+        3: return u_fabric3.credits_missing();
+        4: return u_fabric4.credits_missing();
+        5: return u_fabric5.credits_missing();
+        6: return u_fabric6.credits_missing();
+        default: return u_fabric7.credits_missing();
+      endcase
+    endfunction
+
+    function int fabric_req_credits(int port);
+      case (port)
+        0: return u_fabric0.credit_req;
+        1: return u_fabric1.credit_req;
+        2: return u_fabric2.credit_req;
+        3: return u_fabric3.credit_req;
+        4: return u_fabric4.credit_req;
+        5: return u_fabric5.credit_req;
+        6: return u_fabric6.credit_req;
+        default: return u_fabric7.credit_req;
+      endcase
+    endfunction
+
+    function int fabric_open(int port);
+      case (port)
+        0: return u_fabric0.open_transfers;
+        1: return u_fabric1.open_transfers;
+        2: return u_fabric2.open_transfers;
+        3: return u_fabric3.open_transfers;
+        4: return u_fabric4.open_transfers;
+        5: return u_fabric5.open_transfers;
+        6: return u_fabric6.open_transfers;
+        default: return u_fabric7.open_transfers;
+      endcase
+    endfunction
+
+    function int fabric_strays(int port);
+      case (port)
+        0: return u_fabric0.stray_sent;
+        1: return u_fabric1.stray_sent;
+        2: return u_fabric2.stray_sent;
+        3: return u_fabric3.stray_sent;
+        4: return u_fabric4.stray_sent;
+        5: return u_fabric5.stray_sent;
+        6: return u_fabric6.stray_sent;
+        default: return u_fabric7.stray_sent;
+      endcase
+    endfunction
+
+    // Lines that no requester caches, for snoops that find nothing
+    function logic [47:0] snoop_only_line(int port, int index);
+      return 48'h0000_3000_0000 + 48'(port) * 48'h1_0000 + 48'(index) * 64;
     endfunction
 
     function logic [47:0] coherent_line(int index);
@@ -761,6 +849,36 @@ module tb;
       fab_max_outstanding[port] = 48;
     endtask
 
+    // A retry burst that ends one flit past a full RetryAck store. The table is full and the
+    // requesters hold back their RSP credits, so the RetryAcks wait. Requests are sent one at a
+    // time until the port withholds the REQ credit of one, and that credit must come back once
+    // the store drains.
+    task retry_store_overflow(int port);
+      int sent;
+      fab_max_outstanding[port] = 1000;
+      home_hold_req_credits = 1;
+      for (int i = 0; i < TXN_DEPTH + RPL_REQ_GIVE; i++) void'(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 540 + i)));
+      cycles(80);
+      for (int waited = 0; waited < 200 && fabric_req_credits(port) != LINK_CREDITS_IN; waited++) @(posedge core_clk);
+      fab_rsp_hold[port] = 1;
+      sent = 0;
+      while (fabric_req_credits(port) == LINK_CREDITS_IN && sent < RETRY_RECORDS + LINK_CREDITS_IN) begin
+        void'(push(port, srcid_of(port, 2 + sent % 6), REQ_READNOSNP, port_line(port, 580 + sent)));
+        sent++;
+        cycles(24);
+      end
+      $display("port %0d withheld %0d REQ credits after %0d retried requests with its RSP credits held",
+               port, LINK_CREDITS_IN - fabric_req_credits(port), sent);
+      if (fabric_req_credits(port) != LINK_CREDITS_IN - 1)
+        fail($sformatf("port %0d withheld %0d REQ credits after %0d requests, one at a time, with its RSP credits held",
+                       port, LINK_CREDITS_IN - fabric_req_credits(port), sent));
+      fab_rsp_hold[port] = 0;
+      cycles(40);
+      home_hold_req_credits = 0;
+      quiesce(8000);
+      fab_max_outstanding[port] = 48;
+    endtask
+
     // A retried request that needs a line while every line but the snoop reserve is held by reads
     // whose CompData the home holds back. Its PCrdGrant must wait for a line, and its resent
     // request must be accepted.
@@ -812,6 +930,7 @@ module tb;
 
     // A snoop that needs one of the reserved lines while reads hold every other line: another
     // port's ReadUnique snoops the port's owner of the line before the held reads can complete.
+    // The reads ask for CompAck, so that every request line of the port waits for one.
     task snoop_with_lines_held(int port, int other);
       int reads[$];
       int id;
@@ -820,7 +939,10 @@ module tb;
       own_dirty(port, line);
       home_hold_compdata[port] = 1;
       fab_max_outstanding[port] = 1000;
-      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 500 + i)));
+      for (int i = 0; i < REQUEST_LINES; i++) begin
+        reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 500 + i)));
+        txns[reads[i]].expcompack = 1;
+      end
       foreach (reads[k]) wait_departed(reads[k], 2000);
       cycles(20);
       id = fabric_request(other, REQ_READUNIQUE, line, 0);
@@ -880,6 +1002,123 @@ module tb;
       home_hold_while_snoop = 0;
       home_hold_req_credits = 0;
       quiesce(8000);
+    endtask
+
+    // Wait until the home has sent every directed snoop and seen it answered
+    task wait_directed(int limit, string what);
+      int waited;
+      waited = 0;
+      while ((u_home.directed_left > 0 || home_snoop_addr.size() > 0) && waited < limit) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_home.directed_left > 0 || home_snoop_addr.size() > 0)
+        fail($sformatf("%0d snoops not answered %0d cycles %s", u_home.directed_left + home_snoop_addr.size(), limit, what));
+    endtask
+
+    // Response header words while the EIB holds back its response credits. The replay link gives
+    // 8 response credits and the port has 12 response header words, so 20 copy-backs get their
+    // CompDBIDResp before the data of one of them has to wait for a word.
+    task response_words_held(int port);
+      int writes[$];
+      int granted;
+      home_hold_rsp_credits = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < RPL_RSP_GIVE + HDR_RSP_WORDS + 8; i++)
+        writes.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_WRITEBACKFULL, port_line(port, 720 + i)));
+      cycles(800);
+      granted = 0;
+      foreach (writes[k]) if (txns[writes[k]].got_dbid) granted++;
+      $display("port %0d granted %0d of %0d copy-backs while the EIB held its response credits", port, granted, writes.size());
+      if (granted < RPL_RSP_GIVE + HDR_RSP_WORDS)
+        fail($sformatf("port %0d granted only %0d copy-backs with %0d response credits and %0d response header words",
+                       port, granted, RPL_RSP_GIVE, HDR_RSP_WORDS));
+      home_hold_rsp_credits = 0;
+      fab_max_outstanding[port] = 48;
+      quiesce(8000);
+    endtask
+
+    // Every table entry taken on every port, each by a request of its own ordering ID, so that
+    // each is the head of its queue: a dataless request, full writes whose data the requesters
+    // hold back, and a partial write. Each port accepts all 16, opens exactly its 4 data transfers
+    // and still sends the Comp of the dataless request, which needs no transfer.
+    task held_transfers();
+      int pins[PORTS][$];
+      int dataless[PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_quota[p] = 0;
+        fab_max_outstanding[p] = 1000;
+        dataless[p] = push(p, srcid_of(p, 0), REQ_CLEANSHARED, port_line(p, 640));
+        for (int i = 0; i < TXN_DEPTH - 2; i++)
+          pins[p].push_back(push(p, srcid_of(p, 1 + i), REQ_WRITENOSNPFULL, port_line(p, 600 + i)));
+        pins[p].push_back(push(p, srcid_of(p, TXN_DEPTH - 1), REQ_WRITENOSNPPTL, port_line(p, 620)));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (pins[p][k]) wait_issued(pins[p][k], 400);
+        wait_issued(dataless[p], 400);
+      end
+      cycles(600);
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (pins[p][k])
+          if (was_retried(pins[p][k])) fail($sformatf("port %0d retried a request with %0d of %0d entries taken: %s", p, k, TXN_DEPTH, txn_text(pins[p][k])));
+        if (was_retried(dataless[p])) fail($sformatf("port %0d retried its last request with a free entry: %s", p, txn_text(dataless[p])));
+        if (fabric_open(p) != OPEN_DATA)
+          fail($sformatf("port %0d opened %0d data transfers while %0d full writes waited for DBIDResp", p, fabric_open(p), TXN_DEPTH - 2));
+        if (!txns[dataless[p]].got_comp)
+          fail($sformatf("port %0d held a Comp back behind its %0d open data transfers: %s", p, fabric_open(p), txn_text(dataless[p])));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_quota[p] = -1;
+        fab_max_outstanding[p] = 48;
+      end
+      quiesce(20000);
+    endtask
+
+    // Snoops beside open write transfers on every port. With three full writes holding their
+    // transfers, each snoop takes the last one and a queued snoop reuses it as soon as the answer
+    // has left. With one, three snoops wait for late answers at once. Every SnpResp is followed by
+    // a data half that names the answered snoop, which the port must count as an error and drop.
+    task snoops_beside_open_writes();
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          fab_dat_quota[p] = 0;
+          fab_stray_dat[p] = 1;
+          fab_snoop_delay[p] = (phase == 0) ? 64 : 96;
+          for (int i = 0; i < ((phase == 0) ? OPEN_DATA - 1 : 1); i++)
+            void'(push(p, srcid_of(p, 2 + i), REQ_WRITENOSNPFULL, port_line(p, 660 + 4 * phase + i)));
+        end
+        cycles(80);
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < 8; k++) directed_snoop(p, snoop_only_line(p, 16 * phase + k), (k % 2 == 0) ? SNP_SHARED : SNP_UNIQUE);
+        wait_directed(1500, $sformatf("with %0d write transfers held open on each port", (phase == 0) ? OPEN_DATA - 1 : 1));
+        for (int p = 0; p < PORTS; p++) begin
+          fab_dat_quota[p] = -1;
+          fab_stray_dat[p] = 0;
+          fab_snoop_delay[p] = 0;
+        end
+        quiesce(8000);
+      end
+      $display("data halves after SnpResp: %0d %0d %0d %0d %0d %0d %0d %0d", fabric_strays(0), fabric_strays(1), fabric_strays(2),
+               fabric_strays(3), fabric_strays(4), fabric_strays(5), fabric_strays(6), fabric_strays(7));
+    endtask
+
+    // SnpOnce and SnpCleanShared to requesters that hold their line clean and unique
+    task clean_unique_snoops();
+      for (int p = 0; p < PORTS; p++) void'(fabric_request(p, REQ_READUNIQUE, coherent_line(700 + p), 0));
+      quiesce(4000);
+      for (int p = 0; p < PORTS; p++) directed_snoop(p, coherent_line(700 + p), (p % 2 == 0) ? SNP_ONCE : SNP_CLEANSHARED);
+      wait_directed(800, "to clean unique lines");
+      quiesce(4000);
+    endtask
+
+    // Snoops while the requesters hold back their SNP credits: each port sends 6 snoops on its 8
+    task snp_credit_hold();
+      for (int p = 0; p < PORTS; p++) fab_snp_hold[p] = 1;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < TX_CREDITS_OUT - 2; k++) directed_snoop(p, snoop_only_line(p, 40 + k), SNP_SHARED);
+      wait_directed(800, "while each port still held SNP credits");
+      for (int p = 0; p < PORTS; p++) fab_snp_hold[p] = 0;
+      quiesce(4000);
     endtask
 
     // Sustained load, then a mixed phase
@@ -972,6 +1211,9 @@ module tb;
       $display("snoop with every line but the reserve held");
       snoop_with_lines_held(0, 5);
 
+      $display("snoops while the requesters hold SNP credits");
+      snp_credit_hold();
+
       $display("random coherent traffic on few lines");
       fab_coherent_lines = 6;
       for (int p = 0; p < 4; p++) fab_coherent[p] = 1;
@@ -1011,8 +1253,11 @@ module tb;
       quiesce(20000);
       for (int p = 0; p < 3; p++) fab_max_outstanding[p] = 48;
 
-      $display("retry burst of %0d with grants and completions on port 0", 2 * RETRY_BURST);
-      retry_burst_with_grants(0, 2 * RETRY_BURST);
+      $display("retry bursts of %0d and more with grants and completions on each port in turn", 2 * RETRY_BURST);
+      for (int p = 0; p < PORTS; p++) retry_burst_with_grants(p, 2 * RETRY_BURST + p);
+
+      $display("retry burst one flit past a full RetryAck store on port 3");
+      retry_store_overflow(3);
 
       $display("retried read without a free line on port 0");
       grant_needs_line(0);
@@ -1045,7 +1290,8 @@ module tb;
       for (int i = 0; i < 24; i++)
         for (int p = 0; p < PORTS; p++) begin
           int id;
-          id = push(p, srcid_of(p, 2 + i % 6), (i % 2 == 0) ? REQ_WRITENOSNPPTL : REQ_WRITEUNIQUEPTL, port_line(p, i % 8));
+          id = push(p, srcid_of(p, 2 + i % 6), (i % 3 == 0) ? REQ_WRITENOSNPPTL : ((i % 3 == 1) ? REQ_WRITEUNIQUEPTL : REQ_WRITEBACKPTL),
+                    port_line(p, i % 8));
           if (i % 5 == 0) txns[id].bad_parity = 2'b10;
         end
       quiesce(20000);
@@ -1059,6 +1305,12 @@ module tb;
         void'(push(k + 4, srcid_of(k + 4, 3), REQ_WRITEUNIQUEPTL, coherent_line(320 + k)));
         quiesce(4000);
       end
+
+      $display("snoops beside open write transfers");
+      snoops_beside_open_writes();
+
+      $display("snoops to clean unique lines");
+      clean_unique_snoops();
       final_checks(1);
     endtask
 
@@ -1090,9 +1342,21 @@ module tb;
       random_traffic(1600, 1, 32, 8'h00, 1, 0, 0);
       quiesce(20000);
 
+      $display("snoops with full-width addresses");
+      for (int p = 0; p < PORTS; p++) begin
+        directed_snoop(p, 48'hFFFF_FFFF_FFC0 - 48'(p) * 64, SNP_SHARED);
+        directed_snoop(p, 48'hAAAA_AAAA_AA80 + 48'(p) * 64, SNP_ONCE);
+        directed_snoop(p, 48'h5555_5555_5540 + 48'(p) * 64, SNP_CLEANINVALID);
+      end
+      wait_directed(800, "with full-width addresses");
+      quiesce(4000);
+
       $display("responses past blocked requests");
       own_dirty(0, coherent_line(400));
       responses_past_requests(0);
+
+      $display("response header words with the response credits held");
+      response_words_held(0);
       final_checks(1);
     endtask
 
@@ -1288,6 +1552,9 @@ module tb;
       end
       $display("worst read return %0d cycles (bound %0d) over %0d reads, worst wait for departure %0d cycles",
                worst, READ_RETURN_BOUND, reads.size(), worst_departure);
+
+      $display("full writes holding every data transfer");
+      held_transfers();
       final_checks(1);
     endtask
 
