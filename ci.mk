@@ -1,14 +1,15 @@
-# Continuous integration: sign-off's quick groups, the partition to placement,
-# equivalence, early sign-off and the floorplan check
+# Continuous integration: sign-off's quick groups, mutants and coverage, the partition
+# to placement, equivalence, early sign-off and the floorplan check
 
 CI_OUT = $(BUILD)/ci
-CI_STEPS = ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-scan-port ci-scan-case ci-measure-port ci-measure-case ci-eq-port ci-early-port ci-early-top
+CI_STEPS = ci-mutants-top ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-scan-port ci-scan-case ci-measure-port ci-measure-case ci-eq-port ci-early-port ci-early-top \
+  ci-mutants-port ci-coverage-top ci-coverage-port ci-signoff-case
 
 .PHONY: ci $(CI_STEPS)
 
 # Run the steps three at a time, then count those that did not finish
 # A step counts as passed only when its recipe ran to the end and left its mark.
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 CI_MARK = @mkdir -p $(CI_OUT)/passed && touch $(CI_OUT)/passed/$@
 
 ci:
@@ -33,6 +34,43 @@ ci-bench-top:
 
 ci-bench-port:
 	signoff run signoff/csa_port.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench_port
+	$(CI_MARK)
+
+# Mutants and coverage of the testbench at both levels
+# With --only, sign-off exits 0 also when the check misses and the miss is pending, so a
+# step passes only on the check's own PASS line. The top's mutants take longest of all
+# steps, so they start first.
+define signoff_passed
+grep -q -E '^PASS +$(1) ' $(2)
+endef
+
+define signoff_check
+mkdir -p $(CI_OUT); signoff run $(1) --only $(2) -j 4 --out $(3) > $(3).log 2>&1; status=$$?; \
+cat $(3).log; \
+if [ $$status -ne 0 ] || ! $(call signoff_passed,$(2),$(3).log); then echo "ci: $(2) of $(1) did not pass"; exit 1; fi
+endef
+
+ci-mutants-top:
+	@$(call signoff_check,signoff/csa_top.toml,mutants,$(CI_OUT)/mutants_top)
+	$(CI_MARK)
+
+ci-mutants-port:
+	@$(call signoff_check,signoff/csa_port.toml,mutants,$(CI_OUT)/mutants_port)
+	$(CI_MARK)
+
+ci-coverage-top:
+	@$(call signoff_check,signoff/csa_top.toml,coverage,$(CI_OUT)/coverage_top)
+	$(CI_MARK)
+
+ci-coverage-port:
+	@$(call signoff_check,signoff/csa_port.toml,coverage,$(CI_OUT)/coverage_port)
+	$(CI_MARK)
+
+# The same test must refuse a run whose check is open on the pending list
+ci-signoff-case:
+	@if $(call signoff_passed,mutants,tests/cases/signoff_open/run.log); then \
+	  echo "ci: FAIL an open mutants check was taken as a pass"; exit 1; \
+	else echo "ci: the open mutants check was refused"; fi
 	$(CI_MARK)
 
 # The partition through global placement, with scan
