@@ -106,11 +106,11 @@ Top
      - between each partition and its SRAM row, for the partition's spine pins
      - 15.12
    * - spine height
-     - two access rows, two data SRAM rows (46.8 each) and the corridor (7.38)
-     - 131.22
+     - two access rows, two data SRAM rows (46.8 each) and the corridor (9.54)
+     - 133.38
    * - die height
      - 2 strips, 2 partitions, spine
-     - 342.9
+     - 345.06
    * - notch width
      - die width less the short arm, its channels and 2 strips
      - 200.448
@@ -131,9 +131,9 @@ Spine and SRAMs
 
 Each partition has about 1,360 spine pins along its inner edge, on M3 and M5. Those under an SRAM can leave only sideways, on M2, M4 and M6, so an access row of 15.12 um separates each partition from its SRAM row. About 600 wires leave on each side of the pair's gap, and the access row's M2, M4 and M6 tracks hold them with room for the power straps. Without it, the first trial route of the top asked for 370% of the tracks at the partitions' inner edges, and 20% of the die was over capacity.
 
-Each port's pair of ``fakeram7_64x256`` (33.25 x 46.8) stands beside its partition: on the spine's bottom row for the long arm (y = 120.96) and on its top row for the short arm (y = 175.14). Macro 0 stands at the partition's left edge and is mirrored (MY), macro 1 at its right edge (R0), and each stands 3.024 um out over the channel. Their pins, which the LEF puts on the left edge on M4, then face the 29.404 um between them, where the 1,048 SRAM pins and the partition's 1,024 data wires meet, and where the pair's controller, its hold buffers and the spine's pipeline registers are placed.
+Each port's pair of ``fakeram7_64x256`` (33.25 x 46.8) stands beside its partition: on the spine's bottom row for the long arm (y = 120.96) and on its top row for the short arm (y = 177.3). Macro 0 stands at the partition's left edge and is mirrored (MY), macro 1 at its right edge (R0), and each stands 3.024 um out over the channel. Their pins, which the LEF puts on the left edge on M4, then face the 29.404 um between them, where the 1,048 SRAM pins and the partition's 1,024 data wires meet, and where the pair's controller, its hold buffers and the spine's pipeline registers are placed.
 
-The corridor between the two SRAM rows is 7.38 um from macro to macro. Most spine wires run above the SRAMs on M6, whose obstructions end at M4, and the corridor carries M4.
+The corridor between the two SRAM rows is 9.54 um from macro to macro. Most spine wires run above the SRAMs on M6, whose obstructions end at M4, and the corridor carries M4. With 7.38 um the corners of the pair next to the notch ran out of horizontal tracks (run R6), and the taller corridor routed without a marker there.
 
 A soft placement blockage covers the access row under the notch, above ``u_port3`` and ``u_port4``. Without it the shared logic under the notch spread into that row, and the trial route asked for 142% of the tracks at the pins of ``u_port3``. With it, the trial route of the placed top asks for 127% at its tightest point and 5% of the die is over capacity. Repair can still place buffers there. Three more soft blockages, 16 um wide, cover the mouths of the two access rows and the corridor at the inner edge of ``u_pair2``'s and ``u_pair7``'s second macro, the pair next to the notch. Every wire between that pair's gap and the shared logic passes those corners, and with cells placed in them the router left over a hundred shorts there (run R6).
 
@@ -141,9 +141,9 @@ The two ``fakeram_256x128`` header SRAMs (16.72 x 84) cannot be turned, because 
 
 .. math::
 
-   y_{notch} = 342.9 - 59.4 = 283.5 \geq 5.4 + 100.44 + 15.12 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 256.08
+   y_{notch} = 345.06 - 59.4 = 285.66 \geq 5.4 + 100.44 + 15.12 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 256.08
 
-The 27 um above the header SRAMs give the shared logic under the notch room that a deeper notch would take away.
+The 29 um above the header SRAMs give the shared logic under the notch room that a deeper notch would take away.
 
 Keep-outs
 ~~~~~~~~~

@@ -29,7 +29,7 @@ set halo_y 1.08
 # SRAM can only leave sideways on M2 to M6, about 600 wires on each side of the
 # pair's gap. 15.12 um of M2, M4 and M6 holds them with room for power.
 set access 15.12
-set corridor 7.38
+set corridor 9.54
 set spine [expr {2 * ($access + $data_height) + $corridor}]
 
 set die_width [expr {2 * $strip + 5 * $port_width + 4 * $channel}]
