@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +78,13 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - The estimates are corrected at the first synthesis, and the core-to-half skew is designed for 30 ps.
      - cell counts in the run records, crossing table
-     - cell counts recorded (runs S1, P2); crossing table not yet written
+     - cell counts recorded (runs S1, P2). The crossing table (run R4) showed 34 to 56 ps of core-to-half skew inside the partitions from the top's first trees, and the partitions now close their crossings with 48 ps of hold uncertainty at 5,076 hold buffers each (run R5); the flat table on a routed top is still to be made.
    * - R12
      - Per-port 128-bit header buses and 512-bit drain and return buses need about 2,300 horizontal wires in the spine, against about 1,800 free tracks on M4 and M6.
      - medium
      - One shared header bus each way, and drain and return data at 256 bits per ``half_clk`` beat, about 950 wires in all.
      - top global route
-     - fails: the top does not route yet (run P2)
+     - partly: the top routed in run R4 with markers only at the notch's pins and the short arm's outer edge; in run R6 the corners of the pair next to the notch ran out of horizontal tracks (35 asked against 25), which the shared buses cross
    * - S1
      - A cache sends a copy-back, and the adapter answers with an early DBIDResp and takes the dirty data. A snoop of that line then reaches the cache, which no longer holds it, and misses the data that waits in the adapter.
      - high

@@ -136,6 +136,181 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - 0
      - 2,190 router markers (2,067 at the notch's pins)
      - 94,921 cells, 11,646 um2
+   * - `R5 partition with crossing margin`_
+     - 719367c
+     - csa_port
+     - routed, views, GDS, whole sign-off (25 checks pass, 2 open)
+     - +179.0
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 29,107 synthesized cells, 5,863.6 um2, 68.5% final
+   * - `R6 second route of csa_top`_
+     - b6a3376
+     - csa_top
+     - clock tree, global and detailed route (extraction refused)
+     - +229 (after the tree)
+     - 0
+     - +8.3 ps after the tree
+     - 0
+     - 2,273 router markers, 2,072 of them at the notch's pins
+     - 83,845 cells after the tree, 10,764 um2
+   * - `B3 bench against the mutants' survivors`_
+     - 10c1db0, testbench 3e048ba
+     - both
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12 of 12 runs in about 28 s
+
+B3 bench against the mutants' survivors
+---------------------------------------
+
+The partition's mutants stood at 22 of 30 caught since run R2. Each survivor was read against the specification and the interface, and the existing runs were given the checks and the traffic that reach it, without adding a run. ``make bench`` passes 12 of 12 in about 28 s, with credit_return_cycles 4, pcrdgrant_cycles 6 and drain_cycles_per_line 4.00 at worst. ``signoff run --only mutants -j 4`` on the final bench gave::
+
+  csa_port  PASS  mutants  28 of 30 (93%), 18 of 20 in control, 295 s
+  csa_top   PASS  mutants  26 of 30, 14 of 20 in control (exactly at its bar), 1,111 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check that now catches it
+   * - 5, free_slots bit 0 stuck at 0
+     - read_starve fills the table with write data held back, and every port must open exactly 4 transfers and still send the dataless Comp
+   * - 10, held[0] inverted
+     - a credit check at every quiet point, and a retry burst sent one request at a time with RSP credits held, one flit past a full RetryAck store, whose withheld REQ credit must come back
+   * - 12, response words starting at 4
+     - header_wrap holds the EIB's response credits, and 20 copy-backs must get CompDBIDResp
+   * - 15, ntf_addr[23] stuck at 0
+     - header_wrap sends snoops with full-width addresses
+   * - 24, a line's CompAck wait never set
+     - snoop_race asks for CompAck on its 60 held reads
+   * - 27, answered not cleared when a snoop opens
+     - snoop_data lets queued snoops reuse the last free transfer slot at once
+   * - 91 (control)
+     - snoop_data counts a data half right after each SnpResp as an error
+
+Four survivors remain. Mutant 21 needs line 63 as a request's line, which cannot happen because snoops hold at most 4 lines. Mutant 28 needs a requester to answer one snoop with both SnpResp and SnpRespData, for which the interface gives no outcome. Mutant 106 only clears a flag on a free line. Mutant 107 needs a snoop waiting in the cycle in which the link falls on a port disable, and no test for it is written. The first bench change reshuffled the random traffic and cost the top three kills (23 of 30), so three directed tests were added: partial copy-backs, snoops of clean unique lines, and snoops with SNP credits held back.
+
+The synthesized partition was also simulated with this bench outside sign-off. From the all-ones start state the replay link checks now pass, and 11 runs pass. read_starve fails the bench's read return bound at 59 cycles against 52. The RTL misses it from a zero start too, at 53 to 57 cycles with seeds 8, 9 and 12, because the half of a returned line for macro 0 is turned away twice, 8 cycles apart, by the port's own writes. The bench allows 8 cycles for that wait, and the specification gives return writes no bound, so the bound or the specification must change. The check stays as it is. Coverage was not measured with this bench, and no whole gate-level run with it has been made.
+
+R6 second route of csa_top
+--------------------------
+
+The top was laid out again from a new synthesis (commit 10c1db0) with the routed partition of run R5 and the layout changes of commits 4067656 to b6a3376: ``core_rst_n`` reaches the dividers through a register, the dividers are on no chain, each top chain starts at its partition's last chain, test_mode is buffered, the trees use SLVT buffers with each partition's earlier clock pins padded to its latest, and the grid has an M8 and M9 mesh fed at the bump pads. The floorplan check passes on the placed top, with the new chain ends and the supply straps up to M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS
+     - R4
+     - R6
+   * - setup WNS after the tree
+     - -239 ps (dividers)
+     - +229 ps
+   * - hold WNS after the tree and its repair
+     - -750 ps (divider scan path)
+     - +8.3 ps
+   * - hold buffers after the tree
+     - 15,032
+     - 7,674
+   * - mean arrival at the partitions' pins, core_clk, half_clk, quarter_clk
+     - about 620 ps each
+     - 410, 397, 417 ps
+   * - spread of the three clocks at one partition's pins
+     - up to 56 ps (flat, at the registers)
+     - 0.1 to 24 ps
+   * - static drop, router's estimate on the placed top, calibrated against sign-off's R4 figure
+     - 2.27% VDD, 3.82% VSS (sign-off 1.98%, 3.56%)
+     - 0.70% VDD, 1.07% VSS
+
+The route failed. Detailed routing ended with 199 markers besides the 2,072 between the notch's pins and the notch, 84 of them at one pair's corners and 115 at the short arm's outer edge, and the extractor refused the layout (``RCX-0577 61 faults of the layout; no parasitics are kept``), so the final stage, GDS, the project's timing scripts and sign-off were not run on it. The violations are shorts on M4 to M6 at the corners of ``u_pair2``'s and ``u_pair7``'s inner macro (x = 260 to 280 um, y = 120 to 230 um), where the global router reported horizontal demand of 35 tracks against a capacity of 25. Every wire between the gap of that pair, the pair next to the notch, and the shared logic under the notch passes those corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial, from the same tree unless named
+     - Markers at the pair's corners
+     - Markers at the short arm's outer edge
+   * - first route, with the short arm shifted 0.012 um down (cae6a0d)
+     - 123, 93 extraction faults
+     - about 100
+   * - detailed route run again on that result
+     - 25
+     - 128
+   * - the wires of every net in a marker taken off and routed again
+     - 21
+     - 143
+   * - global-route adjustment 0.35 on every layer
+     - 433
+     - 163
+   * - adjustment 0.5 on M4 to M6 over the pair's column
+     - 408
+     - 163
+   * - soft blockages over the three mouths at the macro's corners, from placement
+     - 72
+     - 122
+   * - the same, with the short arm back on its row grid (b6a3376)
+     - 84, 61 extraction faults
+     - 115
+   * - b6a3376 with the wires of every net near a marker taken off and routed again
+     - 212
+     - 115
+   * - b6a3376 with the grid's M7 to M9 vias and the M8 and M9 straps taken off before routing
+     - 84, the same markers
+     - 115
+   * - the flow of run R4 (commit afc1d46) on this netlist and partition
+     - 101
+     - 115
+
+The flow of run R4 fails in the same place on the current inputs, so the corners were already at their capacity and the clean route of R4 did not hold for a slightly different netlist. The next step is a floorplan with more horizontal room at those mouths, a taller corridor or access rows at the pair next to the notch, and a trial with a corridor of 9.54 um instead of 7.38 um has been started. The 0.012 um shift of the short arm did not clear the markers at its outer edge and added shorts between nets there, so it was taken back.
+
+R5 partition with crossing margin
+---------------------------------
+
+Flat timing of run R4 read -53 to -75 ps of hold on the core_clk to half_clk crossings inside the partitions, where the partition alone had +38 ps at SS. Two causes add up there. The top's three trees share only their root, so the 5% early and late derates act on about 400 to 600 ps of separate tree at SS, and the three clocks reached one partition's pins up to 56 ps apart. The top's tree now pads each partition's pins (run R6), and the partition's functional constraints give every crossing between its three clocks 48 ps of hold uncertainty instead of 8 ps. The divider reset register and the partition's assertions changed the RTL (commit 10c1db0), and the partition's netlist came out identical.
+
+The partition was laid out again with ``make layout-port`` and signed off in full from a clean checkout of cae6a0d (``signoff run signoff/csa_port.toml -j 4 --record``, about 62 minutes). The bench is that of the commit, without the work on the mutants' survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R3
+     - R5
+   * - hold buffers after the tree
+     - 1,607
+     - 5,076
+   * - final utilization
+     - 65.0%
+     - 68.5%
+   * - setup slack, sign-off
+     - +158.5 ps
+     - +179.0 ps
+   * - hold slack, sign-off
+     - +1.6 ps
+     - +4.6 ps
+   * - crossing hold at SS, own script (48 ps uncertainty in)
+     - +38.2 ps (8 ps in)
+     - +76.8 ps
+   * - power (workload)
+     - 10.39 mW
+     - 10.43 mW
+
+The verdict is SIGNOFF OPEN, with 25 checks passed::
+
+  OPEN  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from ones: BENCH FAIL replay link: response credit
+        while the inbound replay link is down, after: 11250 ns cycle 10
+  OPEN  mutants      1 of 2 items passed
+        fail all: 73.333 % (at least 85), 22 of 30 caught
+
+Both misses are the testbench's, as in run R3. The routing, DRC, LVS, equivalence, RTL, slack, clocks, electrical and timing-audit checks all pass on the new layout.
 
 R4 first route of csa_top
 -------------------------
