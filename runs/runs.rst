@@ -199,6 +199,13 @@ Four survivors remain. Mutant 21 needs line 63 as a request's line, which cannot
 
 The synthesized partition was also simulated with this bench outside sign-off. From the all-ones start state the replay link checks now pass, and 11 runs pass. read_starve fails the bench's read return bound at 59 cycles against 52. The RTL misses it from a zero start too, at 53 to 57 cycles with seeds 8, 9 and 12, because the half of a returned line for macro 0 is turned away twice, 8 cycles apart, by the port's own writes. The bench allows 8 cycles for that wait, and the specification gives return writes no bound, so the bound or the specification must change. The check stays as it is. Coverage was not measured with this bench, and no whole gate-level run with it has been made.
 
+R7 top with the wider corridor
+------------------------------
+
+The top was laid out again at commit 335fe20 with a corridor of 9.54 um. Detailed routing converged to no marker besides the 2,067 at the notch's pins, and the extracted top meets setup by 234 ps and hold by 4.2 ps in the flow. The project's flat timing (``make timing-top``) passes func mode at SS (setup +93.8 ps, hold +23.7 ps) and FF (hold +3.4 ps), the partitions' crossings included, and fails shift mode hold by 341.7 ps at SS on scan links between the register port's reg_clk and quarter_clk flops. Insertion delay at SS is 636 ps for core_clk (limit 595 ps) and 655 and 660 ps for the divided clocks (limit 714 ps), and core_clk to half_clk skew is 64.8 ps at SS and 24.8 ps at FF.
+
+``signoff run signoff/csa_top.toml -j 8 --only`` every check but drc, bench, coverage and mutants, from a clean checkout of 33a9001, had not ended when the session stopped (routing and levels unjudged). Judged so far: equivalence, RTL, IR drop with the bump pads, grid, LVS, power, parasitics, corners, macros, placement, crossings, structure and the timing audit (exceptions, sdc, constrained) pass. Open: gate-level simulation (read_starve's read return bound), electrical (test_mode slew, 3.111 ns), slack (shift-mode hold, -339 ps), clocks (reset controller port skew, 78.9 ps against 62.5 ps) and size. DRC was not run on the new M8 and M9 mesh.
+
 R6 second route of csa_top
 --------------------------
 
