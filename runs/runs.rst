@@ -166,6 +166,16 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - -
      - -
      - 12 of 12 runs in about 28 s
+   * - `R7 top with the wider corridor`_
+     - 335fe20, sign-off from 33a9001
+     - csa_top
+     - routed, extracted, GDS, partial sign-off (not finished)
+     - +234 (flow), +93.8 (flat)
+     - 0
+     - +4.2 ps func (flow), -339 ps shift (sign-off)
+     - 0
+     - 2,067 router markers, all at the notch's pins
+     - 1,236,743 cells with fill, 44,156 um2
 
 B3 bench against the mutants' survivors
 ---------------------------------------
@@ -205,6 +215,17 @@ R7 top with the wider corridor
 The top was laid out again at commit 335fe20 with a corridor of 9.54 um. Detailed routing converged to no marker besides the 2,067 at the notch's pins, and the extracted top meets setup by 234 ps and hold by 4.2 ps in the flow. The project's flat timing (``make timing-top``) passes func mode at SS (setup +93.8 ps, hold +23.7 ps) and FF (hold +3.4 ps), the partitions' crossings included, and fails shift mode hold by 341.7 ps at SS on scan links between the register port's reg_clk and quarter_clk flops. Insertion delay at SS is 636 ps for core_clk (limit 595 ps) and 655 and 660 ps for the divided clocks (limit 714 ps), and core_clk to half_clk skew is 64.8 ps at SS and 24.8 ps at FF.
 
 ``signoff run signoff/csa_top.toml -j 8 --only`` every check but drc, bench, coverage and mutants, from a clean checkout of 33a9001, had not ended when the session stopped (routing and levels unjudged). Judged so far: equivalence, RTL, IR drop with the bump pads, grid, LVS, power, parasitics, corners, macros, placement, crossings, structure and the timing audit (exceptions, sdc, constrained) pass. Open: gate-level simulation (read_starve's read return bound), electrical (test_mode slew, 3.111 ns), slack (shift-mode hold, -339 ps), clocks (reset controller port skew, 78.9 ps against 62.5 ps) and size. DRC was not run on the new M8 and M9 mesh.
+Excerpts::
+
+  FAIL  equiv / rtl / ir / exceptions / constrained / sdc: only their pending rows, now removed
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 32 pins over; worst u_port4/test_mode 3.111 ns (at most 0.32)
+  OPEN  slack        31 of 36 items passed
+        fail hold/shift/SS: -0.33931 ns, u_regport.host_wdata[3]$_DFFE_PP_/QN to u_regport.access_state[0]$_SDFFE_PP0P_/SI
+  OPEN  clocks       18 of 19 items passed
+        fail port_skew/func/SS/core_clk: 0.078929 ns (at most 0.0625), u_rstgen.rst_core_n$_SDFF_PP0_/CLK
+  OPEN  gatesim      22 of 24 items passed
+        fail synth/test=read_starve: fails from ones: read data reached the requester 59 cycles after the home sent it, the bound is 52
 
 R6 second route of csa_top
 --------------------------
@@ -236,7 +257,7 @@ The top was laid out again from a new synthesis (commit 10c1db0) with the routed
      - 2.27% VDD, 3.82% VSS (sign-off 1.98%, 3.56%)
      - 0.70% VDD, 1.07% VSS
 
-The route failed. Detailed routing ended with 199 markers besides the 2,072 between the notch's pins and the notch, 84 of them at one pair's corners and 115 at the short arm's outer edge, and the extractor refused the layout (``RCX-0577 61 faults of the layout; no parasitics are kept``), so the final stage, GDS, the project's timing scripts and sign-off were not run on it. The violations are shorts on M4 to M6 at the corners of ``u_pair2``'s and ``u_pair7``'s inner macro (x = 260 to 280 um, y = 120 to 230 um), where the global router reported horizontal demand of 35 tracks against a capacity of 25. Every wire between the gap of that pair, the pair next to the notch, and the shared logic under the notch passes those corners.
+The route failed. Detailed routing ended with 199 markers besides the 2,072 between the notch's pins and the notch, 84 of them at one pair's corners and 115 at the short arm's outer edge, and the extractor refused the layout for 61 shorts between nets, so the final stage, GDS, the project's timing scripts and sign-off were not run on it. The violations are shorts on M4 to M6 at the corners of ``u_pair2``'s and ``u_pair7``'s inner macro (x = 260 to 280 um, y = 120 to 230 um), where the global router reported horizontal demand of 35 tracks against a capacity of 25. Every wire between the gap of that pair, the pair next to the notch, and the shared logic under the notch passes those corners.
 
 .. list-table::
    :header-rows: 1
