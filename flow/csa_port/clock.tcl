@@ -44,11 +44,12 @@ detailed_placement
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Build the three trees from full-drive buffers. The skew bound keeps the
-# builder from spending skew on data paths, and leaves part of the 60 ps
-# target for routing and extraction.
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -max_skew 40
+# Build the three trees from full-drive SLVT buffers. The partition's tree
+# is part of every register's insertion delay at the top, where core_clk has
+# 595 ps from its port. The skew bound keeps the builder from spending skew
+# on data paths, and leaves part of the 60 ps target for routing and extraction.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 40
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
