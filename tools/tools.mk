@@ -10,6 +10,9 @@ SYNTH_THREADS ?= 3
 # Router command that runs one layout script
 PNR = $(LAYPNR) -no_init -exit
 
+# The message with which hold repair stops at its buffer cap
+HOLD_CAP_MESSAGE = RSZ-0060
+
 # ASAP7 views at the slow corner
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
