@@ -319,15 +319,37 @@ proc middle {arrival} {
   expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}
 }
 
+# Cells behind the pins where generated clocks start, by name
+# A divider's output passes an inverter and a mux before its clock starts, so
+# the timer does not mark the divider's own output as a clock.
+proc generated_clock_cells {} {
+  if {[info exists ::generated_clock_cells]} {
+    return $::generated_clock_cells
+  }
+  set ::generated_clock_cells [dict create]
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach cell [get_fanin -to [get_property $clock sources] -flat -only_cells] {
+      dict set ::generated_clock_cells [get_full_name $cell] 1
+    }
+  }
+  return $::generated_clock_cells
+}
+
 # Register clock pins of a clock with their arrivals, in three sets: the tree's
 # sinks, macros, and registers that drive a clock (dividers), which are no sinks
 proc clock_sinks {clock} {
   set sinks [dict create registers {} macros {} sources {}]
+  set dividers [generated_clock_cells]
   dict for {name pin} [clock_pins $clock] {
     set instance [get_cells -of_objects $pin]
     set kind registers
     if {[get_property $instance is_macro]} {
       set kind macros
+    } elseif {[dict exists $dividers [get_full_name $instance]]} {
+      set kind sources
     } else {
       foreach output [get_pins -of_objects $instance -filter "direction == output"] {
         if {[get_property $output is_clock]} {
