@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,9 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - Partition writes stay first. A partition read that has waited 4 ``half_clk`` cycles goes ahead of return writes and drain reads, and the partition opens no new data transfer while it waits, which bounds the wait at 12 ``half_clk`` cycles.
      - bench run read_starve
      - passes (bench)
+   * - W1
+     - With steady partition writes and drain reads on a port, a return write's beat can be refused for a partition write and held back for a drain read again and again. No rule bounds its wait, so a read's data can be late without limit while the stream lasts.
+     - medium
+     - None yet. An aging rule like that of partition reads would need the top to stop the partition opening new data transfers, which is a new signal across the partition's boundary.
+     - bench run read_starve, at the bench's read return bound of 52 cycles
+     - fails with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)

@@ -37,11 +37,7 @@ The spread counts the 5% early and late derates on each side, so most of it is d
 Port buffers
 ------------
 
-Sign-off's electrical check asks for a buffer at every digital port. Synthesis left the inputs on flip-flops and gates and the outputs on inverters, so the clock stage puts a BUFx2 on each of the 2,291 signal ports that lacked one before the tree is built. A first version of that loop also walked the supply pins and cut VDD and VSS over to a buffer output. The router caught it::
-
-  [ERROR DRT-0307] Net net5394 is a signal net with the supply pin _27967_/VDD.
-
-The loop now takes signal nets alone.
+Sign-off's electrical check asks for a buffer at every digital port. Synthesis left the inputs on flip-flops and gates and the outputs on inverters, so the clock stage puts a BUFx2 on each of the 2,291 signal ports that lacked one before the tree is built. A first version of that loop also walked the supply pins and cut VDD and VSS over to a buffer output. The router stopped on it, naming net5394 as a signal net that reached the supply pin _27967_/VDD. The loop now takes signal nets alone.
 
 Repair
 ------

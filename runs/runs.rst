@@ -480,10 +480,7 @@ P1 first placement
 
 Both levels were floorplanned and placed from the first netlists. The partition placed at 58.2% starting utilization and met timing (+88 ps). The top placed at 50.3% as the specification defines it, with 10,478 port buffers and 13,796 repair buffers, and missed by 107 ps on CHI outputs (``chi1_txdatflit``), ``scan_out[6]`` and the header SRAM address.
 
-The top's trial route found 44% of the die over capacity, with the worst spot at (293, 242) um, at the notch corner where the spine meets the shared logic::
-
-  [WARNING GRT-9042] The design will not route. ... 44% of the die asks for over 100%,
-  and what passes 115% adds up to 777508 tracks, 360358 gcell edges lack tracks.
+The top's trial route found 44% of the die over capacity, with the worst spot at (293, 242) um, at the notch corner where the spine meets the shared logic. The global router reported 777,508 tracks of demand above 115% and 360,358 gcell edges without enough tracks.
 
 About 4,240 nets cross the spine at x = 298 um against about 1,500 horizontal tracks. The drain arbiter built its data bus as one OR of the eight pairs' 256-bit outputs, so 2,048 wires converged on it, and the header bus added about 610. The fix is a chained bus along the spine through the pair controllers, which the design review's R12 already asked for.
 
