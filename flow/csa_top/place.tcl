@@ -58,11 +58,13 @@ write_chains $layout_dir/scan_chains.txt $chains
 
 # Place again, timing driven, with the chains in the netlist
 global_placement -density $density -timing_driven -skip_initial_place
-estimate_parasitics -placement
 
-# Repair slew, load and fanout, which also gives scan_en its buffer tree
+# Repair slew, load and fanout, which also gives test_mode and scan_en their
+# buffer trees. Nets held constant get no wire estimate, so the two are freed
+# before the wires are estimated again.
 set_max_fanout 24 [current_design]
 unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
