@@ -3,7 +3,9 @@
 PORT_NETLIST ?= $(BUILD)/csa_port/synth/synth.v
 TOP_NETLIST ?= $(BUILD)/csa_top/synth/synth.v
 PORT_SDC ?= flow/sdc/csa_port_func.sdc
+PORT_SHIFT_SDC ?= flow/sdc/csa_port_shift.sdc
 TOP_SDC ?= flow/sdc/csa_top_func.sdc
+TOP_SHIFT_SDC ?= flow/sdc/csa_top_shift.sdc
 PORT_LAYOUT ?= $(BUILD)/csa_port/layout
 PORT_VIEWS ?= $(BUILD)/csa_port/views
 TOP_LAYOUT ?= $(BUILD)/csa_top/layout
@@ -12,8 +14,10 @@ TOP_LAYOUT ?= $(BUILD)/csa_top/layout
 TOP_PORT_VIEWS ?= $(PORT_VIEWS)
 IMAGE_TOOL ?= openroad
 
-# The router's command comes from tools/tools.mk
+# The router's command, and the message with which its hold repair stops at a
+# buffer cap, come from tools/tools.mk
 PNR ?= $(error PNR, the command that runs a router script, is not set)
+HOLD_CAP_MESSAGE ?= $(error HOLD_CAP_MESSAGE is not set)
 
 FLOW_LIB := $(filter-out flow/lib/image.tcl,$(wildcard flow/lib/*.tcl))
 PORT_SETUP := flow/csa_port/setup.tcl $(FLOW_LIB)
@@ -38,8 +42,9 @@ $(eval $(call stage_inputs,$(TOP_LAYOUT)/1_floorplan,$(TOP_NETLIST) $(TOP_SDC) $
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/2_pdn,$(TOP_LAYOUT)/1_floorplan.odb flow/csa_top/pdn.tcl $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/3_place,$(TOP_LAYOUT)/2_pdn.odb $(TOP_SDC) flow/csa_top/place.tcl $(TOP_SETUP)))
 
-PORT_ENV = LAYOUT_DIR=$(PORT_LAYOUT) NETLIST=$(PORT_NETLIST) SDC=$(PORT_SDC)
-TOP_ENV = LAYOUT_DIR=$(TOP_LAYOUT) PORT_LAYOUT_DIR=$(TOP_PORT_VIEWS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC)
+PORT_ENV = LAYOUT_DIR=$(PORT_LAYOUT) NETLIST=$(PORT_NETLIST) SDC=$(PORT_SDC) SHIFT_SDC=$(PORT_SHIFT_SDC)
+TOP_ENV = LAYOUT_DIR=$(TOP_LAYOUT) PORT_LAYOUT_DIR=$(TOP_PORT_VIEWS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+  HOLD_CAP_MESSAGE=$(HOLD_CAP_MESSAGE)
 
 # Partition stages
 $(PORT_LAYOUT)/1_floorplan.odb: $(PORT_LAYOUT)/1_floorplan.inputs
@@ -79,7 +84,7 @@ gds-port: $(PORT_LAYOUT)/final.gds
 views-port: $(foreach view,ss tt ff,$(PORT_VIEWS)/csa_port_$(view).lib)
 layout-port: gds-port views-port
 
-$(eval $(call stage_inputs,$(PORT_LAYOUT)/4_cts,$(PORT_LAYOUT)/3_place.odb $(PORT_SDC) flow/csa_port/clock.tcl $(PORT_SCENES) $(PORT_SETUP)))
+$(eval $(call stage_inputs,$(PORT_LAYOUT)/4_cts,$(PORT_LAYOUT)/3_place.odb $(PORT_SDC) $(PORT_SHIFT_SDC) flow/csa_port/clock.tcl $(PORT_SCENES) $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/5_route,$(PORT_LAYOUT)/4_cts.odb $(PORT_SDC) flow/csa_port/route.tcl $(PORT_SCENES) $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/final,$(PORT_LAYOUT)/5_route.odb $(PORT_SDC) flow/csa_port/final.tcl $(PORT_SCENES) $(PORT_SETUP)))
 $(eval $(call stage_inputs,$(PORT_LAYOUT)/gds,$(PORT_LAYOUT)/final.def flow/lib/gds.py $(PORT_GDS_CELLS)))
@@ -132,8 +137,8 @@ route-top: $(TOP_LAYOUT)/5_route.odb
 final-top: $(TOP_LAYOUT)/final.odb
 gds-top: $(TOP_LAYOUT)/final.gds
 
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) flow/csa_top/clock.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/csa_top/clock.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(TOP_PORT_VIEWS)/csa_port.lef flow/lib/gds.py $(PORT_GDS_CELLS)))
 

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_pads.tcl
 read_db $layout_dir/3_place.odb
 read_sdc $::env(SDC)
 define_func_scenes
@@ -13,12 +14,35 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Take the clock generator's cells to SLVT
+# Every register's insertion delay passes the root mux, and each divided
+# clock a divider and a bypass mux as well.
+set swapped {}
+set roots [get_pins {u_clkgen.u_core_mux.u_mux/Y u_clkgen.u_half_mux.u_mux/Y u_clkgen.u_quarter_mux.u_mux/Y}]
+foreach cell [get_fanin -to $roots -flat -only_cells] {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {![regsub {_R$} $name {_SL} twin]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master ne "NULL"} {
+    $inst swapMaster $master
+    lappend swapped "[$inst getName] $twin"
+  }
+}
+puts "clock: [llength $swapped] clock generator cells taken to SLVT: [join $swapped {, }]"
+
 # Build a tree for each clock from the outputs of the clock generator's muxes.
 # Named alone, the root would get one tree through the muxes that puts the
 # dividers at its leaves, half a nanosecond after core_clk leaves the root.
 # Each partition's clock pins count with the insertion delay of its own trees,
 # which its views give.
 set_thread_count 8
+
 # The top's trees run up to 500 um from the notch corner, so they take SLVT
 # buffers, which cut the insertion delay and with it the 5% OCV that every
 # crossing between the separate trees pays.
@@ -30,20 +54,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -ma
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-
-# Read the mean arrival of a clock's rising edge at the partitions' pins of
-# that clock, at the slow corner. Inside the partition the three trees are
-# matched, so equal arrivals at these pins mean equal arrivals at its
-# registers, and the top's own registers are balanced to those by the tree.
-proc pin_arrival {pin clock} {
-  sta::redirect_string_begin
-  report_arrival -scene ss -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
 
 proc partition_arrival {clock} {
   set total 0.0
@@ -87,6 +97,7 @@ proc pad_clock_root {clock root_net reference buffer} {
   }
   puts [format "clock: %s padded by %d buffers to %.1f ps at the partitions, %s at %.1f ps" \
           $clock $pads $latency $reference $target]
+  return $pads
 }
 
 # Pad the two earlier trees to the latest
@@ -98,43 +109,69 @@ foreach {clock net} $roots {
   puts [format "clock: %s reaches the partitions at %.1f ps" $clock [lindex $arrivals end 1]]
 }
 set latest [lindex [lsort -real -decreasing -index 1 $arrivals] 0 0]
+set root_pads {}
 foreach {clock net} $roots {
   if {$clock ne $latest} {
-    pad_clock_root $clock $net $latest BUFx4_ASAP7_75t_R
+    dict set root_pads $clock [pad_clock_root $clock $net $latest BUFx4_ASAP7_75t_R]
+  } else {
+    dict set root_pads $clock 0
   }
 }
 
-# Pad each partition's earlier clock pins to its latest. The trees are
-# balanced over all their sinks, so the three clocks can still reach one
-# partition tens of picoseconds apart, and every crossing inside it would
-# take that as skew. Each pad goes between the leaf and the pin.
-proc pad_partition_pins {partition buffer} {
-  set clocks {core_clk half_clk quarter_clk}
-  set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set report {}
-  # Take one BUFx2 pad at SS, about 18 ps, until the first is measured
-  foreach clock $clocks latency $arrivals {
-    set pin [get_pins $partition/$clock]
-    set pads 0
-    set step 18.0
-    set start $latency
-    while {$target - $latency >= $step / 2.0 && $pads < 12} {
-      set pad [insert_buffer -load_pins [get_full_name $pin] -buffer_cell $buffer -buffer_name ${clock}_pin_pad]
-      set_dont_touch $pad
-      estimate_parasitics -placement
-      incr pads
-      set latency [pin_arrival $pin $clock]
-      set step [expr {max(($latency - $start) / $pads, 1.0)}]
-    }
-    lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
-  }
-  puts "clock: $partition pins at [join $report {, }]"
+# Pad the bypass muxes' root inputs as the core_clk root is padded
+# In shift mode the bypass muxes pass the root clock on without the divider,
+# so half_clk and quarter_clk would reach the registers ahead of core_clk by
+# the core_clk root pads. The pads on this leg act in shift mode only.
+set bypass_pads [expr {[dict get $root_pads core_clk] - [dict get $root_pads half_clk]}]
+set bypass_pins {u_clkgen.u_half_mux.u_mux/B1 u_clkgen.u_quarter_mux.u_mux/B1}
+for {set pad 0} {$pad < $bypass_pads} {incr pad} {
+  set_dont_touch [insert_buffer -load_pins $bypass_pins -buffer_cell BUFx4_ASAP7_75t_R -buffer_name bypass_pad]
 }
+puts "clock: bypass legs padded by $bypass_pads buffers"
 
+# Pad each partition's earlier clock pins to its latest
 foreach partition [concat $long_arm $short_arm] {
   pad_partition_pins $partition BUFx2_ASAP7_75t_SL
 }
+
+# Read the mean arrival of a clock's rising edge at the registers whose clock
+# pins match a pattern, at the slow corner
+proc register_arrival {clock pattern} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins $pattern] {
+    sta::redirect_string_begin
+    report_arrival -scene ss -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no register of $clock has a clock pin like $pattern"
+  }
+  return [expr {$total / $count}]
+}
+
+# Pad the reg_clk root to the register port's quarter_clk registers
+# The tester drives reg_clk and scan_clk from one clock in shift mode, and
+# the chains link the register port's reg_clk and quarter_clk registers. Its
+# short tree would else clock the reg_clk side over 400 ps early there.
+set target [register_arrival quarter_clk u_regport*/CLK]
+set latency [register_arrival reg_clk u_regport*/CLK]
+set start $latency
+set step 30.0
+set pads 0
+while {$target - $latency >= $step / 2.0 && $pads < 24} {
+  set_dont_touch [insert_buffer -net reg_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name reg_clk_pad]
+  estimate_parasitics -placement
+  incr pads
+  set latency [register_arrival reg_clk u_regport*/CLK]
+  set step [expr {max(($latency - $start) / $pads, 1.0)}]
+}
+puts [format "clock: reg_clk padded by %d buffers to %.1f ps at the register port, quarter_clk at %.1f ps" \
+        $pads $latency $target]
 detailed_placement
 estimate_parasitics -placement
 report_trees
@@ -151,4 +188,19 @@ estimate_parasitics -placement
 # Judge the repaired tree
 report_scenes
 report_stage 4_cts
+
+# Repair hold in shift mode
+# The tester clocks reg_clk and scan_clk together, so the chains' links
+# between the register port's reg_clk and quarter_clk registers cross two
+# trees, whose buffers scale apart between the corners. Setting the mode
+# drops the functional constraints, so this step comes last.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_scenes
 save_stage 4_cts

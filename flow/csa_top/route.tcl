@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_pads.tcl
 set_thread_count 8
 read_db $layout_dir/4_cts.odb
 set ::clock_tree_built 1
@@ -26,11 +27,15 @@ report_worst_slack -min
 # changed. repair_design is left out here: on these wires it took 7,635 nets
 # for long wires and inserted 38,295 buffers, which overflowed the routing.
 # Hold repair is capped, so that a path that no buffer count can mend stops
-# it instead of filling the channels.
+# it instead of filling the channels. The message with which it stops at the
+# cap comes from the environment, and any other error ends the run.
 global_route -start_incremental
+foreach partition [concat $long_arm $short_arm] {
+  pad_partition_pins_routed $partition BUFx2_ASAP7_75t_SL 18.0
+}
 repair_timing -setup -setup_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
-  if {![string match *RSZ-0060* $message]} {
+  if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
     error $message
   }
   puts "route: hold repair stopped at its buffer cap: $message"

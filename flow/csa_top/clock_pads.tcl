@@ -1,0 +1,63 @@
+# Top clock pin pads
+
+# Read the mean arrival of a clock's rising edge at the partitions' pins of
+# that clock, at the slow corner. Inside the partition the three trees are
+# matched, so equal arrivals at these pins mean equal arrivals at its
+# registers, and the top's own registers are balanced to those by the tree.
+proc pin_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -scene ss -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Pad each partition's earlier clock pins to its latest. The trees are
+# balanced over all their sinks, so the three clocks can still reach one
+# partition tens of picoseconds apart, and every crossing inside it would
+# take that as skew. Each pad goes between the leaf and the pin.
+proc pad_partition_pins {partition buffer} {
+  set clocks {core_clk half_clk quarter_clk}
+  set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set report {}
+  # Take one BUFx2 pad at SS, about 18 ps, until the first is measured
+  foreach clock $clocks latency $arrivals {
+    set pin [get_pins $partition/$clock]
+    set pads 0
+    set step 18.0
+    set start $latency
+    while {$target - $latency >= $step / 2.0 && $pads < 12} {
+      set pad [insert_buffer -load_pins [get_full_name $pin] -buffer_cell $buffer -buffer_name ${clock}_pin_pad]
+      set_dont_touch $pad
+      estimate_parasitics -placement
+      incr pads
+      set latency [pin_arrival $pin $clock]
+      set step [expr {max(($latency - $start) / $pads, 1.0)}]
+    }
+    lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
+  }
+  puts "clock: $partition pins at [join $report {, }]"
+}
+
+
+# Pad each partition's earlier clock pins to its latest once more, on the
+# global routes. The routed tree reaches the pins up to 30 ps apart from the
+# placement estimate. The pads go in at once, at the step that the clock
+# stage measured, since the wires of new pads are routed only later.
+proc pad_partition_pins_routed {partition buffer step} {
+  set clocks {core_clk half_clk quarter_clk}
+  set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set report {}
+  foreach clock $clocks latency $arrivals {
+    set pads [expr {int(($target - $latency) / $step + 0.5)}]
+    for {set pad 0} {$pad < $pads} {incr pad} {
+      set_dont_touch [insert_buffer -load_pins $partition/$clock -buffer_cell $buffer -buffer_name ${clock}_route_pad]
+    }
+    lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
+  }
+  puts "route: $partition pins at [join $report {, }]"
+}
