@@ -9,7 +9,7 @@ SIGNOFF_TIMING ?= timing-port timing-top
 
 # Steps in the order they run
 FULL_LAYOUT_STEPS = synth-port place-port cts-port route-port final-port gds-port views-port \
-  synth-top place-top cts-top route-top final-top gds-top
+  synth-top place-top cts-top route-top eco-top final-top gds-top
 FULL_SIGNOFF_STEPS = signoff-port signoff-top
 FULL_SCRIPT_STEPS = scan-port scan-top phase xprop measure check-floorplan $(or $(SIGNOFF_TIMING),timing)
 FULL_STEPS = $(FULL_LAYOUT_STEPS) $(FULL_SIGNOFF_STEPS) $(FULL_SCRIPT_STEPS)
@@ -26,7 +26,8 @@ FULL_NEEDS_views-port = final-port
 FULL_NEEDS_place-top = synth-top views-port
 FULL_NEEDS_cts-top = place-top
 FULL_NEEDS_route-top = cts-top
-FULL_NEEDS_final-top = route-top
+FULL_NEEDS_eco-top = route-top
+FULL_NEEDS_final-top = eco-top
 FULL_NEEDS_gds-top = final-top
 FULL_NEEDS_scan-port = final-port
 FULL_NEEDS_scan-top = final-port final-top

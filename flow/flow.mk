@@ -131,15 +131,17 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/3_place.inputs
 TOP_SCENES := flow/csa_top/corners.tcl
 TOP_GDS_LEFS := $(PORT_GDS_LEFS) $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram_256x128.lef $(abspath $(TOP_PORT_VIEWS)/csa_port.lef)
 
-.PHONY: cts-top route-top final-top gds-top
+.PHONY: cts-top route-top eco-top final-top gds-top
 cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-top: $(TOP_LAYOUT)/5_route.odb
+eco-top: $(TOP_LAYOUT)/5_eco.odb
 final-top: $(TOP_LAYOUT)/final.odb
 gds-top: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/csa_top/clock.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_SETUP)))
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_eco,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) flow/csa_top/extract.tcl flow/csa_top/eco.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_eco.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(TOP_PORT_VIEWS)/csa_port.lef flow/lib/gds.py $(PORT_GDS_CELLS)))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.inputs
@@ -147,6 +149,11 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.inputs
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.inputs
 	$(TOP_ENV) $(PNR) flow/csa_top/route.tcl > $(TOP_LAYOUT)/5_route.log 2>&1 || (tail -20 $(TOP_LAYOUT)/5_route.log; exit 1)
+
+# Size up the drivers of nets that routing took over the slew limit
+$(TOP_LAYOUT)/5_eco.odb: $(TOP_LAYOUT)/5_eco.inputs
+	$(TOP_ENV) STAGE=5_route $(PNR) flow/csa_top/extract.tcl > $(TOP_LAYOUT)/5_route_extract.log 2>&1 || (tail -20 $(TOP_LAYOUT)/5_route_extract.log; exit 1)
+	$(TOP_ENV) $(PNR) flow/csa_top/eco.tcl > $(TOP_LAYOUT)/5_eco.log 2>&1 || (tail -20 $(TOP_LAYOUT)/5_eco.log; exit 1)
 
 $(TOP_LAYOUT)/final.odb: $(TOP_LAYOUT)/final.inputs
 	$(TOP_ENV) $(PNR) flow/csa_top/final.tcl > $(TOP_LAYOUT)/final.log 2>&1 || (tail -20 $(TOP_LAYOUT)/final.log; exit 1)

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 set_thread_count 8
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/5_eco.odb
 
 # Fill every gap in the rows with plain fillers, as in the partitions
 set fillers {}

@@ -1,0 +1,121 @@
+# Top ECO on the routed layout
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+set_thread_count 8
+read_db $layout_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+define_func_scenes
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# Read the routed wires, extracted in a session of their own
+read_spef $layout_dir/5_route.spef
+
+# List the load pins over the slew limit, kept 20 ps below the constraints'
+# Routed nets run longer than the placement estimate, and a few of them
+# reach their loads over the limit.
+proc slow_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 2
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set_max_transition 300 [current_design]
+
+# Pick the next stronger cell of the same kind and threshold voltage
+proc stronger_cell {cell} {
+  set name [get_name $cell]
+  regexp {_([A-Z]+)$} $name -> flavour
+  set area [get_property $cell area]
+  set best ""
+  foreach other [sta::find_equiv_cells $cell] {
+    set other_name [get_name $other]
+    if {![string match "*_$flavour" $other_name] || [get_property $other dont_use]} {
+      continue
+    }
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < [get_property $best area])} {
+      set best $other
+    }
+  }
+  return $best
+}
+
+# Size up each slow net's driver, up to three steps
+set resized {}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [slow_pins] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {![get_property $inst is_macro] && ![[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+        lappend drivers $name
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {![llength $drivers]} {
+    break
+  }
+  foreach name $drivers {
+    set cell [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
+    if {$cell ne ""} {
+      replace_cell [get_cells $name] $cell
+      lappend resized $name
+    }
+  }
+  puts "eco: round $round sized up [llength $drivers] drivers"
+}
+set resized [lsort -unique $resized]
+puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
+
+# Legalize the sized cells alone
+set block [ord::get_db_block]
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moved $inst [$inst getLocation]
+    if {[lsearch -exact -sorted $resized [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach {inst location} $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# Route again every net of a sized or moved cell
+set nets [dict create]
+foreach {inst location} $moved {
+  if {[lsearch -exact -sorted $resized [$inst getName]] < 0 && [$inst getLocation] eq $location} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+global_route -start_incremental
+dict for {name net} $nets {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+puts "eco: [dict size $nets] nets routed again"
+check_placement
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $layout_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+report_stage 5_eco
+save_stage 5_eco
