@@ -14,6 +14,16 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # Read the routed wires, extracted in a session of their own
 read_spef $layout_dir/5_route.spef
 
+# Note each cell's master and place
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $states
+}
+set before [cell_states]
+
 # List the load pins over the slew limit, kept 20 ps below the constraints'
 # Routed nets run longer than the placement estimate, and a few of them
 # reach their loads over the limit.
@@ -79,41 +89,55 @@ for {set round 0} {$round < 3} {incr round} {
 set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
 
-# Legalize the sized cells alone
+# Repair hold in shift mode on the extracted wires
+# Detailed routing moves hold by a few picoseconds, and the route stage
+# repairs functional mode alone. Setting the mode drops the functional
+# constraints, which the sizing above no longer needs.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+report_worst_slack -min
+repair_timing -hold -hold_margin 2
+report_worst_slack -min
+
+# Legalize the new and changed cells alone
 set block [ord::get_db_block]
-set moved {}
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend moved $inst [$inst getLocation]
-    if {[lsearch -exact -sorted $resized [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-    }
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach {inst location} $moved {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Route again every net of a sized or moved cell
+# Route again every net of a new, sized or moved cell
 set nets [dict create]
-foreach {inst location} $moved {
-  if {[lsearch -exact -sorted $resized [$inst getName]] < 0 && [$inst getLocation] eq $location} {
+set changed 0
+dict for {name state} [cell_states] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
     continue
   }
-  foreach iterm [$inst getITerms] {
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
     }
   }
 }
 global_route -start_incremental
 dict for {name net} $nets {
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 global_route -end_incremental
-puts "eco: [dict size $nets] nets routed again"
+puts "eco: $changed cells new or changed, [dict size $nets] nets routed again"
 check_placement
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $layout_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
