@@ -3,18 +3,18 @@ csa_port,bench_credit_return_cycles,3
 csa_port,bench_cycles,10952
 csa_port,bench_drain_cycles_per_line,4
 csa_port,bench_pcrdgrant_cycles,5
-csa_port,cell_area_um2,5863.64
+csa_port,cell_area_um2,5754.61
 csa_port,core_area_um2,8618.76
 csa_port,die_area_um2,9025.14
 csa_port,excepted_endpoints,0
 csa_port,exceptions,4
-csa_port,hold_slack_ns,0.004577
+csa_port,hold_slack_ns,0.007339
 csa_port,period_ns,1.25
-csa_port,power_mw,10.4334
-csa_port,setup_slack_ns,0.178974
+csa_port,power_mw,10.3281
+csa_port,setup_slack_ns,0.133953
 csa_port,synth_cells,29107
 csa_port,timed_endpoints,34640
-csa_port,wire_length_um,261254
+csa_port,wire_length_um,258348
 csa_top,bench_credit_return_cycles,3
 csa_top,bench_cycles,10952
 csa_top,bench_drain_cycles_per_line,4
