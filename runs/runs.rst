@@ -176,6 +176,46 @@ Each row is one run of the flow or of sign-off. Slack is at the slow corner (SS,
      - 0
      - 2,067 router markers, all at the notch's pins
      - 1,236,743 cells with fill, 44,156 um2
+   * - `R8 clocks balanced in both modes, ECO stage`_
+     - 90cd393
+     - csa_port
+     - routed, extracted, GDS, whole sign-off
+     - +134.0 (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     - 0
+     - 0
+     - 5,755 um2 of cells, 10.33 mW
+   * - `R8 clocks balanced in both modes, ECO stage`_
+     - 950218c (partial sign-off from 11db8b2)
+     - csa_top
+     - routed, ECO, extracted, GDS, partial sign-off
+     - +212 (flow), +96.0 (flat)
+     - 0
+     - +7.5 ps func (flow), +11.8 ps func FF (flat), +5.9 / -3.6 ps shift SS / FF (flat)
+     - 0
+     - 2,067 router markers, all at the notch's pins
+     - 1,234,754 cells with fill, 44,156 um2
+   * - `F1 first full sign-off`_
+     - f1ea4bf, ``make signoff``
+     - csa_port
+     - rebuilt from RTL, GDS, whole sign-off
+     - +134.0 (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     - 0
+     - 0
+     - 5,755 um2 of cells, 10.33 mW
+   * - `F1 first full sign-off`_
+     - f1ea4bf, ``make signoff``
+     - csa_top
+     - rebuilt from RTL, GDS, whole sign-off
+     - +235.3 (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 2,067 router markers, all at the notch's pins
+     - 1,234,754 cells with fill, 44,156 um2
 
 B3 bench against the mutants' survivors
 ---------------------------------------
@@ -208,6 +248,83 @@ The partition's mutants stood at 22 of 30 caught since run R2. Each survivor was
 Four survivors remain. Mutant 21 needs line 63 as a request's line, which cannot happen because snoops hold at most 4 lines. Mutant 28 needs a requester to answer one snoop with both SnpResp and SnpRespData, for which the interface gives no outcome. Mutant 106 only clears a flag on a free line. Mutant 107 needs a snoop waiting in the cycle in which the link falls on a port disable, and no test for it is written. The first bench change reshuffled the random traffic and cost the top three kills (23 of 30), so three directed tests were added: partial copy-backs, snoops of clean unique lines, and snoops with SNP credits held back.
 
 The synthesized partition was also simulated with this bench outside sign-off. From the all-ones start state the replay link checks now pass, and 11 runs pass. read_starve fails the bench's read return bound at 59 cycles against 52. The RTL misses it from a zero start too, at 53 to 57 cycles with seeds 8, 9 and 12, because the half of a returned line for macro 0 is turned away twice, 8 cycles apart, by the port's own writes. The bench allows 8 cycles for that wait, and the specification gives return writes no bound, so the bound or the specification must change. The check stays as it is. Coverage was not measured with this bench, and no whole gate-level run with it has been made.
+
+F1 first full sign-off
+----------------------
+
+``make signoff FULL_BUILD=/var/cache/csa/full SIGNOFF_JOBS=8`` ran from a clean checkout of f1ea4bf. It rebuilt both levels from RTL, and the top's final DEF came out identical to that of run R8. Each level was then signed off in full with ``--record``, and the project's scripts ran on the final netlists and layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - layout, both levels, synthesis to GDS
+     - 14 steps pass, in 5 minutes
+   * - sign-off, csa_port
+     - SIGNOFF OPEN, 26 passed, gatesim open, 18 minutes
+   * - sign-off, csa_top
+     - SIGNOFF OPEN, 26 passed, gatesim, size and levels open, 110 minutes
+   * - scan shift, phase, four-state, measurements, floorplan check, partition timing
+     - pass
+   * - top timing (flat)
+     - fails shift-mode hold at FF by 3.6 ps on eib_clk's output (see R8)
+
+Every check that R7 left open on the layout (electrical, slack in shift mode, clocks, routing, levels unjudged) now passes, except levels, which stays open while the partition's own run is open. DRC passed on the windows that the deck ran, the M8 and M9 mesh included. gatesim fails read_starve on the final netlist from a random start state too (53 cycles), besides the all-ones state (59 cycles), which design review row W1 explains. The top's mutants pass their bar and leave survivors 5, 6, 12 and 20, and 90, 91, 95, 99, 107 and 109 in control. No new test was written for them in this run. Excerpts::
+
+  SIGNOFF OPEN csa_port (not signed off): 26 passed; open: gatesim
+  SIGNOFF OPEN csa_top (not signed off): 26 passed; open: gatesim, size, levels
+  OPEN  size         fail cells: 51137 cells (at most 48000), buffers and ties aside; 32000 planned
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       19 of 19 items passed
+  PASS  routing      5 of 5 items passed
+  figures (csa_top): setup_slack_ns=0.23526 hold_slack_ns=0.006462 power_mw=106.17 synth_cells=51223
+
+R8 clocks balanced in both modes, ECO stage
+-------------------------------------------
+
+Run R7 left shift-mode hold at -339 ps, test_mode's slew at 3.1 ns, a reset port skew of 78.9 ps and core_clk insertion at 636 ps. Each had one cause, and each fix is a commit of its own.
+
+- test_mode and scan_en were unbuffered because nets held constant get no wire estimate, so placement's repair saw a 27 ps edge on a net that crosses the die (6c74537).
+- In shift mode the bypass muxes pass the root clock without the divider, and reg_clk comes straight from its port, so the divided clocks reached the partitions about 110 ps ahead of core_clk, and the register port's reg_clk registers about 450 ps ahead of its quarter_clk ones. The bypass legs now take as many pads as the core_clk root, reg_clk's root is padded to the register port's quarter_clk registers, and both levels repair hold in shift mode at the end of the clock stage (96c5cc6, 90cd393).
+- Insertion was long because the partition's trees were RVT (212 ps from its pins) and the clock generator's root mux, muxes and dividers were RVT, with the root mux edge at 85 ps. Both are now SLVT (b30d9c6, 90cd393). Two tree settings tried on the way, a buffer distance of 160 um and sink clusters of 40 within 80 um, changed insertion by under 15 ps and were not kept.
+- The partitions' clock pins are padded again on the global routes, where the tree reaches them up to 30 ps apart from the placement estimate (90cd393).
+- A partial sign-off of the routed top then found 8 load pins up to 34 ps over the slew limit and shift hold at FF 0.2 ps short on three CHI inputs. A new ECO stage between detailed routing and fill reads the extracted wires, sizes up 18 slow drivers and repairs shift-mode hold with 2 ps in hand (1,036 buffers), then legalizes and reroutes only what changed (11db8b2, 950218c).
+
+The partition's whole sign-off (from a clean checkout of 90cd393) is SIGNOFF OPEN with 26 checks passed and gate-level simulation open on read_starve (design review row W1). The top was signed off in part from a clean checkout of 11db8b2, before the ECO stage repaired shift hold. ``make timing-top`` on the layout of 950218c gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top flat, SS
+     - R7
+     - R8
+   * - core_clk insertion (limit 595 ps)
+     - 636.1 ps
+     - 492.6 ps
+   * - half_clk and quarter_clk insertion (limit 714 ps)
+     - 655.2, 660.4 ps
+     - 506.3, 494.1 ps
+   * - core_clk skew within the domain
+     - 529.8 ps (dividers counted)
+     - 49.2 ps
+   * - core_clk to half_clk crossing skew (30 ps target)
+     - 64.8 ps
+     - 37.5 ps (30.4 ps at FF)
+   * - func setup, hold at SS; hold at FF
+     - +93.8, +23.7; +3.4 ps
+     - +96.0, +37.2; +11.8 ps
+   * - shift hold at SS; at FF
+     - -341.7; -215.0 ps
+     - +5.9; -3.6 ps
+
+The one flat miss is the forwarded clock eib_clk in shift mode at FF, whose output hold reads -3.6 ps. Flat timing counts the port budgets from the mean arrival over every register, the partitions' included, while sign-off counts them from the top's own registers and passes it. Half_clk's skew within the domain is 82.5 ps at SS, within its limit and over the 60 ps design target. Sign-off excerpts, partial run of 11db8b2::
+
+  PASS  lvs / ir / drc (357 of 1,785 windows) / routing
+  PASS  electrical   (13 items; only the stale pending row failed)
+  OPEN  slack        35 of 36 items passed
+        fail hold/shift/FF: -0.000206 ns, chi2_rxdatflit[359] to u_port2/chi_rxdatflit[359]
+  OPEN  levels       csa_port: no run of its own has judged this GDS
 
 R7 top with the wider corridor
 ------------------------------

@@ -19,12 +19,16 @@ csa_top,bench_credit_return_cycles,3
 csa_top,bench_cycles,10952
 csa_top,bench_drain_cycles_per_line,4
 csa_top,bench_pcrdgrant_cycles,5
-csa_top,cell_area_um2,11645.5
-csa_top,core_area_um2,170016
-csa_top,die_area_um2,171834
-csa_top,hold_slack_ns,-0.734804
+csa_top,cell_area_um2,11094.5
+csa_top,core_area_um2,171093
+csa_top,die_area_um2,172916
+csa_top,excepted_endpoints,242
+csa_top,exceptions,8
+csa_top,hold_slack_ns,0.006462
+csa_top,max_delays_ns,5
 csa_top,period_ns,1.25
-csa_top,power_mw,106.349
-csa_top,setup_slack_ns,-0.234936
-csa_top,synth_cells,52157
-csa_top,wire_length_um,1.88241e+06
+csa_top,power_mw,106.168
+csa_top,setup_slack_ns,0.235261
+csa_top,synth_cells,51223
+csa_top,timed_endpoints,83563
+csa_top,wire_length_um,1.87936e+06
