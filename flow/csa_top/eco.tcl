@@ -15,10 +15,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 read_spef $layout_dir/5_route.spef
 
 # Note each cell's master and place
+proc cell_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation]"
+}
+
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    dict set states [$inst getName] [cell_state $inst]
   }
   return $states
 }
@@ -77,14 +81,16 @@ for {set round 0} {$round < 3} {incr round} {
   if {![llength $drivers]} {
     break
   }
+  set sized 0
   foreach name $drivers {
     set cell [stronger_cell [get_lib_cells -of_objects [get_cells $name]]]
     if {$cell ne ""} {
       replace_cell [get_cells $name] $cell
       lappend resized $name
+      incr sized
     }
   }
-  puts "eco: round $round sized up [llength $drivers] drivers"
+  puts "eco: round $round sized up $sized of [llength $drivers] drivers"
 }
 set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
@@ -105,7 +111,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq "[[$inst getMaster] getName] [$inst getLocation]"} {
+      && [dict get $before $name] eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
