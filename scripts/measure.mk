@@ -34,14 +34,15 @@ measure-port: $(MEASURE_PORT_DEPS)
 	@bash -o pipefail -c '$(MEASURE) --port-start $(MEASURE_PORT_START) --port $(MEASURE_PORT_DEF) --port-lef $(MEASURE_PORT_LEF) \
 	  | tee $(MEASURE_OUT)/measure_port.txt'
 
-# The measurement must refuse a layout with too little utilization in the partition,
-# too many SLVT cells there and a channel wider than 12 um at the top
+# The measurement must refuse a layout with too little utilization in both levels,
+# too many SLVT cells in the partition and a channel wider than 12 um at the top,
+# when the pending list names none of them
 measure-case:
 	@mkdir -p $(MEASURE_OUT)
 	@$(MEASURE) --port-start $(MEASURE_CASE)/csa_port.def --port $(MEASURE_CASE)/csa_port.def \
-	  --top-start $(MEASURE_CASE)/csa_top.def --top $(MEASURE_CASE)/csa_top.def > $(MEASURE_OUT)/case.txt 2>&1; \
+	  --top-start $(MEASURE_CASE)/csa_top.def --top $(MEASURE_CASE)/csa_top.def --pending $(MEASURE_CASE)/pending > $(MEASURE_OUT)/case.txt 2>&1; \
 	status=$$?; cat $(MEASURE_OUT)/case.txt; \
-	missed=$$(grep -c -E "^(starting utilization +csa_port|SLVT share of cells +csa_port|channel u_port0 to u_port1 ).*FAIL$$" $(MEASURE_OUT)/case.txt); \
-	if [ $$status -eq 1 ] && [ $$missed -eq 3 ] && grep -q "measure: FAIL (3 missed)" $(MEASURE_OUT)/case.txt; then \
-	  echo "measure-case: the three missed targets were caught"; \
-	else echo "measure-case: FAIL, $$missed of the three missed targets caught (exit $$status)"; exit 1; fi
+	missed=$$(grep -c -E "^(starting utilization +csa_port|starting utilization +csa_top|SLVT share of cells +csa_port|channel u_port0 to u_port1 ).*FAIL$$" $(MEASURE_OUT)/case.txt); \
+	if [ $$status -eq 1 ] && [ $$missed -eq 4 ] && grep -q "measure: FAIL (4 missed)" $(MEASURE_OUT)/case.txt; then \
+	  echo "measure-case: the four missed targets were caught"; \
+	else echo "measure-case: FAIL, $$missed of the four missed targets caught (exit $$status)"; exit 1; fi

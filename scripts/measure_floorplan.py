@@ -7,6 +7,7 @@ import re
 import sys
 
 UTILIZATION_TARGET = {"csa_port": 58.0, "csa_top": 52.0}
+PENDING_KEY = "top_utilization"
 UTILIZATION_TOLERANCE = 0.5
 CHANNEL_LIMIT = 12.0
 SLVT_LIMIT = 32.0
@@ -23,11 +24,15 @@ class Report:
     def __init__(self):
         self.rows = []
         self.failures = 0
+        self.pending = set()
 
     def add(self, figure, level, measured, limit, ok):
         self.rows.append((figure, level, measured, limit, "-" if ok is None else "pass" if ok else "FAIL"))
         if ok is False:
             self.failures += 1
+
+    def add_pending(self, figure, level, measured, limit, key):
+        self.rows.append((figure, level, measured, limit, f"missed, pending {key}"))
 
     def fail(self, text):
         print(f"measure: FAIL {text}")
@@ -183,19 +188,20 @@ def measure_vt(report, level, figures):
     report.add("SLVT share of cells", level, f"{share:.1f}% of {total}", f"at most {SLVT_LIMIT:.0f}%", share <= SLVT_LIMIT)
 
 
-# Judge only the starting figure, which the floorplan sets. The partition's core is
-# sized for its target, so it must come out within the tolerance either way. The
-# top's die is set by its rows of partitions and SRAMs, so its figure may fall short.
+# Judge only the starting figure, which the floorplan sets, at both levels against
+# the same tolerance. A miss at the top counts only while the pending list names it.
 def measure_utilization(report, level, stage, path, utilization):
     target = UTILIZATION_TARGET[level]
+    measured = f"{utilization:.1f}%"
+    limit = f"{target:.0f}% +-{UTILIZATION_TOLERANCE}"
     if stage != "start":
-        report.add(f"utilization in {os.path.basename(path)}", level, f"{utilization:.1f}%", "", None)
-    elif level == "csa_port":
-        report.add("starting utilization", level, f"{utilization:.1f}%", f"{target:.0f}% +-{UTILIZATION_TOLERANCE}",
-                   abs(utilization - target) <= UTILIZATION_TOLERANCE)
+        report.add(f"utilization in {os.path.basename(path)}", level, measured, "", None)
+    elif abs(utilization - target) <= UTILIZATION_TOLERANCE:
+        report.add("starting utilization", level, measured, limit, True)
+    elif level == "csa_top" and PENDING_KEY in report.pending:
+        report.add_pending("starting utilization", level, measured, limit, PENDING_KEY)
     else:
-        report.add("starting utilization", level, f"{utilization:.1f}%", f"at most {target:.0f}% +{UTILIZATION_TOLERANCE}",
-                   utilization <= target + UTILIZATION_TOLERANCE)
+        report.add("starting utilization", level, measured, limit, False)
 
 
 def measure_port(report, path, stage, macros, sites):
@@ -262,9 +268,15 @@ def main():
     parser.add_argument("--top-start", help="the top's DEF when placement starts")
     parser.add_argument("--top", help="the top's latest DEF")
     parser.add_argument("--port-lef", help="the partition's abstract that the top was placed with")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of open items, a key first on each line")
     options = parser.parse_args()
 
     report = Report()
+    if not os.path.exists(options.pending):
+        print(f"measure: FAIL no file {options.pending}")
+        return 1
+    with open(options.pending) as stream:
+        report.pending = {line.split()[0] for line in stream if line.strip()}
     for path in options.lef + [options.port_start, options.port] + \
             [path for path in (options.top_start, options.top, options.port_lef) if path]:
         if not os.path.exists(path):
