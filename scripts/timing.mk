@@ -10,7 +10,8 @@ TIMING_COMMA = ,
 TIMING_TARGETS = timing timing-port timing-top timing-cases \
   timing-clock-port timing-crossings-port timing-flat-port \
   timing-clock-top timing-crossings-top timing-flat-top \
-  timing-clock-case timing-crossings-case timing-flat-case
+  timing-clock-case timing-crossings-case timing-flat-case \
+  crossing-table timing-crossings-return-case timing-crossings-skew-case
 
 .PHONY: $(TIMING_TARGETS)
 
@@ -73,9 +74,23 @@ timing-crossings-top:
 timing-flat-top:
 	$(call timing_sessions,scripts/timing_flat.tcl,$(TIMING_TOP_ENV),$(TIMING_OUT)/csa_top,flat,func shift,flow/sdc/csa_top_MODE.sdc)
 
+# Crossing table of the final top at SS and FF, kept in the build and in the documents
+CROSSING_DIR ?= $(TIMING_OUT)/crossing_table
+CROSSING_DOC ?= doc/results/crossings.rst
+CROSSING_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff-index --quiet HEAD -- || echo ", with local changes")
+
+crossing-table:
+	@test -n "$(RUN_ID)" || { echo "crossing-table: FAIL, name the run of the databases with RUN_ID="; exit 1; }
+	@mkdir -p $(dir $(CROSSING_DOC))
+	$(call timing_sessions,scripts/timing_crossings.tcl,$(TIMING_TOP_ENV),$(CROSSING_DIR),crossings,func,flow/sdc/csa_top_MODE.sdc,\
+	  python3 scripts/crossing_table.py --values $$(for corner in $(TIMING_CORNERS); do echo $(CROSSING_DIR)/crossings_func_$${corner,,}.tsv; done) \
+	    --text $(CROSSING_DIR)/crossing_table.txt --rst $(CROSSING_DOC) --run "$(RUN_ID)" --commit "$(CROSSING_COMMIT)" \
+	    --target crossing-table || status=1;)
+
 # Cases that each script must refuse
 timing-cases:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k timing-clock-case timing-crossings-case timing-flat-case
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k timing-clock-case timing-crossings-case timing-flat-case \
+	  timing-crossings-return-case timing-crossings-skew-case
 
 # Run a timing script on the partition at SS, with a case's constraints added,
 # and require exit 1 with exactly the expected failures
@@ -95,9 +110,17 @@ endef
 timing-clock-case:
 	$(call timing_case,clock_half_late,scripts/timing_clock.tcl,^clock: SS crossing skew core_clk to half_clk .* FAIL,clock: FAIL (1 failed)$(TIMING_COMMA) table in $(TIMING_OUT)/cases/clock_half_late.txt)
 
-# Exceptions that cut every core_clk to half_clk path leave no crossing to judge
+# Exceptions that cut every path between core_clk and half_clk leave neither direction to judge
 timing-crossings-case:
-	$(call timing_case,crossing_paths_cut,scripts/timing_crossings.tcl,^crossings: FAIL csa_port: no register pair crosses between core_clk and half_clk,crossings: FAIL (1 failed)$(TIMING_COMMA) table in $(TIMING_OUT)/cases/crossing_paths_cut.txt)
+	$(call timing_case,crossing_paths_cut,scripts/timing_crossings.tcl,^crossings: FAIL csa_port: no register pair crosses from half_clk to core_clk,crossings: FAIL (2 failed)$(TIMING_COMMA) table in $(TIMING_OUT)/cases/crossing_paths_cut.txt)
+
+# Cutting the half_clk to core_clk paths alone leaves that direction's row empty
+timing-crossings-return-case:
+	$(call timing_case,crossing_return_cut,scripts/timing_crossings.tcl,^crossings: FAIL csa_port: no register pair crosses from half_clk to core_clk,crossings: FAIL (1 failed)$(TIMING_COMMA) table in $(TIMING_OUT)/cases/crossing_return_cut.txt)
+
+# A half_clk 150 ps late breaks the skew of both directions at their register pairs
+timing-crossings-skew-case:
+	$(call timing_case,clock_half_late,scripts/timing_crossings.tcl,^crossings: SS csa_port half_clk to core_clk skew -1[0-9][0-9]\.[0-9] ps.* FAIL,crossings: FAIL (2 failed)$(TIMING_COMMA) table in $(TIMING_OUT)/cases/clock_half_late.txt)
 
 # A setup uncertainty that no core_clk path meets
 timing-flat-case:
