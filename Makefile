@@ -41,5 +41,6 @@ include tests/tests.mk
 include tests/scan/scan.mk
 include scripts/measure.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 include ci.mk
 include signoff.mk
