@@ -4,6 +4,9 @@
 # layers in turn. On an outer edge of the die's box the placer moves each
 # onto a free track. On an inner edge (the notch) it would move them to the
 # box, so they are snapped to their tracks here and hang below the edge.
+# The router fills the notch with an obstruction, so a pin that touches the
+# notch's edge shorts to it. Stop each pin 0.08 um short of the edge, more
+# than the 0.072 um that M5 keeps from a shape as wide as the notch.
 proc place_pin_row {pins layers x0 x1 y {edge outer}} {
   set count [llength $pins]
   if {$count == 0} {
@@ -20,7 +23,8 @@ proc place_pin_row {pins layers x0 x1 y {edge outer}} {
       lassign [vertical_track $layer] origin pitch width
       set x [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
       set length [expr {8 * $width}]
-      place_pin -pin_name $pin -layer $layer -location [list $x [expr {$y - $length / 2}]] \
+      set gap 0.08
+      place_pin -pin_name $pin -layer $layer -location [list $x [expr {$y - $gap - $length / 2}]] \
         -pin_size [list $width $length]
     }
     incr index
