@@ -15,7 +15,7 @@ set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set strip 5.184
 set strip_y 5.4
-set channel 10.368
+set channel 6.912
 set margin 1.08
 set data_width 33.25
 set data_height 46.8
@@ -32,17 +32,27 @@ set access 15.12
 set corridor 9.54
 set spine [expr {2 * ($access + $data_height) + $corridor}]
 
+# Widen the bottom strip until the long arm's inner edges stand at 2.16 um in
+# the 8.64 um step that rows and the M2 to M6 tracks share. An edge 4 nm from
+# an M6 track left that track's wires shorted to the partitions. The short
+# arm's edges follow at the spine's height, in a phase that also routes clean.
+set bottom_strip $strip_y
+while {[expr {round(($bottom_strip + $port_height - 2.16) * 1000) % 8640}] != 0} {
+  set bottom_strip [expr {$bottom_strip + 0.54}]
+}
+
 set die_width [expr {2 * $strip + 5 * $port_width + 4 * $channel}]
-set bottom_top [expr {$strip_y + $port_height}]
+set bottom_top [expr {$bottom_strip + $port_height}]
 set short_y [expr {$bottom_top + $spine}]
 set die_height [expr {$short_y + $port_height + $strip_y}]
 set notch_x [expr {$strip + 3 * $port_width + 2 * $channel + $strip}]
 
-# Keep the notch at its planned depth, which leaves room above the upright
-# header SRAMs for the shared logic
+# Take the notch down to 6.48 um above the upright header SRAMs' halo. The
+# shared logic spreads beside them, and the die loses 4,500 um2 that only
+# that logic used.
 set data_y [expr {$bottom_top + $access}]
 set header_y [expr {$data_y + $data_height + 2 * $halo_y}]
-set notch_depth 59.4
+set notch_depth 82.5
 set notch_y [expr {$die_height - $notch_depth}]
 if {$notch_y < $header_y + $header_height + $halo_y + $margin} {
   error "floorplan: the header SRAMs reach into the notch"
@@ -68,7 +78,7 @@ for {set index 0} {$index < 5} {incr index} {
   lappend port_x [expr {$strip + $index * ($port_width + $channel)}]
 }
 foreach name $long_arm x $port_x {
-  place_macro -macro_name $name -location [list $x $strip_y] -orientation R0
+  place_macro -macro_name $name -location [list $x $bottom_strip] -orientation R0
 }
 
 foreach name $short_arm x [lrange $port_x 0 2] {
@@ -76,10 +86,11 @@ foreach name $short_arm x [lrange $port_x 0 2] {
 }
 
 # Place each pair beside its partition with the pins facing the controller
-# between the two macros. Each macro stands 3.024 um out over the channel,
-# which widens the gap to 29.4 um for the 1,048 SRAM pins and the partition's
-# 1,024 data wires that meet there.
-set overhang 3.024
+# between the two macros. Each macro stands 1.296 um out over the channel,
+# which leaves 4.32 um between neighbouring pairs and widens the gap to
+# 25.948 um for the 1,048 SRAM pins and the partition's 1,024 data wires
+# that meet there.
+set overhang 1.296
 set short_data_y [expr {$short_y - $access - $data_height}]
 foreach index {0 1 2 3 4 5 6 7} {
   if {$index < 5} {
