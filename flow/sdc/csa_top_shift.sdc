@@ -6,6 +6,12 @@
 # the same clock, so that the register port's reg_clk side shifts with the rest.
 create_clock -name scan_clk -period 10000 [get_ports {scan_clk reg_clk}]
 
+# eib_clk forwards scan_clk through the bypass muxes in this mode, so it is a clock
+# to the EIB and not data: it is declared as scan_clk's generated clock and gets no
+# output budget. A budget would time the forwarded edge as data against scan_clk
+# and report its insertion delay as a hold miss.
+create_generated_clock -name eib_clk -source [get_ports scan_clk] -divide_by 1 [get_ports eib_clk]
+
 # Propagate the clock once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -49,10 +55,10 @@ set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # Other ports
-# Only the chains matter in this mode. The other ports, core_clk and eib_clk among
-# them, are held to the same budgets, so that no path is left without a bound.
+# Only the chains matter in this mode. The other ports, core_clk among them, are held
+# to the same budgets, so that no path is left without a bound.
 set other_in [get_ports {chi* rpl_* csr_* core_rst_n core_clk} -filter "direction == input"]
-set other_out [get_ports {chi* rpl_* csr_* eib_clk} -filter "direction == output"]
+set other_out [get_ports {chi* rpl_* csr_*} -filter "direction == output"]
 set_input_delay {*}$scan -max 2000 $other_in
 set_input_delay {*}$scan -min 0 $other_in
 set_output_delay {*}$scan -max 2000 $other_out
