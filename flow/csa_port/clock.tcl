@@ -122,15 +122,6 @@ report_stage 4_cts
 
 # Repair hold in shift mode
 # Shift mode gives the ports other budgets, so that inputs which meet hold
-# in functional mode can miss it there. Setting the mode drops the
-# functional constraints, so this step comes last.
-set_mode shift
-read_sdc $::env(SHIFT_SDC)
-estimate_parasitics -placement
-report_worst_slack -min
-repair_timing -hold -hold_margin 8
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_scenes
+# in functional mode can miss it there.
+repair_shift_hold 8
 save_stage 4_cts

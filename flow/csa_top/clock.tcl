@@ -192,15 +192,6 @@ report_stage 4_cts
 # Repair hold in shift mode
 # The tester clocks reg_clk and scan_clk together, so the chains' links
 # between the register port's reg_clk and quarter_clk registers cross two
-# trees, whose buffers scale apart between the corners. Setting the mode
-# drops the functional constraints, so this step comes last.
-set_mode shift
-read_sdc $::env(SHIFT_SDC)
-estimate_parasitics -placement
-report_worst_slack -min
-repair_timing -hold -hold_margin 8
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_scenes
+# trees, whose buffers scale apart between the corners.
+repair_shift_hold 8
 save_stage 4_cts

@@ -35,6 +35,25 @@ proc define_func_scenes {} {
   define_scene ff -liberty [scene_libraries FF]
 }
 
+# Read the functional constraints on the built tree, at both corners
+proc read_func_constraints {} {
+  global platform_dir
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  define_func_scenes
+  source $platform_dir/setRC.tcl
+}
+
+# Open a stage after the tree for routing or repair
+proc open_routed_stage {stage} {
+  global layout_dir dont_use_cells min_layer max_layer
+  set_thread_count 8
+  read_db $layout_dir/$stage.odb
+  read_func_constraints
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+}
+
 # Report clock trees and slack scene by scene
 proc report_trees {} {
   foreach scene {ss ff} {

@@ -21,10 +21,7 @@ save_stage final
 write_verilog -remove_cells {TAPCELL* FILLER*} $layout_dir/final.v
 
 # Time the extracted layout at both corners, the partitions by their views
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-define_func_scenes
-source $platform_dir/setRC.tcl
+read_func_constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/final.spef
 read_spef $layout_dir/final.spef

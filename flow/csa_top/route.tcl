@@ -3,18 +3,11 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/clock_pads.tcl
-set_thread_count 8
-read_db $layout_dir/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-define_func_scenes
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $dont_use_cells
 
 # Route signals on M2 to M7 and clocks from M4 up. Over the partitions only
 # M7 is free, and the partitions' abstracts block the rest.
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+open_routed_stage 4_cts
+set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # Route globally

@@ -34,3 +34,18 @@ proc report_stage {name} {
   close $stream
   puts "stage $name report in $report"
 }
+
+# Repair hold in shift mode on placement estimates
+# Setting the mode drops the functional constraints, so this comes last in a
+# stage, after its functional reports.
+proc repair_shift_hold {margin} {
+  set_mode shift
+  read_sdc $::env(SHIFT_SDC)
+  estimate_parasitics -placement
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $margin
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+  report_scenes
+}
