@@ -56,7 +56,7 @@ place_pin_row [port_bits [concat $chi_in $chi_out]] {M3 M5} 1.0 [expr {$width - 
 # macro 1's on the right, and the controller's in the middle around the clocks
 set spine_left {spn_up_wr0_valid spn_up_wr0_line* spn_up_wr0_data* spn_dn_rd_data0*}
 set spine_middle_left {spn_up_rd_valid spn_up_rd_line* spn_dn_rd_valid
-  spn_up_hdr_valid spn_up_hdr* spn_dn_hcrd
+  spn_up_hdr_valid spn_up_hdr* spn_dn_hcrd spn_dn_hold
   cfg_* sts_* core_rst_n half_rst_n quarter_rst_n}
 set clocks {core_clk half_clk quarter_clk}
 set spine_middle_right {test_mode scan_en scan_in* scan_out*

@@ -47,7 +47,7 @@ proc pad_partition_pins {partition buffer} {
 # global routes. The routed tree reaches the pins up to 30 ps apart from the
 # placement estimate. The pads go in at once, at the step that the clock
 # stage measured, since the wires of new pads are routed only later.
-proc pad_partition_pins_routed {partition buffer step} {
+proc pad_partition_pins_routed {partition buffer step {stage route}} {
   set clocks {core_clk half_clk quarter_clk}
   set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
   set target [tcl::mathfunc::max {*}$arrivals]
@@ -59,5 +59,5 @@ proc pad_partition_pins_routed {partition buffer step} {
     }
     lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
   }
-  puts "route: $partition pins at [join $report {, }]"
+  puts "$stage: $partition pins at [join $report {, }]"
 }

@@ -2,14 +2,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
-set_thread_count 8
-read_db $layout_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-define_func_scenes
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+source [file dirname [info script]]/clock_pads.tcl
+open_routed_stage 5_route
 
 # Read the routed wires, extracted in a session of their own
 read_spef $layout_dir/5_route.spef
@@ -27,6 +21,13 @@ proc cell_states {} {
   return $states
 }
 set before [cell_states]
+
+# Pad each partition's earlier clock pins to its latest on the extracted wires
+# The pads at global route rest on estimated wires, which left a partition's
+# three clocks up to 24 ps apart at its pins after detailed routing.
+foreach partition [concat $long_arm $short_arm] {
+  pad_partition_pins_routed $partition BUFx2_ASAP7_75t_SL 18.0 eco
+}
 
 # List the load pins over the slew limit, kept 20 ps below the constraints'
 # Routed nets run longer than the placement estimate, and a few of them
@@ -94,6 +95,14 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
+
+# Repair functional hold, which the pads take from paths into the partitions
+if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 1} message]} {
+  if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
+    error $message
+  }
+  puts "eco: hold repair stopped at its buffer cap: $message"
+}
 
 # Repair hold in shift mode on the extracted wires
 # Detailed routing moves hold by a few picoseconds, and the route stage
