@@ -118,6 +118,36 @@ Before design work began, reviewers who had no part in the plan, and who had onl
    * - W1
      - With steady partition writes and drain reads on a port, a return write's beat can be refused for a partition write and held back for a drain read again and again. No rule bounds its wait, so a read's data can be late without limit while the stream lasts.
      - medium
-     - None yet. An aging rule like that of partition reads would need the top to stop the partition opening new data transfers, which is a new signal across the partition's boundary.
-     - bench run read_starve, at the bench's read return bound of 52 cycles
-     - fails with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
+     - A beat that the pair turns away is never held back for a drain read again, and goes ahead of everything but partition writes. While it waits, and while a partition read has waited, the pair raises ``spn_dn_hold`` and the partition opens no new data transfer, so at most 4 more partition writes can take the beat's macro. A beat is then written at most 12 ``half_clk`` cycles late, and a partition read at the head of its pair's queue waits at most 15. With the limit of W2, a read's data reaches the requester within 227 cycles.
+     - bench run read_starve, at the read return bound of the specification
+     - open until gate-level simulation passes at both levels. Before the fix it failed with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
+   * - W2
+     - The read return bound assumes that a read is alone at its pair. A burst of CompData lines to one port, with its requesters timing write data into each read's aged window, makes every read wait for the ones ahead, so the seventh read exceeds the bound and the partition's CompData queue of 4 is pushed while full.
+     - medium
+     - The replay receiver counts, per port, written lines whose read has not been served, and a line beyond the first keeps its response credit until a read of its port is served. A port then has at most three such lines, the CompData queue never holds more than three, and the read term of the bound covers two reads ahead.
+     - bench runs read_starve and workload at the read return bound, and a directed burst of CompData lines to one port
+     - open until the bench run passes
+   * - W3
+     - A CompDBIDResp held at the head of the in-order reply queue by the hold stops the Comps behind it, and the home can keep sending Comps on its response credits until the queue of 4 is pushed while full.
+     - medium
+     - None yet. Comps for full writes arrive after their entries and lines are freed, so no count in the port bounds them, and the home's messages must leave in order. The fix needs the top to return a response credit for a direct message only when the port has taken a message from its reply queue, which is a new signal from the partition to the top.
+     - push-when-full check on the reply queue in every bench run, and a directed run with a copy-back grant held behind an aged read while the home streams Comps to the port
+     - open until the bench run passes
+   * - W4
+     - The read return bound of W1 is far above what the unfixed design measured, so read_starve passes before the fix, and no check looks at the beat bound, the read bound or the hold itself.
+     - medium
+     - Checks of each rule: a return beat written within 12 ``half_clk`` cycles of its first possible offer, a head read served within 15, and no transfer opened or snoop issued while the partition sees the hold.
+     - bench assertions on the beat bound, the head read bound and the hold, each seen to fail with ``spn_dn_hold`` tied to 0
+     - open until the bench run passes
+   * - W5
+     - The drain miss rule left out a partition read that has waited 4 cycles, which also takes a macro from a drain read.
+     - low
+     - The drain arbiter's miss rule names all three causes.
+     - cover point on a drain miss caused by a partition read in the bench
+     - open until the bench run passes
+   * - W6
+     - The interface said that Comp is never held and that the port opens no transfer at all while a read waits. A Comp queued behind a held grant waits with it, and the hold starts only after a read has waited 4 cycles.
+     - low
+     - The interface states only what the ports allow. DBIDResp, CompDBIDResp and snoop issue can be delayed by buffer traffic, and a Comp behind a delayed grant is delayed with it.
+     - bench reference model accepting these delays, in the directed run of W3
+     - open until the bench run passes

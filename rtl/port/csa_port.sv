@@ -73,6 +73,7 @@ module csa_port
   input  logic         spn_dn_drn_has_line,
   input  logic [5:0]   spn_dn_drn_line,
   input  logic         spn_dn_hcrd,
+  input  logic         spn_dn_hold,
 
   // Configuration and status
   input  logic         cfg_enable,
@@ -183,6 +184,8 @@ module csa_port
   logic                drain_line_valid;
   logic [LINE_W-1:0]   drain_line;
   logic                header_credit;
+  logic                transfer_hold;
+  logic                transfer_room;
   logic                compdata_valid;
   logic [LINE_W-1:0]   compdata_line;
   logic [6:0]          compdata_srcid;
@@ -498,12 +501,14 @@ module csa_port
     .spn_dn_drn_has_line(spn_dn_drn_has_line),
     .spn_dn_drn_line    (spn_dn_drn_line),
     .spn_dn_hcrd        (spn_dn_hcrd),
+    .spn_dn_hold        (spn_dn_hold),
     .drain_request      (drain_request),
     .drain_response     (drain_response),
     .drain_entry        (drain_entry),
     .drain_line_valid   (drain_line_valid),
     .drain_line         (drain_line),
     .header_credit      (header_credit),
+    .transfer_hold      (transfer_hold),
     .compdata_valid     (compdata_valid),
     .compdata_line      (compdata_line),
     .compdata_srcid     (compdata_srcid),
@@ -531,7 +536,10 @@ module csa_port
   // Snoops take the highest free slot, and the last free slot only when no
   // DBIDResp or CompDBIDResp can claim it in the same cycle
   assign slot_wanted = dbid_valid | (reply_valid & (reply_kind != NK_COMP[1:0]));
-  assign snoop_slot_ok = (free_slots > 3'd1) | ((free_slots == 3'd1) & !slot_wanted);
+  assign snoop_slot_ok = !transfer_hold & ((free_slots > 3'd1) | ((free_slots == 3'd1) & !slot_wanted));
+
+  // Open no transfer while the top holds them
+  assign transfer_room = !transfer_hold & (free_slots != '0);
 
   csa_port_snoop u_snoop (
     .core_clk      (core_clk),
@@ -613,7 +621,7 @@ module csa_port
     .dbid_line         (dbid_line),
     .dbid_entry        (dbid_entry),
     .dbid_take         (dbid_take),
-    .slot_free         (free_slots != '0),
+    .slot_free         (transfer_room),
     .write_open        (write_open),
     .write_open_full   (write_open_full),
     .write_open_partial(write_open_partial),

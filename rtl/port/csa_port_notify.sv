@@ -20,6 +20,7 @@ module csa_port_notify
   input  logic              spn_dn_drn_has_line,
   input  logic [LINE_W-1:0] spn_dn_drn_line,
   input  logic              spn_dn_hcrd,
+  input  logic              spn_dn_hold,
 
   // Drained header words and returned bus credits
   output logic              drain_request,
@@ -28,6 +29,9 @@ module csa_port_notify
   output logic              drain_line_valid,
   output logic [LINE_W-1:0] drain_line,
   output logic              header_credit,
+
+  // No new inbound data transfer while the buffer pair asks for it
+  output logic              transfer_hold,
 
   // CompData
   output logic              compdata_valid,
@@ -87,10 +91,12 @@ module csa_port_notify
       ntf_valid <= 1'b0;
       drn_valid <= 1'b0;
       hcrd <= 1'b0;
+      transfer_hold <= 1'b0;
     end else begin
       ntf_valid <= spn_dn_ntf_valid;
       drn_valid <= spn_dn_drn_valid;
       hcrd <= spn_dn_hcrd;
+      transfer_hold <= spn_dn_hold;
     end
   end
 

@@ -278,6 +278,7 @@ module csa_top
   logic                 spn_dn_drn_has_line;
   logic [5:0]           spn_dn_drn_line;
   logic [7:0]           spn_dn_hcrd;
+  logic [7:0]           spn_dn_hold;
 
   // Header bus
   logic [7:0]           hdr_take;
@@ -425,6 +426,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[0]),
+    .spn_dn_hold         (spn_dn_hold[0]),
     .cfg_enable          (cfg_port_enable[0]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -458,7 +460,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[0])
+    .return_done  (return_done[0]),
+    .hold         (spn_dn_hold[0])
   );
 
   csa_top_hdrbus #(
@@ -538,6 +541,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[1]),
+    .spn_dn_hold         (spn_dn_hold[1]),
     .cfg_enable          (cfg_port_enable[1]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -571,7 +575,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[1])
+    .return_done  (return_done[1]),
+    .hold         (spn_dn_hold[1])
   );
 
   csa_top_hdrbus #(
@@ -651,6 +656,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[2]),
+    .spn_dn_hold         (spn_dn_hold[2]),
     .cfg_enable          (cfg_port_enable[2]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -684,7 +690,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[2])
+    .return_done  (return_done[2]),
+    .hold         (spn_dn_hold[2])
   );
 
   csa_top_hdrbus #(
@@ -764,6 +771,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[3]),
+    .spn_dn_hold         (spn_dn_hold[3]),
     .cfg_enable          (cfg_port_enable[3]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -797,7 +805,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[3])
+    .return_done  (return_done[3]),
+    .hold         (spn_dn_hold[3])
   );
 
   csa_top_hdrbus #(
@@ -877,6 +886,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[4]),
+    .spn_dn_hold         (spn_dn_hold[4]),
     .cfg_enable          (cfg_port_enable[4]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -910,7 +920,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[4])
+    .return_done  (return_done[4]),
+    .hold         (spn_dn_hold[4])
   );
 
   csa_top_hdrbus #(
@@ -990,6 +1001,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[5]),
+    .spn_dn_hold         (spn_dn_hold[5]),
     .cfg_enable          (cfg_port_enable[5]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -1023,7 +1035,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[5])
+    .return_done  (return_done[5]),
+    .hold         (spn_dn_hold[5])
   );
 
   csa_top_hdrbus #(
@@ -1103,6 +1116,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[6]),
+    .spn_dn_hold         (spn_dn_hold[6]),
     .cfg_enable          (cfg_port_enable[6]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -1136,7 +1150,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[6])
+    .return_done  (return_done[6]),
+    .hold         (spn_dn_hold[6])
   );
 
   csa_top_hdrbus #(
@@ -1216,6 +1231,7 @@ module csa_top
     .spn_dn_drn_has_line (spn_dn_drn_has_line),
     .spn_dn_drn_line     (spn_dn_drn_line),
     .spn_dn_hcrd         (spn_dn_hcrd[7]),
+    .spn_dn_hold         (spn_dn_hold[7]),
     .cfg_enable          (cfg_port_enable[7]),
     .cfg_parity_en       (cfg_parity_en),
     .cfg_node_id         (cfg_node_id),
@@ -1249,7 +1265,8 @@ module csa_top
     .return_line  (return_line),
     .return_macro (return_macro),
     .return_data  (return_data),
-    .return_done  (return_done[7])
+    .return_done  (return_done[7]),
+    .hold         (spn_dn_hold[7])
   );
 
   csa_top_hdrbus #(
@@ -1458,6 +1475,7 @@ module csa_top
     .return_macro         (return_macro),
     .return_data          (return_data),
     .return_done          (return_done),
+    .read_done            (spn_dn_rd_valid),
     .ntf_valid            (spn_dn_ntf_valid),
     .ntf                  (spn_dn_ntf)
   );

@@ -31,7 +31,10 @@ module csa_top_pair #(
   input  logic [5:0]   return_line,
   input  logic         return_macro,
   input  logic [255:0] return_data,
-  output logic         return_done
+  output logic         return_done,
+
+  // Hold on new inbound data transfers of the partition
+  output logic         hold
 );
 
   localparam int STAGES = DRAIN_DELAY > 0 ? DRAIN_DELAY : 1;
@@ -49,6 +52,10 @@ module csa_top_pair #(
   logic         read_waiting;
   logic         read_aged;
   logic         read_go;
+  logic         read_hold;
+  logic         return_waited;
+  logic         return_late;
+  logic         return_waiting;
   logic         return_go0;
   logic         return_go1;
   logic         drain_go0;
@@ -86,7 +93,8 @@ module csa_top_pair #(
   // Arbitrate each macro
   assign read_waiting = read_count != 2'd0;
   assign read_aged = read_age == 3'd4;
-  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & (read_aged | ~(return_valid | drain_here));
+  assign return_late = return_valid & return_waited;
+  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & ~return_late & (read_aged | ~(return_valid | drain_here));
   assign return_go0 = return_valid & ~return_macro & ~wr0_valid & ~read_go;
   assign return_go1 = return_valid & return_macro & ~wr1_valid & ~read_go;
   assign drain_go0 = drain_here & ~drain_half & ~wr0_valid & ~read_go & ~return_go0;
@@ -170,6 +178,31 @@ module csa_top_pair #(
       read_age <= 3'd0;
     end else if (!read_aged) begin
       read_age <= read_age + 3'd1;
+    end
+  end
+
+  // Mark a return beat that was turned away until it is written
+  assign return_waiting = return_valid ? ~(return_go0 | return_go1) : return_waited;
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      return_waited <= 1'b0;
+    end else begin
+      return_waited <= return_waiting;
+    end
+  end
+
+  // Hold the partition's new transfers while a read or a return beat waits
+  // The hold starts when the read has waited 2 cycles, because it takes two
+  // registers to reach the partition's logic, which then opens no transfer from
+  // the cycle in which the read has waited 4.
+  assign read_hold = read_waiting & ~read_go & (read_age >= 3'd2);
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= read_hold | return_waiting;
     end
   end
 

@@ -36,6 +36,9 @@ module csa_top_rplrx
   output logic [255:0]         return_data,
   input  logic [7:0]           return_done,
 
+  // Partition reads served by each pair
+  input  logic [7:0]           read_done,
+
   // Notifications to the partitions
   output logic [7:0]           ntf_valid,
   output logic [127:0]         ntf
@@ -43,6 +46,9 @@ module csa_top_rplrx
 
   // Response credits given to the EIB
   localparam int RSP_CREDITS = 2;
+
+  // CompData lines per port whose read may wait with their credit returned
+  localparam logic [1:0] READ_LINES = 2'd1;
 
   typedef struct packed {
     logic [2:0]  port;
@@ -78,7 +84,7 @@ module csa_top_rplrx
   logic [2:0]    delay;
   logic          busy_then;
   logic          upper_then;
-  logic          yielded;
+  logic          waited;
   logic          beat_done;
   logic          activate;
   logic [1:0]    rsp_owed;
@@ -87,6 +93,11 @@ module csa_top_rplrx
   logic [2:0]    snp_rotate;
   logic          snp_pick_valid;
   logic [2:0]    snp_pick_port;
+  logic [7:0]    read_first;
+  logic [7:0][1:0] unread;
+  logic [7:0][1:0] unread_next;
+  logic [1:0]    excess;
+  logic [1:0]    excess_next;
 
   // Register the link inputs
   always_ff @(posedge clk_quarter) begin
@@ -169,7 +180,7 @@ module csa_top_rplrx
 
   // Offer the beat in the first half of the next quarter cycle. A return
   // write beats a drain read of the same macro and costs the drain a retry,
-  // so the beat waits one quarter cycle for such a drain, but not longer.
+  // so a new beat waits one quarter cycle for such a drain.
   assign writer_next_valid = writer_take | (writer_valid & ~writer_finish);
   assign writer_next_port = writer_take ? source_info.port : writer_info.port;
   assign writer_next_beat = ~writer_take & (writer_beat | (writer_valid & beat_done));
@@ -210,16 +221,11 @@ module csa_top_rplrx
     endcase
   end
 
-  // Hold the beat back for that read
-  assign collide = busy_then & ((upper_then == writer_next_beat) ^ ~delay[0]) & ~yielded;
-
-  always_ff @(posedge clk_quarter) begin
-    if (!rst_quarter_n) begin
-      yielded <= 1'b0;
-    end else begin
-      yielded <= writer_next_valid & collide;
-    end
-  end
+  // Hold the beat back for that read on its first offer only. A beat that was
+  // held back or turned away takes the macro at its next offer, and the drain
+  // reads its line again, so that a steady drain cannot delay the beat for long.
+  assign waited = writer_valid & ~beat_done;
+  assign collide = busy_then & ((upper_then == writer_next_beat) ^ ~delay[0]) & ~waited;
 
   always_ff @(posedge clk_half) begin
     if (!rst_half_n) begin
@@ -256,10 +262,45 @@ module csa_top_rplrx
     end
   end
 
+  // Keep a read served in the first half of the quarter cycle
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      read_first <= 8'd0;
+    end else begin
+      read_first <= read_done & {8{~late_half}};
+    end
+  end
+
+  // Count written CompData lines whose read the pair has not served
+  // A line beyond READ_LINES keeps its response credit until a read of its
+  // port is served, so that at most three lines of one port wait for reads.
+  always_comb begin
+    excess = 2'd0;
+    excess_next = 2'd0;
+    for (int p = 0; p < 8; p++) begin
+      unread_next[p] = unread[p] + 2'(writer_finish && writer_info.port == 3'(p))
+                     - 2'(read_first[p]) - 2'(read_done[p]);
+      if (unread[p] > READ_LINES) begin
+        excess = excess + unread[p] - READ_LINES;
+      end
+      if (unread_next[p] > READ_LINES) begin
+        excess_next = excess_next + unread_next[p] - READ_LINES;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      unread <= '0;
+    end else begin
+      unread <= unread_next;
+    end
+  end
+
   // Give the initial credits when the link comes up, then one back for
   // every message handled
   assign activate = req_seen & ~ack;
-  assign rsp_returned = 2'(rx_direct & (rx_hdr.kind != NK_SNOOP)) + 2'(writer_finish);
+  assign rsp_returned = 2'(rx_direct & (rx_hdr.kind != NK_SNOOP)) + 2'(writer_finish) + excess - excess_next;
 
   always_comb begin
     snp_pick_valid = 1'b0;
@@ -280,7 +321,7 @@ module csa_top_rplrx
       rsp_give <= 1'b0;
       snp_give <= 1'b0;
     end else if (activate) begin
-      rsp_owed <= 2'(RSP_CREDITS);
+      rsp_owed <= 2'(RSP_CREDITS) - excess_next;
       for (int p = 0; p < 8; p++) begin
         snp_owed[p] <= 3'(RPL_SNP_CREDITS);
       end
@@ -319,6 +360,12 @@ module csa_top_rplrx
   // Check that the response credits bound the waiting lines
   compdata_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(rx_compdata && held_valid));
+
+  // Check that no port has more than three unread lines
+  for (genvar p = 0; p < 8; p++) begin : g_unread
+    unread_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
+      !(unread[p] == 2'd3 && writer_finish && writer_info.port == 3'(p)));
+  end
 `endif
 
 endmodule
