@@ -289,7 +289,8 @@ module chi_fabric
     end
   endfunction
 
-  // Release held write data, first halves of every line before second halves
+  // Release held write data, first halves of every line before second halves, in eight
+  // orders taken in turn
   function automatic void release_held();
     int count;
     int order_list[$];
@@ -302,6 +303,9 @@ module chi_fabric
         int half;
         int pick;
         pick = (pattern % 2 == 1 && step == 1) ? count - 1 - k : k;
+
+        // Every other round sends the second halves of even positions before odd ones
+        if (pattern % 8 >= 4 && step == 1) pick = (pick < (count + 1) / 2) ? 2 * pick : 2 * (pick - (count + 1) / 2) + 1;
         id = order_list[pick];
         case (pattern % 4)
           2: half = 1 - step;
@@ -833,6 +837,7 @@ module chi_fabric
     end
     flit = raw;
     drop_stale();
+    trace(PORT, $sformatf("SNP opcode %0d addr 0x%012h line %0d", flit.opcode, {flit.addr, 3'b000}, flit.txnid[5:0]));
     if (int'(flit.srcid) != node_id()) error($sformatf("snoop with SrcID 0x%02h", flit.srcid));
     if (flit.txnid[7:6] != 2'b01) error($sformatf("snoop TxnID 0x%02h is not 64 plus a line", flit.txnid));
     if (flit.fwdnid != 0 || flit.fwdtxnid != 0 || flit.donotgotosd != 0 || flit.rsvd != 0 || flit.qos != 0)
@@ -848,6 +853,11 @@ module chi_fabric
       error($sformatf("snoop opcode %0d addr 0x%012h differs from the home's next snoop, opcode %0d addr 0x%012h",
                       flit.opcode, {flit.addr, 3'b000}, snoops[tag].opcode, snoops[tag].addr));
     if (line_busy[flit.txnid[5:0]]) error($sformatf("snoop names line %0d, which is in use", flit.txnid[5:0]));
+    begin
+      int holder;
+      holder = line_held_by(PORT, int'(flit.txnid[5:0]), cycle - 1, -1);
+      if (holder >= 0) error($sformatf("snoop names line %0d, which %s holds", flit.txnid[5:0], txn_text(holder)));
+    end
     line_busy[flit.txnid[5:0]] = 1;
     open_transfers++;
     if (open_transfers > OPEN_DATA) error($sformatf("%0d open data transfers, the limit is %0d", open_transfers, OPEN_DATA));
@@ -1001,6 +1011,12 @@ module chi_fabric
           dat_flit_t flit;
           int owner;
           int tag;
+
+          // Send half 0 at the test's phase and half 1 half a period later
+          if (fab_dat_phase[PORT] >= 0) begin
+            flit = dat_queue[k];
+            if ((cycle - fab_dat_phase[PORT]) % fab_dat_period[PORT] != flit.dataid[1] * (fab_dat_period[PORT] / 2)) continue;
+          end
 
           // Hold write data that the test has not released yet
           if (dat_owner[k] >= 0 && fab_dat_quota[PORT] == 0 && !dat_started.exists(dat_owner[k])) continue;

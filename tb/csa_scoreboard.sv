@@ -77,6 +77,8 @@ package csa_scoreboard;
   bit fab_pause[PORTS];
   int fab_dat_mode[PORTS];
   int fab_dat_hold[PORTS];
+  int fab_dat_phase[PORTS];
+  int fab_dat_period[PORTS];
   int fab_rsp_lag = 1;
   bit fab_coherent[PORTS];
   int fab_coherent_lines = 16;
@@ -133,6 +135,8 @@ package csa_scoreboard;
       fab_pause[p] = 0;
       fab_dat_mode[p] = 0;
       fab_dat_hold[p] = 0;
+      fab_dat_phase[p] = -1;
+      fab_dat_period[p] = 4;
       fab_coherent[p] = 0;
       fab_max_outstanding[p] = 48;
       live_count[p] = 0;
@@ -149,6 +153,7 @@ package csa_scoreboard;
       tx_ack_low_cycle[p] = 0;
     end
     for (int t = 0; t < 256; t++) snoops[t].active = 0;
+    clear_line_holders();
   endfunction
 
   function automatic int make_key(int port, int srcid, int txnid);
@@ -278,6 +283,35 @@ package csa_scoreboard;
     count = 0;
     foreach (from_cycle[k]) if (from_cycle[k] <= at && to_cycle[k] > at) count++;
     return count;
+  endfunction
+
+  // Buffer lines named by request headers, for the check that no two transfers share a line
+  int line_holder[PORTS][LINES];
+
+  function automatic void clear_line_holders();
+    for (int p = 0; p < PORTS; p++)
+      for (int l = 0; l < LINES; l++) line_holder[p][l] = -1;
+  endfunction
+
+  // Whether an earlier request of the port still held a line at a given cycle. A line
+  // counts as held until the cycle in which the testbench saw it freed, plus a few
+  // cycles for the flit and register stages between the port and the testbench.
+  function automatic int line_held_by(int port, int line, longint at, int self);
+    int holder;
+    holder = line_holder[port][line];
+    if (holder < 0 || holder == self) return -1;
+    if (txns[holder].abandoned || txns[holder].epoch != port_epoch[port]) return -1;
+    if (txns[holder].line_free != 0 && txns[holder].line_free <= at + LINE_SLACK) return -1;
+    return holder;
+  endfunction
+
+  // A request header names its line: no other open request of the port may hold it
+  function automatic void line_taken(int port, int line, int id, longint accepted);
+    int holder;
+    holder = line_held_by(port, line, accepted, id);
+    if (holder >= 0)
+      fail($sformatf("port %0d line %0d given to %s while %s still held it", port, line, txn_text(id), txn_text(holder)));
+    line_holder[port][line] = id;
   endfunction
 
   // Quiet when every issued transaction has finished

@@ -31,6 +31,7 @@ package csa_tb_pkg;
   localparam int RETRY_CREDIT_LIMIT = 16;
   localparam int RETRY_BURST = 32;
   localparam int REQUEST_LINES = 60;
+  localparam int LINE_SLACK = 4;
 
   // Figure limits of the specification
   localparam int CREDIT_RETURN_LIMIT = 4;

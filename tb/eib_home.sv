@@ -462,6 +462,7 @@ module eib_home
     txns[id].depart_at = cycle - 4;
     if (data_valid) line_freed(id, cycle - 4);
     txns[id].home_line = header.line;
+    if (header.has_line) line_taken(port, int'(header.line), id, attempts[port][txns[id].attempt].cycle);
     attempts[port][txns[id].attempt].departed = 1;
     attempts[port][txns[id].attempt].dep_seq = dep_count[port]++;
     txns[id].hdr_entry = header.entry;
@@ -533,6 +534,7 @@ module eib_home
         if (header.poison !== (txns[id].bad_parity != 0 && reg_ctrl[8])) error($sformatf("poison %0b is wrong for %s", header.poison, txn_text(id)));
         drain_depart.push_back(cycle - 4);
         write_data[id] = data;
+        line_freed(id, cycle - 4);
         if (txns[id].cls == CLS_PARTIAL || txns[id].opcode == REQ_WRITEBACKPTL) begin
           mask_for = id;
         end else begin

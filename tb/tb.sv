@@ -164,21 +164,25 @@ module tb;
   );
 
   // Bound on a read's return path, in core_clk cycles from the eib_clk edge that launches its
-  // CompData on the replay link to the fabric's sampling of the second DAT flit:
-  //    4  the replay link is registered at the top's pins, so the top has the line at the next eib_clk edge
-  //    4  the return write, two beats of one half_clk cycle each (half 0 into macro 0, half 1 into macro 1)
-  //    8  the beats wait behind the port's own writes, which go first; the stream below brings at most one
-  //       half line per half_clk cycle, so allow the 4 half lines that the partition's write queue holds
-  //    2  the notification over the spine, registered at both ends (one half_clk cycle)
-  //    2  the partition's read request, launched from a register (one half_clk cycle)
-  //   24  the read's wait, at most 12 half_clk cycles by the SRAM pair controller's rules
-  //    4  the SRAM read and the words back over the spine (two half_clk cycles)
-  //    3  the partition registers the words and sends the two DAT flits from a core_clk register in
-  //       consecutive cycles; DAT credits return in the cycle after each flit, so none is waited for
-  //    1  the fabric samples the second flit at the next edge
-  // The departure of the read's header is not bounded: no document bounds the drain's share between
-  // the queues of one port.
-  localparam int READ_RETURN_BOUND = 4 + 4 + 8 + 2 + 2 + 24 + 4 + 3 + 1;
+  // CompData on the replay link to the fabric's sampling of the second DAT flit, step by step
+  // as the specification's data buffer section counts it (idle + longest wait):
+  //    4       the top registers the replay link input
+  //    4 + 52  the replay receiver takes the line; a line ahead of it in the receiver is finished
+  //            at the latest 13 quarter_clk cycles later
+  //    8 + 48  two beats, one per quarter_clk cycle, each written at most 12 half_clk cycles late
+  //            (held back once at the notch, turned away once before the hold, then four partition
+  //            writes on its macro), and the notification launched after the second
+  //    2       the partition captures the notification
+  //    4       the partition queues CompData and issues the read at the next half_clk edge
+  //    4 + 96  the pair registers the read and reads; two reads of the port can be served first,
+  //            and each read waits at most 15 half_clk cycles, 48 half_clk cycles in all
+  //    2       the partition captures the words
+  //    3       two DAT flits from core_clk registers, and the fabric samples the second
+  // The bound is far above the idle 31 cycles; the specification gives the reasons. The
+  // departure of the read's header is not bounded: no document bounds the drain's share
+  // between the queues of one port.
+  localparam int READ_RETURN_IDLE = 4 + 4 + 8 + 2 + 4 + 4 + 2 + 3;
+  parameter int READ_RETURN_BOUND = READ_RETURN_IDLE + 52 + 48 + 96;
 
   real    core_period;
   real    reg_half;
@@ -825,6 +829,20 @@ module tb;
         fail($sformatf("D left at %0d ahead of B at %0d on line X", departure_of(id_d), departure_of(id_b)));
     endtask
 
+    // Same-ID requests behind a full write whose data is held, mixed on each port in turn with
+    // requests of another ordering ID, which leave meanwhile, at uneven spacing so that some are
+    // enqueued while another leaves. Every request of the first ID must wait for the write.
+    task same_id_behind_write();
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_hold[p] = 160;
+        void'(push(p, srcid_of(p, 2), REQ_WRITENOSNPFULL, port_line(p, 700)));
+        for (int k = 0; k < 24; k++)
+          void'(push(p, srcid_of(p, ((k * 5) % 7 < 3) ? 2 : 3), REQ_READNOSNP, port_line(p, 710 + k)));
+        quiesce(4000);
+        fab_dat_hold[p] = 0;
+      end
+    endtask
+
     // A retry burst at one request per cycle against a pinned table, with PCrdGrant and completions
     // taking RSP slots: one pinned write finishes every four cycles and its Comp comes back.
     task retry_burst_with_grants(int port, int length);
@@ -849,34 +867,62 @@ module tb;
       fab_max_outstanding[port] = 48;
     endtask
 
-    // A retry burst that ends one flit past a full RetryAck store. The table is full and the
-    // requesters hold back their RSP credits, so the RetryAcks wait. Requests are sent one at a
-    // time until the port withholds the REQ credit of one, and that credit must come back once
-    // the store drains.
-    task retry_store_overflow(int port);
-      int sent;
-      fab_max_outstanding[port] = 1000;
+    // A retry burst that ends one flit past a full RetryAck store, on every port at once. The
+    // tables are full and the requesters hold back their RSP credits, so the RetryAcks wait.
+    // Requests are sent one at a time until a port withholds the REQ credit of one, and that
+    // credit must come back once the store drains. The longest retry burst leaves 15 records
+    // waiting when its last flit arrives, and that flit's credit still returns in time, so no
+    // credit may be withheld while fewer than 14 wait (one record is left to the credit
+    // pipeline's margin).
+    task retry_store_overflow();
+      int sent[PORTS];
+      int acks_before[PORTS];
+      bit withheld[PORTS];
+      int remaining;
       home_hold_req_credits = 1;
-      for (int i = 0; i < TXN_DEPTH + RPL_REQ_GIVE; i++) void'(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 540 + i)));
-      cycles(80);
-      for (int waited = 0; waited < 200 && fabric_req_credits(port) != LINK_CREDITS_IN; waited++) @(posedge core_clk);
-      fab_rsp_hold[port] = 1;
-      sent = 0;
-      while (fabric_req_credits(port) == LINK_CREDITS_IN && sent < RETRY_RECORDS + LINK_CREDITS_IN) begin
-        void'(push(port, srcid_of(port, 2 + sent % 6), REQ_READNOSNP, port_line(port, 580 + sent)));
-        sent++;
-        cycles(24);
+      for (int p = 0; p < PORTS; p++) begin
+        fab_max_outstanding[p] = 1000;
+        for (int i = 0; i < TXN_DEPTH + RPL_REQ_GIVE; i++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, 540 + i)));
       end
-      $display("port %0d withheld %0d REQ credits after %0d retried requests with its RSP credits held",
-               port, LINK_CREDITS_IN - fabric_req_credits(port), sent);
-      if (fabric_req_credits(port) != LINK_CREDITS_IN - 1)
-        fail($sformatf("port %0d withheld %0d REQ credits after %0d requests, one at a time, with its RSP credits held",
-                       port, LINK_CREDITS_IN - fabric_req_credits(port), sent));
-      fab_rsp_hold[port] = 0;
+      cycles(80);
+      for (int p = 0; p < PORTS; p++)
+        for (int waited = 0; waited < 200 && fabric_req_credits(p) != LINK_CREDITS_IN; waited++) @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        fab_rsp_hold[p] = 1;
+        sent[p] = 0;
+        withheld[p] = 0;
+        acks_before[p] = retry_count[p];
+      end
+      remaining = PORTS;
+      for (int round = 0; round < RETRY_RECORDS + LINK_CREDITS_IN && remaining > 0; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (withheld[p]) continue;
+          void'(push(p, srcid_of(p, 2 + sent[p] % 6), REQ_READNOSNP, port_line(p, 580 + sent[p])));
+          sent[p]++;
+        end
+        cycles(24);
+        for (int p = 0; p < PORTS; p++) begin
+          int waiting;
+          if (withheld[p] || fabric_req_credits(p) == LINK_CREDITS_IN) continue;
+          withheld[p] = 1;
+          remaining--;
+          waiting = sent[p] - 1 - (retry_count[p] - acks_before[p]);
+          $display("port %0d withheld a REQ credit after %0d retried requests, with %0d RetryAcks waiting",
+                   p, sent[p], waiting);
+          if (waiting < RETRY_CREDIT_LIMIT - 2)
+            fail($sformatf("port %0d withheld a REQ credit with only %0d RetryAcks waiting", p, waiting));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (fabric_req_credits(p) != LINK_CREDITS_IN - 1)
+          fail($sformatf("port %0d withheld %0d REQ credits after %0d requests, one at a time, with its RSP credits held",
+                         p, LINK_CREDITS_IN - fabric_req_credits(p), sent[p]));
+        fab_rsp_hold[p] = 0;
+      end
       cycles(40);
       home_hold_req_credits = 0;
       quiesce(8000);
-      fab_max_outstanding[port] = 48;
+      for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
     endtask
 
     // A retried request that needs a line while every line but the snoop reserve is held by reads
@@ -961,6 +1007,45 @@ module tb;
       home_hold_compdata[port] = 0;
       quiesce(20000);
       fab_max_outstanding[port] = 48;
+    endtask
+
+    // Every request line of every port held at once by reads whose CompData the home holds,
+    // some of them with ExpCompAck. Each port must take all 60 reads and retry a 61st.
+    task lines_held_everywhere();
+      int reads[PORTS][$];
+      int late[PORTS];
+      for (int p = 0; p < PORTS; p++) begin
+        home_hold_compdata[p] = 1;
+        fab_max_outstanding[p] = 1000;
+      end
+
+      // Send the reads in waves that the tables take whole
+      for (int i = 0; i < REQUEST_LINES; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int id;
+          id = push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, 800 + i));
+          txns[id].expcompack = (i % 3 == 1);
+          reads[p].push_back(id);
+        end
+        if (i % TXN_DEPTH == TXN_DEPTH - 1 || i == REQUEST_LINES - 1)
+          for (int p = 0; p < PORTS; p++) foreach (reads[p][k]) wait_departed(reads[p][k], 2000);
+      end
+      $display("  %0d reads left at cycle %0d", REQUEST_LINES * PORTS, now_cycle());
+
+      // A 61st read on each port finds no line
+      cycles(20);
+      for (int p = 0; p < PORTS; p++) late[p] = push(p, srcid_of(p, 0), REQ_READNOSNP, port_line(p, 870));
+      for (int p = 0; p < PORTS; p++) wait_issued(late[p], 200);
+      cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        if (!was_retried(late[p])) fail($sformatf("port %0d accepted a read with %0d lines held: %s", p, REQUEST_LINES, txn_text(late[p])));
+
+      for (int p = 0; p < PORTS; p++) begin
+        home_hold_compdata[p] = 0;
+        fab_max_outstanding[p] = 48;
+      end
+      quiesce(8000);
+      $display("  every line free again at cycle %0d", now_cycle());
     endtask
 
     // Responses on their own credits: with request credits withheld and request headers waiting,
@@ -1111,14 +1196,42 @@ module tb;
       quiesce(4000);
     endtask
 
-    // Snoops while the requesters hold back their SNP credits: each port sends 6 snoops on its 8
+    // Snoops while the requesters hold back their SNP credits: each port sends 6 snoops on its 8.
+    // Then each port spends all 8, and two snoops of dirty lines wait for credits that the
+    // requesters return one per cycle, from each quarter_clk phase in turn, so that the snoops
+    // and their data lines are taken in every cycle of the period.
     task snp_credit_hold();
+      logic [47:0] dirty[PORTS][2];
       for (int p = 0; p < PORTS; p++) fab_snp_hold[p] = 1;
       for (int p = 0; p < PORTS; p++)
         for (int k = 0; k < TX_CREDITS_OUT - 2; k++) directed_snoop(p, snoop_only_line(p, 40 + k), SNP_SHARED);
       wait_directed(800, "while each port still held SNP credits");
       for (int p = 0; p < PORTS; p++) fab_snp_hold[p] = 0;
       quiesce(4000);
+
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < 2; k++) begin
+            dirty[p][k] = coherent_line(900 + 16 * phase + 2 * p + k);
+            if (fabric_request(p, REQ_READUNIQUE, dirty[p][k], k) < 0) fail("coherent request refused");
+          end
+        quiesce(4000);
+        for (int p = 0; p < PORTS; p++) begin
+          for (int k = 0; k < 2; k++)
+            if (!fabric_dirty(p, dirty[p][k])) fail($sformatf("port %0d does not own 0x%012h after ReadUnique", p, dirty[p][k]));
+          fab_snp_hold[p] = 1;
+        end
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < TX_CREDITS_OUT; k++) directed_snoop(p, snoop_only_line(p, 48 + k), SNP_SHARED);
+        wait_directed(800, "to spend every SNP credit");
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < 2; k++) directed_snoop(p, dirty[p][k], SNP_UNIQUE);
+        cycles(100);
+        while ((now_cycle() - eib_rise_cycle) % 4 != phase) @(posedge core_clk);
+        for (int p = 0; p < PORTS; p++) fab_snp_hold[p] = 0;
+        wait_directed(800, $sformatf("with SNP credits returned from quarter_clk phase %0d", phase));
+        quiesce(4000);
+      end
     endtask
 
     // Sustained load, then a mixed phase
@@ -1140,6 +1253,7 @@ module tb;
       random_traffic(1500, 5, 24, 8'h0F, 1);
       for (int p = 0; p < PORTS; p++) fab_coherent[p] = 0;
       quiesce(20000);
+      check_read_returns();
       final_checks(1);
     endtask
 
@@ -1167,6 +1281,9 @@ module tb;
 
       $display("tag of a reused entry");
       tagged_entry_reuse();
+
+      $display("same-ID requests behind a held write on each port");
+      same_id_behind_write();
 
       $display("random same-line and same-ID traffic");
       home_random_resperr = 1;
@@ -1210,6 +1327,9 @@ module tb;
 
       $display("snoop with every line but the reserve held");
       snoop_with_lines_held(0, 5);
+
+      $display("every request line of every port held");
+      lines_held_everywhere();
 
       $display("snoops while the requesters hold SNP credits");
       snp_credit_hold();
@@ -1256,8 +1376,8 @@ module tb;
       $display("retry bursts of %0d and more with grants and completions on each port in turn", 2 * RETRY_BURST);
       for (int p = 0; p < PORTS; p++) retry_burst_with_grants(p, 2 * RETRY_BURST + p);
 
-      $display("retry burst one flit past a full RetryAck store on port 3");
-      retry_store_overflow(3);
+      $display("retry bursts one flit past a full RetryAck store on every port");
+      retry_store_overflow();
 
       $display("retried read without a free line on port 0");
       grant_needs_line(0);
@@ -1520,23 +1640,82 @@ module tb;
       for (int i = 0; i < 40; i++)
         for (int p = 0; p < PORTS; p++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, i)));
       quiesce(20000);
+
+      $display("CompData bursts on each port in turn while its writes stream");
+      read_bursts();
       final_checks(1);
     endtask
 
-    // A read against a port that streams full writes at the drain rate
+    // The home holds 8 CompData of a port and then sends them two at a time, back to back,
+    // while the port streams full writes, so that the port's reads wait for its writes two at
+    // a time
+    task read_bursts();
+      int reads[PORTS][$];
+      home_delay_max = home_delay_min;
+      for (int p = 0; p < PORTS; p++) begin
+        home_hold_compdata[p] = 1;
+        for (int i = 0; i < 8; i++) reads[p].push_back(push(p, srcid_of(p, 5), REQ_READNOSNP, port_line(p, 2 * i)));
+      end
+      for (int p = 0; p < PORTS; p++) foreach (reads[p][k]) wait_departed(reads[p][k], 2000);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int c = 0; c < 240; c++) begin
+          if (c % 2 == 0 && cmd_queue[p].size() < 4) void'(push(p, srcid_of(p, 2), REQ_WRITENOSNPFULL, port_line(p, 41 + c % 32)));
+          if (c % 48 == 16) home_compdata_release[p] = 2;
+          @(posedge core_clk);
+          if (errors > 0) report_and_finish();
+        end
+        home_hold_compdata[p] = 0;
+      end
+      quiesce(20000);
+      home_delay_max = 3;
+    endtask
+
+    // Check every read that the home answered with CompData against the read return bound
+    task check_read_returns();
+      int worst;
+      int count;
+      worst = 0;
+      count = 0;
+      for (int id = 0; id < txn_count; id++) begin
+        int latency;
+        if (txns[id].cls != CLS_READ || txns[id].abandoned || !txns[id].fabric_done || txns[id].answer_at == 0) continue;
+        latency = int'(txns[id].done_cycle - txns[id].answer_at);
+        count++;
+        if (latency > worst) worst = latency;
+        if (latency > READ_RETURN_BOUND)
+          fail($sformatf("read data reached the requester %0d cycles after the home sent it, the bound is %0d: %s",
+                         latency, READ_RETURN_BOUND, txn_text(id)));
+      end
+      if (count == 0) fail("no read was answered with CompData, so no read return was checked");
+      $display("worst read return %0d cycles (bound %0d, idle %0d) over %0d reads", worst, READ_RETURN_BOUND,
+               READ_RETURN_IDLE, count);
+    endtask
+
+    // Reads against a port that streams full writes, in each phase of an 8-cycle period. The
+    // requester sends half 0 of a line in one cycle of the period and half 1 four cycles later,
+    // so that a partition write takes the same macro in the same half_clk cycle of every other
+    // quarter_clk cycle. In some phase these writes meet the return beats that the replay
+    // receiver offers between the drain reads that it waits for.
     task test_read_starve();
       int reads[$];
       int worst;
       int worst_departure;
-      for (int c = 0; c < 1600; c++) begin
-        if (c % 4 == 0 && cmd_queue[0].size() < 4) void'(push(0, srcid_of(0, 2), REQ_WRITENOSNPFULL, port_line(0, c % 64)));
-        if (c % 64 == 32) begin
-          reads.push_back(push(0, srcid_of(0, 5), REQ_READNOSNP, port_line(0, 100 + c / 64)));
-          reads.push_back(push(1, srcid_of(1, 5), REQ_READNOSNP, port_line(1, 100 + c / 64)));
+      fab_dat_period[0] = 8;
+      for (int phase = 0; phase < 8; phase++) begin
+        $display("write data in phase %0d, reads on ports 0 and 1", phase);
+        fab_dat_phase[0] = phase;
+        for (int c = 0; c < 400; c++) begin
+          if (cmd_queue[0].size() < 4) void'(push(0, srcid_of(0, 2 + c % 6), REQ_WRITENOSNPFULL, port_line(0, c % 64)));
+          if (c % 50 == 25) begin
+            reads.push_back(push(0, srcid_of(0, 1), REQ_READNOSNP, port_line(0, 100 + 8 * phase + c / 50)));
+            reads.push_back(push(1, srcid_of(1, 1), REQ_READNOSNP, port_line(1, 100 + 8 * phase + c / 50)));
+          end
+          @(posedge core_clk);
+          if (errors > 0) report_and_finish();
         end
-        @(posedge core_clk);
-        if (errors > 0) report_and_finish();
       end
+      fab_dat_phase[0] = -1;
+      fab_dat_period[0] = 4;
       quiesce(20000);
       worst = 0;
       worst_departure = 0;
