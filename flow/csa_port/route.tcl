@@ -26,6 +26,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+
+# Repair slew again, 15% inside the limit, with scan_en and test_mode free.
+# Repair passes by nets held constant, and a scan_en net of the retry queue
+# reached 346 ps against the 320 ps limit after detailed routing.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 15
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/5_global_congestion.rpt
 check_placement
