@@ -11,7 +11,8 @@ SIGNOFF_TIMING ?= timing-port timing-top
 FULL_LAYOUT_STEPS = synth-port place-port cts-port route-port final-port gds-port views-port \
   synth-top place-top cts-top route-top eco-top final-top gds-top
 FULL_SIGNOFF_STEPS = signoff-port signoff-top
-FULL_SCRIPT_STEPS = scan-port scan-top phase xprop measure check-floorplan $(or $(SIGNOFF_TIMING),timing)
+FULL_SCRIPT_STEPS = scan-port scan-top phase xprop measure check-floorplan $(or $(SIGNOFF_TIMING),timing) \
+  crossing-table phase-final handoff
 FULL_STEPS = $(FULL_LAYOUT_STEPS) $(FULL_SIGNOFF_STEPS) $(FULL_SCRIPT_STEPS)
 
 # Steps that must pass before a step can run
@@ -33,12 +34,17 @@ FULL_NEEDS_scan-port = final-port
 FULL_NEEDS_scan-top = final-port final-top
 FULL_NEEDS_measure = final-port final-top
 FULL_NEEDS_check-floorplan = place-port place-top
+FULL_NEEDS_crossing-table = final-port final-top
+FULL_NEEDS_phase-final = final-port final-top
+FULL_NEEDS_handoff = gds-top views-port
 $(foreach step,$(SIGNOFF_TIMING),$(eval FULL_NEEDS_$(step) = final-port final-top))
 
 $(foreach step,$(FULL_STEPS),$(eval full-$(step): $(addprefix full-,$(FULL_NEEDS_$(step)))))
 
 # Make that builds in the full build folder
-FULL_MAKE = $(MAKE) --no-print-directory --no-keep-going BUILD=$(FULL_BUILD)
+# The generated result tables name the run by the commit that it rebuilt
+FULL_RUN_ID ?= make signoff of $(shell git rev-parse --short HEAD)
+FULL_MAKE = $(MAKE) --no-print-directory --no-keep-going BUILD=$(FULL_BUILD) RUN_ID='$(FULL_RUN_ID)'
 
 # Final netlists and DEFs for the scripts
 # The scripts fall back to the placed netlist or DEF where no final one exists, so

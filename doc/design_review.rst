@@ -120,7 +120,7 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - A beat that the pair turns away is never held back for a drain read again, and goes ahead of everything but partition writes. While it waits, and while a partition read has waited, the pair raises ``spn_dn_hold`` and the partition opens no new data transfer, so at most 4 more partition writes can take the beat's macro. A beat is then written at most 12 ``half_clk`` cycles late, and a partition read at the head of its pair's queue waits at most 15. With the limit of W2, a read's data reaches the requester within 227 cycles.
      - bench run read_starve, at the read return bound of the specification
-     - open until gate-level simulation passes at both levels. Before the fix it failed with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
+     - open until gate-level simulation passes at the top. It passes at the partition, 24 of 24 runs (run F2), and read_starve's worst read return is 53 cycles at RTL (run B4). Before the fix it failed with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
    * - W2
      - The read return bound assumes that a read is alone at its pair. A burst of CompData lines to one port, with its requesters timing write data into each read's aged window, makes every read wait for the ones ahead, so the seventh read exceeds the bound and the partition's CompData queue of 4 is pushed while full.
      - medium
@@ -136,9 +136,9 @@ Before design work began, reviewers who had no part in the plan, and who had onl
    * - W4
      - The read return bound of W1 is far above what the unfixed design measured, so read_starve passes before the fix, and no check looks at the beat bound, the read bound or the hold itself.
      - medium
-     - Checks of each rule: a return beat written within 12 ``half_clk`` cycles of its first possible offer, a head read served within 15, and no transfer opened or snoop issued while the partition sees the hold.
-     - bench assertions on the beat bound, the head read bound and the hold, each seen to fail with ``spn_dn_hold`` tied to 0
-     - open until the bench run passes
+     - None yet. read_starve now streams the write halves in all eight phases of an 8-cycle period, which took the design before the fix to 73 cycles (run B4), still under the bound. A run that fails before the fix needs several writers on one port, or checks of the beat bound, the head read bound and the hold at the partition's boundary.
+     - read_starve at the read return bound, shown failing on the design before the fix
+     - open
    * - W5
      - The drain miss rule left out a partition read that has waited 4 cycles, which also takes a macro from a drain read.
      - low
