@@ -97,7 +97,7 @@ set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
 
 # Repair functional hold, which the pads take from paths into the partitions
-if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 1} message]} {
+if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 4} message]} {
   if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
     error $message
   }
