@@ -120,7 +120,7 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - A beat that the pair turns away is never held back for a drain read again, and goes ahead of everything but partition writes. While it waits, and while a partition read has waited, the pair raises ``spn_dn_hold`` and the partition opens no new data transfer, so at most 4 more partition writes can take the beat's macro. A beat is then written at most 12 ``half_clk`` cycles late, and a partition read at the head of its pair's queue waits at most 15. With the limit of W2, a read's data reaches the requester within 227 cycles.
      - bench run read_starve, at the read return bound of the specification
-     - open until gate-level simulation passes at the top. It passes at the partition, 24 of 24 runs (run F2), and read_starve's worst read return is 53 cycles at RTL (run B4). Before the fix it failed with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
+     - closed: gate-level simulation passes 24 of 24 runs at both levels in run F3, and read_starve's worst read return is 53 cycles at RTL (run B4). Before the fix it failed with some random seeds (53 to 57 cycles at RTL) and at gate level from the all-ones start state (59 cycles)
    * - W2
      - The read return bound assumes that a read is alone at its pair. A burst of CompData lines to one port, with its requesters timing write data into each read's aged window, makes every read wait for the ones ahead, so the seventh read exceeds the bound and the partition's CompData queue of 4 is pushed while full.
      - medium
