@@ -37,7 +37,10 @@ set spine [expr {2 * ($access + $data_height) + $corridor}]
 # an M6 track left that track's wires shorted to the partitions. The short
 # arm's edges follow at the spine's height, in a phase that also routes clean.
 set bottom_strip $strip_y
-while {[expr {round(($bottom_strip + $port_height - 2.16) * 1000) % 8640}] != 0} {
+for {set step 0} {round(($bottom_strip + $port_height - 2.16) * 1000) % 8640 != 0} {incr step} {
+  if {$step == 16} {
+    error "floorplan: no bottom strip puts a partition of [format %.3f $port_height] um on the track phase"
+  }
   set bottom_strip [expr {$bottom_strip + 0.54}]
 }
 
