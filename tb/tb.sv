@@ -1698,7 +1698,6 @@ module tb;
     // receiver offers between the drain reads that it waits for.
     task test_read_starve();
       int reads[$];
-      int worst;
       int worst_departure;
       fab_dat_period[0] = 8;
       for (int phase = 0; phase < 8; phase++) begin
@@ -1717,20 +1716,12 @@ module tb;
       fab_dat_phase[0] = -1;
       fab_dat_period[0] = 4;
       quiesce(20000);
-      worst = 0;
+      check_read_returns();
       worst_departure = 0;
-      foreach (reads[k]) begin
-        int latency;
-        latency = int'(txns[reads[k]].done_cycle - txns[reads[k]].answer_at);
-        if (latency > worst) worst = latency;
+      foreach (reads[k])
         if (int'(txns[reads[k]].depart_at - txns[reads[k]].issue_cycle) > worst_departure)
           worst_departure = int'(txns[reads[k]].depart_at - txns[reads[k]].issue_cycle);
-        if (latency > READ_RETURN_BOUND)
-          fail($sformatf("read data reached the requester %0d cycles after the home sent it, the bound is %0d: %s",
-                         latency, READ_RETURN_BOUND, txn_text(reads[k])));
-      end
-      $display("worst read return %0d cycles (bound %0d) over %0d reads, worst wait for departure %0d cycles",
-               worst, READ_RETURN_BOUND, reads.size(), worst_departure);
+      $display("worst wait for departure %0d cycles over %0d reads", worst_departure, reads.size());
 
       $display("full writes holding every data transfer");
       held_transfers();
