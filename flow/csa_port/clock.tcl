@@ -122,6 +122,8 @@ report_stage 4_cts
 
 # Repair hold in shift mode
 # Shift mode gives the ports other budgets, so that inputs which meet hold
-# in functional mode can miss it there.
-repair_shift_hold 8
+# in functional mode can miss it there. The top's three trees reach the
+# clock ports apart in this mode as in the functional one, so the paths
+# between the ports' domains get the same 48 ps as functional crossings.
+repair_shift_hold 8 48
 save_stage 4_cts

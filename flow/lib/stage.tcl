@@ -38,9 +38,15 @@ proc report_stage {name} {
 # Repair hold in shift mode on placement estimates
 # Setting the mode drops the functional constraints, so this comes last in a
 # stage, after its functional reports.
-proc repair_shift_hold {margin} {
+# A pin skew, in ps, lets the partition's shift constraints give each clock
+# port a clock of its own, held that far apart, for this repair alone.
+proc repair_shift_hold {margin {pin_skew {}}} {
   set_mode shift
+  if {$pin_skew ne ""} {
+    set ::shift_pin_skew $pin_skew
+  }
   read_sdc $::env(SHIFT_SDC)
+  unset -nocomplain ::shift_pin_skew
   estimate_parasitics -placement
   report_worst_slack -min
   repair_timing -hold -hold_margin $margin

@@ -18,13 +18,15 @@ set_clock_uncertainty -setup 75 [get_clocks half_clk]
 set_clock_uncertainty -setup 150 [get_clocks quarter_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold every crossing between the three clocks to 40 ps more. At the top their
+# Hold every crossing between the three clocks to 48 ps more. At the top their
 # trees share only the root, and the 5% OCV on about 400 ps of separate tree at
 # SS, with up to 10 ps left between them at the partition's pins, takes about
-# 50 ps from a crossing's hold that the partition alone does not see.
-set_clock_uncertainty -hold 48 -from [get_clocks core_clk] -to [get_clocks {half_clk quarter_clk}]
-set_clock_uncertainty -hold 48 -from [get_clocks half_clk] -to [get_clocks {core_clk quarter_clk}]
-set_clock_uncertainty -hold 48 -from [get_clocks quarter_clk] -to [get_clocks {core_clk half_clk}]
+# 50 ps from a crossing's hold that the partition alone does not see. With 40 ps
+# more, run F3's crossing table still read 0.4 ps of hold missing at FF in one
+# partition, so 8 ps more stands for the pins that the top leaves further apart.
+set_clock_uncertainty -hold 56 -from [get_clocks core_clk] -to [get_clocks {half_clk quarter_clk}]
+set_clock_uncertainty -hold 56 -from [get_clocks half_clk] -to [get_clocks {core_clk quarter_clk}]
+set_clock_uncertainty -hold 56 -from [get_clocks quarter_clk] -to [get_clocks {core_clk half_clk}]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -3,7 +3,18 @@
 # scan_clk
 # In shift mode the top bypasses the dividers, so all three clock ports carry the
 # tester's scan_clk.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk half_clk quarter_clk}]
+# Layout repair may set ::shift_pin_skew to a hold margin in ps between the three
+# ports: the top's three trees reach a partition's ports apart in this mode too,
+# and flat timing of run F3 read shift hold inside a partition 30 ps worse than the
+# partition alone. Each port then gets a clock of its own, held that margin apart.
+# Sign-off leaves the variable unset and times the one scan_clk.
+if {[info exists ::shift_pin_skew]} {
+    create_clock -name scan_clk -period 10000 [get_ports core_clk]
+    create_clock -name scan_half_clk -period 10000 [get_ports half_clk]
+    create_clock -name scan_quarter_clk -period 10000 [get_ports quarter_clk]
+} else {
+    create_clock -name scan_clk -period 10000 [get_ports {core_clk half_clk quarter_clk}]
+}
 
 # Propagate the clock once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -11,8 +22,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::shift_pin_skew]} {
+    foreach from {scan_clk scan_half_clk scan_quarter_clk} {
+        foreach to {scan_clk scan_half_clk scan_quarter_clk} {
+            if {$from ne $to} {
+                set_clock_uncertainty -hold $::shift_pin_skew -from [get_clocks $from] -to [get_clocks $to]
+            }
+        }
+    }
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
