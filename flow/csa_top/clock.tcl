@@ -36,6 +36,34 @@ foreach cell [get_fanin -to $roots -flat -only_cells] {
 }
 puts "clock: [llength $swapped] clock generator cells taken to SLVT: [join $swapped {, }]"
 
+# Drive the root clock from a strong buffer halfway to its loads
+# The root mux stands by the clock ports, about 100 um from the dividers and
+# the core_clk mux. Driven by the mux alone, the dividers' clock pins had
+# 113 ps of slew at TT in run F3, against the 60 ps limit, and a buffer
+# beside the mux still left them 62 ps at SS at the end of the wire.
+set root_net [[[ord::get_db_block] findInst u_clkgen.u_root_mux.u_mux] findITerm Y]
+set root_net [$root_net getNet]
+set load_x 0
+set load_y 0
+set loads 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+    lassign [$iterm getAvgXY] found x y
+    set load_x [expr {$load_x + $x}]
+    set load_y [expr {$load_y + $y}]
+    incr loads
+  }
+}
+lassign [[[ord::get_db_block] findInst u_clkgen.u_root_mux.u_mux] getLocation] mux_x mux_y
+set root_x [ord::dbu_to_microns [expr {($mux_x + $load_x / $loads) / 2}]]
+set root_y [ord::dbu_to_microns [expr {($mux_y + $load_y / $loads) / 2}]]
+set root_drive [insert_buffer -net [$root_net getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+                  -buffer_name root_drive -location [list $root_x $root_y]]
+set_dont_touch $root_drive
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: root clock driven by a BUFx12f at (%.1f, %.1f) for %d loads" $root_x $root_y $loads]
+
 # Build a tree for each clock from the outputs of the clock generator's muxes.
 # Named alone, the root would get one tree through the muxes that puts the
 # dividers at its leaves, half a nanosecond after core_clk leaves the root.

@@ -96,8 +96,46 @@ for {set round 0} {$round < 3} {incr round} {
 set resized [lsort -unique $resized]
 puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
 
+# Buffer each net that still has a pin over, halfway between its driver and
+# its loads. A stronger driver cannot mend a long wire: run F3 left nets of
+# 180 and 300 um at 343 and 346 ps at SS, driven by cells already at their
+# largest size.
+proc pin_xy {pin} {
+  set object [sta::sta_to_db_pin $pin]
+  if {$object eq "NULL" || [catch {$object getAvgXY} xy] || ![lindex $xy 0]} {
+    error "eco: no place for the pin [get_full_name $pin]"
+  }
+  return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
+}
+set slow_nets {}
+foreach pin [slow_pins] {
+  lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+}
+set buffered 0
+foreach name [lsort -unique $slow_nets] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    error "eco: net $name has [llength $driver] drivers and [llength $loads] loads"
+  }
+  lassign [pin_xy $driver] x0 y0
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [pin_xy $load] lx ly
+    set x [expr {$x + $lx}]
+    set y [expr {$y + $ly}]
+  }
+  set x [expr {($x / [llength $loads] + $x0) / 2.0}]
+  set y [expr {($y / [llength $loads] + $y0) / 2.0}]
+  insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -location [list $x $y] -buffer_name slew_buffer
+  incr buffered
+}
+puts "eco: $buffered nets buffered halfway for slew"
+
 # Repair functional hold, which the pads take from paths into the partitions
-if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 4} message]} {
+if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 6} message]} {
   if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
     error $message
   }
