@@ -4,9 +4,11 @@ package phase_final_pkg;
 
   localparam int STAGES = 2;
 
-  // Set by the testbench: functional clocks running, and the stage of the run
+  // Set by the testbench: functional clocks running, the stage of the run, and shift
+  // mode left with core_rst_n high and not asserted since
   bit functional;
   int stage;
+  bit unreset;
 
   string stage_names[STAGES] = '{"after reset", "after shift"};
 
@@ -20,6 +22,7 @@ package phase_final_pkg;
     int      shortest_stop;
     int      resets;
     int      releases_in_order;
+    int      unreset_releases;
     int      shortest_gap;
     int      longest_gap;
     int      core_reset_edges;
@@ -105,6 +108,7 @@ module phase_final_probe (
   int      quarter_low_edges;
   int      half_held;
   int      quarter_held;
+  bit      scan_data;
 
   // Name the row after the partition instance
   initial begin
@@ -205,6 +209,10 @@ module phase_final_probe (
       missing = 1'b0;
       quarter_release = -1;
       half_release = -1;
+      scan_data = unreset;
+      core_low_edges = 0;
+      half_low_edges = 0;
+      quarter_low_edges = 0;
       core_reset = core_rst_n;
       half_reset = half_rst_n;
       quarter_reset = quarter_rst_n;
@@ -306,6 +314,20 @@ module phase_final_probe (
     if (quarter_reset !== 1'b0 && quarter_now === 1'b0) begin
       quarter_low_edges = 0;
     end
+
+    // Close the scan data window at the first sample after core_rst_n is asserted
+    // After leaving shift mode with core_rst_n high, the reset controller's registers
+    // hold scan data, which can release the pins in any order. Once core_rst_n is low no
+    // pin can rise until the reset ends, so releases are judged again from here and the
+    // edges in reset are counted from here.
+    if (scan_data && !unreset) begin
+      scan_data = 1'b0;
+      core_low_edges = 0;
+      half_low_edges = 0;
+      quarter_low_edges = 0;
+      quarter_release = -1;
+      half_release = -1;
+    end
     if (released(quarter_reset, quarter_now)) begin
       quarter_release = edge_count;
       quarter_held = quarter_low_edges;
@@ -314,7 +336,15 @@ module phase_final_probe (
       half_release = edge_count;
       half_held = half_low_edges;
     end
-    if (released(core_reset, core_now)) begin
+    if (released(core_reset, core_now) && scan_data) begin
+      rows[index].counts[stage].unreset_releases++;
+      if (index == 0) begin
+        $display("phase: %0.3f ns: %s released core_rst_n from scan data, with quarter_rst_n %b and half_rst_n %b, order not judged",
+                 core_rise, path, quarter_now, half_now);
+      end
+      quarter_release = -1;
+      half_release = -1;
+    end else if (released(core_reset, core_now)) begin
       rows[index].counts[stage].resets++;
       judge_release();
       quarter_release = -1;

@@ -26,6 +26,7 @@ module phase_final_tb;
   bit core_running;
   bit scan_running;
   int pulses;
+  int stage_pulses[STAGES];
   int wrong_start;
 
   // Drive the clocks
@@ -91,8 +92,10 @@ module phase_final_tb;
   // Hold core_rst_n low for a number of core_clk edges
   task automatic reset_pulse(int length);
     pulses++;
+    stage_pulses[stage]++;
     $display("phase: %0.3f ns: core_rst_n low for %0d cycles", $realtime, length);
     core_rst_n = 1'b0;
+    unreset = 1'b0;
     if (pulses == wrong_start) begin
       fork
         hold_quarter_restart();
@@ -131,6 +134,7 @@ module phase_final_tb;
     test_mode = 1'b0;
     #(5.0);
     stage = 1;
+    unreset = !reset_low;
     functional = 1'b1;
     core_running = 1'b1;
     #(INPUT_DELAY);
@@ -155,21 +159,22 @@ module phase_final_tb;
     string stop;
     failed = 0;
     $display("phase: table");
-    $display("phase: %s %s %6s %6s %7s %8s %6s %8s %5s %6s %7s %5s %11s %6s", pad("partition", 9), pad("stage", 6), "core",
-             "half", "quarter", "error_ps", "wrong", "restarts", "stop", "resets", "ordered", "gaps", "edges_c/h/q", "errors");
+    $display("phase: %s %s %6s %6s %7s %8s %6s %8s %5s %6s %7s %7s %5s %11s %6s", pad("partition", 9), pad("stage", 6),
+             "core", "half", "quarter", "error_ps", "wrong", "restarts", "stop", "resets", "ordered", "unreset", "gaps",
+             "edges_c/h/q", "errors");
     for (int part = 0; part < STAGES; part++) begin
       foreach (rows[i]) begin
         counts_t counts;
         counts = rows[i].counts[part];
         gaps = (counts.shortest_gap < 0) ? "-" : $sformatf("%0d-%0d", counts.shortest_gap, counts.longest_gap);
         stop = (counts.shortest_stop < 0) ? "-" : $sformatf("%0d", counts.shortest_stop);
-        $display("phase: %s %s %6d %6d %7d %8.1f %6d %8d %5s %6d %7d %5s %11s %6d", pad(rows[i].path, 9),
+        $display("phase: %s %s %6d %6d %7d %8.1f %6d %8d %5s %6d %7d %7d %5s %11s %6d", pad(rows[i].path, 9),
                  pad(part == 0 ? "reset" : "shift", 6), counts.core_edges, counts.half_edges, counts.quarter_edges,
                  1000.0 * counts.worst_error, counts.wrong_edges, counts.restarts, stop, counts.resets,
-                 counts.releases_in_order, gaps,
+                 counts.releases_in_order, counts.unreset_releases, gaps,
                  $sformatf("%0d/%0d/%0d", counts.core_reset_edges, counts.half_reset_edges, counts.quarter_reset_edges),
                  counts.errors);
-        if (counts.errors != 0 || counts.wrong_edges != 0 || counts.resets == 0
+        if (counts.errors != 0 || counts.wrong_edges != 0 || counts.resets == 0 || counts.resets != stage_pulses[part]
             || counts.releases_in_order != counts.resets || counts.half_edges == 0 || counts.quarter_edges == 0
             || (part == 0 && counts.restarts == 0)) begin
           failed++;

@@ -4,10 +4,10 @@ import argparse
 import sys
 
 COLUMNS = ["partition", "stage", "core", "half", "quarter", "error_ps", "wrong", "restarts", "stop",
-           "resets", "ordered", "gaps", "edges_c/h/q", "errors"]
+           "resets", "ordered", "unreset", "gaps", "edges_c/h/q", "errors"]
 HEADINGS = ["Partition", "Stage", "core_clk rises", "half_clk rises", "quarter_clk rises", "Phase error (ps)",
-            "Wrong edges", "Restarts", "Shortest stop", "Resets", "Released in order", "Release gaps",
-            "Edges in reset c/h/q", "Errors"]
+            "Wrong edges", "Restarts", "Shortest stop", "Resets", "Released in order", "Released from scan data",
+            "Release gaps", "Edges in reset c/h/q", "Errors"]
 PARTITIONS = [f"u_port{index}" for index in range(8)]
 
 
@@ -99,10 +99,12 @@ def main():
         "an arbitrary state), the first ``quarter_clk`` rise is the reference, and ``half_clk`` must rise with it.",
         "",
         "At the reset pins, ``quarter_rst_n`` must rise first, ``half_rst_n`` 4 ``core_clk`` cycles later and "
-        "``core_rst_n`` 4 cycles after that, on a ``quarter_clk`` rise. The release gaps column gives the shortest and "
-        "longest of these gaps in ``core_clk`` cycles. The edges column gives the fewest rising edges of each "
-        "domain's own clock seen while its reset pin was low. The stop column gives the shortest stop of the divided "
-        "clocks in ``core_clk`` cycles, which must be at least 4 after a functional reset and is not checked "
+        "``core_rst_n`` 4 cycles after that, on a ``quarter_clk`` rise. Every ``core_rst_n`` pulse of the testbench "
+        "must give exactly one such release at each partition, which the resets column counts. The release gaps "
+        "column gives the shortest and longest of these gaps in ``core_clk`` cycles. The edges column gives the "
+        "fewest rising edges of each domain's own clock seen while its reset pin was low. The stop column gives the "
+        "shortest stop of the divided clocks in ``core_clk`` cycles, which must be at least 4 after a functional "
+        "reset and is not checked "
         "after shift mode, where the sequencer starts from an arbitrary state.",
         "",
         "The stage ``reset`` covers the power-up reset and resets from functional mode, started at each "
@@ -110,6 +112,13 @@ def main():
         "each after 13 to 16 ``scan_clk`` cycles of random scan data and followed by a reset of the minimum length. "
         "In one exit ``core_rst_n`` is held low through the shift, and in the others it falls 0 to 9 cycles after "
         "the functional clocks start.",
+        "",
+        "The reset controller's registers are in the scan chains. After an exit with ``core_rst_n`` high they hold "
+        "scan data until ``core_rst_n`` is asserted, and can release the reset pins in any order. Shift mode must "
+        "be left with ``core_rst_n`` low, so these releases have no required order. They are counted in the column "
+        "of releases from scan data and are not judged. Phase, edges and every release that follows a pulse are "
+        "judged as in the reset stage, and the exit with ``core_rst_n`` low is judged from the first ``core_clk`` "
+        "cycle after shift mode.",
         "",
         f"You regenerate this page with ``make {arguments.target} RUN_ID=<run>``.",
         "",
