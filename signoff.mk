@@ -12,7 +12,7 @@ FULL_LAYOUT_STEPS = synth-port place-port cts-port route-port final-port gds-por
   synth-top place-top cts-top route-top eco-top final-top gds-top
 FULL_SIGNOFF_STEPS = signoff-port signoff-top
 FULL_SCRIPT_STEPS = scan-port scan-top phase xprop measure check-floorplan $(or $(SIGNOFF_TIMING),timing) \
-  crossing-table phase-final handoff
+  crossing-table phase-final handoff levels-check
 FULL_STEPS = $(FULL_LAYOUT_STEPS) $(FULL_SIGNOFF_STEPS) $(FULL_SCRIPT_STEPS)
 
 # Steps that must pass before a step can run
@@ -37,6 +37,7 @@ FULL_NEEDS_check-floorplan = place-port place-top
 FULL_NEEDS_crossing-table = final-port final-top
 FULL_NEEDS_phase-final = final-port final-top
 FULL_NEEDS_handoff = gds-top views-port
+FULL_NEEDS_levels-check = signoff-port gds-top
 $(foreach step,$(SIGNOFF_TIMING),$(eval FULL_NEEDS_$(step) = final-port final-top))
 
 $(foreach step,$(FULL_STEPS),$(eval full-$(step): $(addprefix full-,$(FULL_NEEDS_$(step)))))
