@@ -157,12 +157,18 @@ module csa_port_read
   end
 
   // Check from the first reset on, since the state before it is random
+  // A random start can hold the reset low for a few edges before the real one,
+  // so a reset counts once it has lasted half of the shortest real reset.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
+  int reset_edges = 0;
 
   always @(posedge core_clk) begin
     if (run === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 1;
+      reset_seen <= reset_seen || reset_edges >= 15;
+    end else begin
+      reset_edges <= 0;
     end
   end
 

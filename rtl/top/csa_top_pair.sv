@@ -225,12 +225,18 @@ module csa_top_pair #(
   assign drain_data = ({256{drain_select[0]}} & rd_data0) | ({256{drain_select[1]}} & rd_data1);
 
   // Check from the first reset on, since the state before it is random
+  // A random start can hold the reset low for a few edges before the real one,
+  // so a reset counts once it has lasted half of the shortest real reset.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
+  int reset_edges = 0;
 
   always @(posedge clk_half) begin
     if (rst_half_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 1;
+      reset_seen <= reset_seen || reset_edges >= 7;
+    end else begin
+      reset_edges <= 0;
     end
   end
 
