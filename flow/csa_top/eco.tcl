@@ -107,32 +107,36 @@ proc pin_xy {pin} {
   }
   return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
 }
-set slow_nets {}
-foreach pin [slow_pins] {
-  lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-}
-set buffered 0
-foreach name [lsort -unique $slow_nets] {
-  set net [get_nets $name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $driver] != 1 || ![llength $loads]} {
-    error "eco: net $name has [llength $driver] drivers and [llength $loads] loads"
+proc buffer_slow_nets {} {
+  set slow_nets {}
+  foreach pin [slow_pins] {
+    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
   }
-  lassign [pin_xy $driver] x0 y0
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    lassign [pin_xy $load] lx ly
-    set x [expr {$x + $lx}]
-    set y [expr {$y + $ly}]
+  set buffered 0
+  foreach name [lsort -unique $slow_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || ![llength $loads]} {
+      error "eco: net $name has [llength $driver] drivers and [llength $loads] loads"
+    }
+    lassign [pin_xy $driver] x0 y0
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      lassign [pin_xy $load] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+    }
+    set x [expr {($x / [llength $loads] + $x0) / 2.0}]
+    set y [expr {($y / [llength $loads] + $y0) / 2.0}]
+    insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -location [list $x $y] -buffer_name slew_buffer
+    incr buffered
   }
-  set x [expr {($x / [llength $loads] + $x0) / 2.0}]
-  set y [expr {($y / [llength $loads] + $y0) / 2.0}]
-  insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -location [list $x $y] -buffer_name slew_buffer
-  incr buffered
+  puts "eco: $buffered nets buffered halfway for slew"
+  return $buffered
 }
-puts "eco: $buffered nets buffered halfway for slew"
+buffer_slow_nets
 
 # Repair functional hold, which the pads take from paths into the partitions
 if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 6} message]} {
@@ -152,47 +156,64 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 2
 report_worst_slack -min
 
-# Legalize the new and changed cells alone
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Route again every net of a new, sized or moved cell
-set nets [dict create]
-set changed 0
-dict for {name state} [cell_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# Legalize the new and changed cells alone, and route again every net of a
+# new, sized or moved cell
+proc route_changed {before} {
+  global layout_dir min_layer max_layer
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-global_route -start_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+
+  # Route again every net of a new, sized or moved cell
+  set nets [dict create]
+  set changed 0
+  dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: $changed cells new or changed, [dict size $nets] nets routed again"
+  check_placement
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $layout_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-global_route -end_incremental
-puts "eco: $changed cells new or changed, [dict size $nets] nets routed again"
-check_placement
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-  -output_drc $layout_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_changed $before
+
+# Check slew again on the ECO's own wires
+# Nets that the ECO routes again can come out longer: in run F5 one went from
+# 34.6 to 42.2 fF of wire and reached 336 ps at SS in sign-off.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/5_eco_check.spef
+read_spef $layout_dir/5_eco_check.spef
+set_max_transition 300 [current_design]
+set before [cell_states]
+if {[buffer_slow_nets] > 0} {
+  route_changed $before
+}
 report_stage 5_eco
 save_stage 5_eco
