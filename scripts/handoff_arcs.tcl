@@ -11,23 +11,8 @@ set rows {}
 set title "Port arcs of the flat $level in mode $mode at $corner"
 
 # Give every port of a clock a clock of its own, as the model does
-# A clock with the same waveform on each port times the same, and the arcs of
-# the registers behind each port are then named by that port.
-rename create_clock handoff_create_clock
-proc create_clock {args} {
-  set targets [lindex $args end]
-  set options [lrange $args 0 end-1]
-  set name_at [lsearch -exact $options -name]
-  if {[llength $targets] < 2 || $name_at < 0 || "-add" in $options} {
-    return [handoff_create_clock {*}$args]
-  }
-  handoff_create_clock {*}$options [lindex $targets 0]
-  foreach port [lrange $targets 1 end] {
-    set name [get_full_name $port]
-    handoff_create_clock {*}[lreplace $options $name_at+1 $name_at+1 $name] $port
-    timing_note "clock [lindex $options $name_at+1] on port $name is timed as clock $name"
-  }
-}
+# The arcs of the registers behind each port are then named by that port.
+split_shared_clocks timed
 
 # Load the flat design with constraints that hold no port delays, drivers or loads
 # The ports are then timed as the model sees them: ideal edges, no outside load.

@@ -14,23 +14,8 @@ set title "Timing model of $level in mode $mode at $corner"
 # The shift constraints put scan_clk on the scan_clk and reg_clk ports. The
 # writer names such a clock by its first port alone and then takes reg_clk for a
 # data input, whose slew it sets to its limit on late paths, so every csr_* hold
-# and late output arc came out 80 ps (SS) above flat timing. A clock with the
-# same waveform on each port times the same, and puts those arcs on reg_clk.
-rename create_clock handoff_create_clock
-proc create_clock {args} {
-  set targets [lindex $args end]
-  set options [lrange $args 0 end-1]
-  set name_at [lsearch -exact $options -name]
-  if {[llength $targets] < 2 || $name_at < 0 || "-add" in $options} {
-    return [handoff_create_clock {*}$args]
-  }
-  handoff_create_clock {*}$options [lindex $targets 0]
-  foreach port [lrange $targets 1 end] {
-    set name [get_full_name $port]
-    handoff_create_clock {*}[lreplace $options $name_at+1 $name_at+1 $name] $port
-    timing_note "clock [lindex $options $name_at+1] on port $name is modelled as clock $name"
-  }
-}
+# and late output arc came out 80 ps (SS) above flat timing.
+split_shared_clocks modelled
 
 # Load both netlists and every partition copy's parasitics
 # The constraints come without set_driving_cell, because the model would else

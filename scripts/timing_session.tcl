@@ -453,3 +453,24 @@ proc worst_skew {crossing} {
 proc ps {value} {
   format %.1f $value
 }
+
+# Give each further port of a clock that several ports share a clock of its own
+# A clock with the same waveform on each port times the same. This replaces
+# create_clock for the constraints that are read after it.
+proc split_shared_clocks {verb} {
+  rename ::create_clock ::shared_create_clock
+  proc ::create_clock {args} [string map [list VERB $verb] {
+    set targets [lindex $args end]
+    set options [lrange $args 0 end-1]
+    set name_at [lsearch -exact $options -name]
+    if {[llength $targets] < 2 || $name_at < 0 || "-add" in $options} {
+      return [shared_create_clock {*}$args]
+    }
+    shared_create_clock {*}$options [lindex $targets 0]
+    foreach port [lrange $targets 1 end] {
+      set name [get_full_name $port]
+      shared_create_clock {*}[lreplace $options $name_at+1 $name_at+1 $name] $port
+      timing_note "clock [lindex $options $name_at+1] on port $name is VERB as clock $name"
+    }
+  }]
+}
