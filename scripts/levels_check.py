@@ -50,9 +50,12 @@ def resolve(text, variables):
     return text
 
 
-def check_report(path, block):
+def read_report(path):
     with open(path) as stream:
-        report = json.load(stream)
+        return json.load(stream)
+
+
+def check_report(report, path, block):
     problems = []
     if report["name"] != block or report["top"] != block:
         problems.append(f"names {report['name']} with top {report['top']}")
@@ -97,9 +100,8 @@ def check_age(report, gds, definition):
     return True, text
 
 
-def check_sources(report_path, port_config):
-    with open(report_path) as stream:
-        inputs = json.load(stream)["inputs"]
+def check_sources(report, port_config):
+    inputs = report["inputs"]
     if not isinstance(inputs, dict) or not inputs:
         return False, f"the report's inputs are {inputs!r}"
 
@@ -249,11 +251,17 @@ def main():
     options = parser.parse_args()
 
     checker = Checker()
-    checker.run("report", check_report, options.report, options.block)
+    try:
+        report = read_report(options.report)
+    except (OSError, ValueError) as error:
+        report = None
+        checker.judge("report", False, f"{type(error).__name__}: {error}")
+    if report is not None:
+        checker.run("report", check_report, report, options.report, options.block)
     checker.run("configuration", check_configuration, options.config, options.build, options.block,
                 options.report, options.port_gds)
     checker.run("age", check_age, options.report, options.port_gds, options.port_def)
-    checker.run("sources", check_sources, options.report, options.port_config)
+    checker.run("sources", check_sources, report, options.port_config)
     checker.run("layout", check_layout, options.port_gds, options.top_gds, options.block,
                 options.top, options.placements)
 
