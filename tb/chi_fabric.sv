@@ -67,6 +67,7 @@ module chi_fabric
   longint due_snp[$];
   longint due_dat[$];
   int  snp_owed;
+  int  dat_owed;
   bit  rsp_zero;
   longint rsp_zero_start;
   int  tx_lower_delay;
@@ -151,6 +152,7 @@ module chi_fabric
     held_snp = 0;
     held_dat = 0;
     snp_owed = 0;
+    dat_owed = 0;
     due_rsp.delete();
     due_snp.delete();
     due_dat.delete();
@@ -678,6 +680,11 @@ module chi_fabric
         snp_owed--;
         due_snp.push_back(cycle);
       end
+      while (dat_owed > 0 && (!fab_dat_credit_hold[PORT] || fab_dat_credit_release[PORT] > 0)) begin
+        dat_owed--;
+        if (fab_dat_credit_hold[PORT]) fab_dat_credit_release[PORT]--;
+        due_dat.push_back(cycle);
+      end
       if (due_rsp.size() > 0 && due_rsp[0] <= cycle && !fab_rsp_hold[PORT]) begin
         void'(due_rsp.pop_front());
         next_rsp_credit = 1;
@@ -1152,7 +1159,8 @@ module chi_fabric
       if (txdatflitv === 1'b1) begin
         if (held_dat > 0) held_dat--;
         else if (!core_in_reset) error("DAT flit sent without a credit");
-        if (tx_state == 2) due_dat.push_back(cycle + fab_rsp_lag);
+        if (tx_state == 2 && fab_dat_credit_hold[PORT]) dat_owed++;
+        else if (tx_state == 2) due_dat.push_back(cycle + fab_rsp_lag);
         take_dat(txdatflit);
       end
 

@@ -91,6 +91,8 @@ package csa_scoreboard;
   bit fab_stray_dat[PORTS];
   bit fab_rsp_hold[PORTS];
   bit fab_snp_hold[PORTS];
+  bit fab_dat_credit_hold[PORTS];
+  int fab_dat_credit_release[PORTS];
   int fab_snoop_delay[PORTS];
 
   // Home controls
@@ -147,6 +149,8 @@ package csa_scoreboard;
       fab_stray_dat[p] = 0;
       fab_rsp_hold[p] = 0;
       fab_snp_hold[p] = 0;
+      fab_dat_credit_hold[p] = 0;
+      fab_dat_credit_release[p] = 0;
       fab_snoop_delay[p] = 0;
       home_hold_compdata[p] = 0;
       home_compdata_release[p] = 0;

@@ -1483,6 +1483,9 @@ module tb;
     // R6, R7: core_rst_n alone in mid-traffic at each quarter_clk phase. The fabric keeps
     // rxlinkactivereq high through the first two resets and lowers txlinkactiveack up to 48 cycles
     // late in the second, takes its request down in the last, and chooses at random in the third.
+    // Each reset is one cycle longer than the one before, so that core_rst_n also rises in each
+    // cycle of the quarter_clk period: the dividers restart a fixed count of cycles after the
+    // reset is first sampled, and the top must still release its core domain on a quarter_clk edge.
     task test_reset_core();
       for (int phase = 0; phase < 4; phase++) begin
         logic [31:0] value;
@@ -1496,8 +1499,8 @@ module tb;
         reg_write(REG_SCRATCH, 32'h1234_5600 + phase);
         random_traffic(300, 3, 16, 8'h0F, 1);
         while ((now_cycle() - eib_rise_cycle) % 4 != phase) @(posedge core_clk);
-        $display("core_rst_n at quarter_clk phase %0d, cycle %0d", phase, now_cycle());
-        core_reset(CORE_RESET_MIN);
+        $display("core_rst_n at quarter_clk phase %0d, cycle %0d, for %0d cycles", phase, now_cycle(), CORE_RESET_MIN + phase);
+        core_reset(CORE_RESET_MIN + phase);
 
         // A read on every port waits for the first cycle with a credit
         for (int p = 0; p < PORTS; p++) first[p] = push(p, srcid_of(p, 2), REQ_READNOSNP, port_line(p, 40 + phase));
@@ -1725,7 +1728,51 @@ module tb;
 
       $display("full writes holding every data transfer");
       held_transfers();
+
+      for (int p = 0; p < PORTS; p++) begin
+        $display("reads in pairs on port %0d while its write data streams", p);
+        reads_in_write_stream(p);
+      end
       final_checks(1);
+    endtask
+
+    // Half 0 and half 1 of each line arrive two cycles apart, one line every quarter_clk cycle,
+    // so a partition write or a drain read takes each macro of the port's pair in most half_clk
+    // cycles. The requester keeps the DAT credits that the port gives back, and once the port
+    // has spent the 8 it was given, it returns 4 only after the CompData of two reads have
+    // reached the port. The port then issues both reads to the busy pair in consecutive
+    // half_clk cycles. These reads wait for link credits, so the read return bound does not
+    // apply to them.
+    task reads_in_write_stream(int port);
+      longint started;
+      started = now_cycle();
+      fab_dat_credit_hold[port] = 1;
+      fab_dat_period[port] = 4;
+      fab_max_outstanding[port] = 12;
+      for (int pair = 0; pair < 6; pair++) begin
+        int second;
+        int answered;
+        fab_dat_phase[port] = pair % 2;
+        void'(push(port, srcid_of(port, 1), REQ_READNOSNP, port_line(port, 200 + 2 * pair)));
+        second = push(port, srcid_of(port, 1), REQ_READNOSNP, port_line(port, 201 + 2 * pair));
+        answered = 0;
+        for (int waited = 0; !txns[second].fabric_done; waited++) begin
+          if (cmd_queue[port].size() < 4) void'(push(port, srcid_of(port, 2 + txn_count % 6), REQ_WRITENOSNPFULL, port_line(port, txn_count % 32)));
+          if (txns[second].answer_at != 0) answered++;
+          if (answered == 40 + pair % 4 && pair >= 2) fab_dat_credit_release[port] = 4;
+          if (waited == 3000) begin
+            fail($sformatf("read pair %0d on port %0d not answered within 3000 cycles: %s", pair, port, txn_text(second)));
+            report_and_finish();
+          end
+          @(posedge core_clk);
+          if (errors > 0) report_and_finish();
+        end
+      end
+      fab_dat_phase[port] = -1;
+      fab_dat_credit_hold[port] = 0;
+      fab_max_outstanding[port] = 48;
+      $display("port %0d: read pairs answered in %0d cycles", port, now_cycle() - started);
+      quiesce(20000);
     endtask
 
     // Every register
