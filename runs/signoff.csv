@@ -19,7 +19,7 @@ csa_top,bench_credit_return_cycles,3
 csa_top,bench_cycles,10952
 csa_top,bench_drain_cycles_per_line,4
 csa_top,bench_pcrdgrant_cycles,5
-csa_top,cell_area_um2,11599.2
+csa_top,cell_area_um2,11599.3
 csa_top,core_area_um2,166091
 csa_top,die_area_um2,167883
 csa_top,excepted_endpoints,252
@@ -31,4 +31,4 @@ csa_top,power_mw,106.409
 csa_top,setup_slack_ns,0.240404
 csa_top,synth_cells,51274
 csa_top,timed_endpoints,83702
-csa_top,wire_length_um,1.95829e+06
+csa_top,wire_length_um,1.95819e+06
