@@ -1646,6 +1646,7 @@ module tb;
 
       $display("CompData bursts on each port in turn while its writes stream");
       read_bursts();
+      check_read_returns();
       final_checks(1);
     endtask
 
