@@ -346,6 +346,30 @@ module tb;
     end
   end
 
+  // Port 0 snoops and outbound link, seen at the ports
+  longint snoop_sent_cycle;
+  longint snoop_flits[$];
+  longint tx_fall_cycle;
+  logic   tx_request_last;
+
+  initial begin
+    snoop_sent_cycle = -1;
+    tx_fall_cycle = -1;
+    tx_request_last = 1'b0;
+  end
+
+  always @(posedge eib_clk) begin
+    ntf_t header;
+    header = rpl_rx_hdr;
+    if (rpl_rx_valid === 1'b1 && header.kind == NK_SNOOP && header.port == 3'd0) snoop_sent_cycle = now_cycle();
+  end
+
+  always @(posedge core_clk) begin
+    if (chi0_txsnpflitv === 1'b1) snoop_flits.push_back(now_cycle());
+    if (chi0_txlinkactivereq === 1'b0 && tx_request_last === 1'b1) tx_fall_cycle = now_cycle();
+    tx_request_last = chi0_txlinkactivereq;
+  end
+
   // eib_clk phases
   realtime eib_last_edge;
   longint  eib_rise_cycle;
@@ -1234,6 +1258,77 @@ module tb;
       end
     endtask
 
+    // Snoops around a disable of port 0
+    task snoops_around_disable();
+      longint latency;
+      int down_steps;
+      int first_cycle_steps;
+
+      // Time a snoop from the replay link to the queue of port 0
+      snoop_flits.delete();
+      snoop_sent_cycle = -1;
+      directed_snoop(0, snoop_only_line(0, 60), SNP_SHARED);
+      wait_directed(400, "on an idle port 0");
+      quiesce(2000);
+      if (snoop_sent_cycle < 0 || snoop_flits.size() != 1) begin
+        fail("the timing snoop of port 0 was not seen once on the replay link and once on SNP");
+        report_and_finish();
+      end
+      latency = snoop_flits[0] - 1 - snoop_sent_cycle;
+      $display("a snoop reaches the queue of port 0 %0d cycles after the replay link carries it", latency);
+
+      // Send the snoop one cycle later in each step, against a write that clears port_enable of port 0
+      // The snoop reaches the queue and the link falls only at quarter_clk steps, so the 28 offsets
+      // give seven positions of the snoop around the fall. Each step ends with a reset, because the
+      // interface leaves open whether a port drops a snoop that it holds through a disable or sends
+      // it once it is enabled again.
+      down_steps = 0;
+      first_cycle_steps = 0;
+      for (int offset = 4; offset < 32; offset++) begin
+        longint arrival;
+        snoop_flits.delete();
+        snoop_sent_cycle = -1;
+        tx_fall_cycle = -1;
+        fork
+          reg_write(REG_CTRL, 32'h1FE);
+          begin
+            wait (csr_req === 1'b1);
+            cycles(offset);
+            directed_snoop(0, snoop_only_line(0, offset % 8), SNP_SHARED);
+          end
+        join
+        cycles(24);
+        if (tx_fall_cycle < 0 || snoop_sent_cycle < 0) begin
+          fail($sformatf("offset %0d: no fall of txlinkactivereq or no snoop on the replay link for port 0", offset));
+          report_and_finish();
+        end
+
+        // No SNP flit once the fabric has seen the link fall
+        arrival = snoop_sent_cycle + latency;
+        foreach (snoop_flits[k])
+          if (snoop_flits[k] > tx_fall_cycle)
+            fail($sformatf("port 0 sent a snoop at %0d, counted from the fall of txlinkactivereq", snoop_flits[k] - tx_fall_cycle));
+        if (arrival >= tx_fall_cycle) down_steps++;
+        if (arrival == tx_fall_cycle) first_cycle_steps++;
+        if (snoop_flits.size() > 0)
+          $display("offset %0d: snoop queued at %0d and sent at %0d, counted from the fall of txlinkactivereq",
+                   offset, arrival - tx_fall_cycle, snoop_flits[0] - tx_fall_cycle);
+        else
+          $display("offset %0d: snoop queued at %0d and not sent, counted from the fall of txlinkactivereq",
+                   offset, arrival - tx_fall_cycle);
+        if (errors > 0) report_and_finish();
+
+        core_reset(CORE_RESET_MIN);
+        wait_links(LINK_UP_MAX + 40);
+      end
+      quiesce(2000);
+      for (int waited = 0; waited < 400 && u_home.credits_lost(); waited++) @(posedge core_clk);
+
+      // Check that the sweep reached the cycle in which the link falls
+      $display("%0d steps queued the snoop once the outbound link was down, %0d of them in the cycle of its fall", down_steps, first_cycle_steps);
+      if (first_cycle_steps == 0) fail("no snoop reached the queue of port 0 in the cycle in which its outbound link fell");
+    endtask
+
     // Sustained load, then a mixed phase
     task test_workload();
       int per_port;
@@ -1856,6 +1951,9 @@ module tb;
       home_hold_req_credits = 0;
       quiesce(8000);
       if (retry_count[6] == 0) fail("no retries on port 6");
+
+      $display("snoops around a disable of port 0");
+      snoops_around_disable();
       final_checks(1);
     endtask
 
