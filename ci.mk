@@ -2,7 +2,7 @@
 # to placement, equivalence, early sign-off and the floorplan check
 
 CI_OUT = $(BUILD)/ci
-CI_STEPS = ci-mutants-top ci-bench-top ci-bench-port ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-scan-port ci-scan-case ci-measure-port ci-measure-case ci-eq-port ci-early-port ci-early-top \
+CI_STEPS = ci-mutants-top ci-bench-top ci-bench-port ci-bench-monitors ci-place-port ci-check-port ci-check-case ci-floorplan-port ci-floorplan-case ci-scan-port ci-scan-case ci-measure-port ci-measure-case ci-eq-port ci-early-port ci-early-top \
   ci-mutants-port ci-coverage-top ci-coverage-port ci-signoff-case
 
 .PHONY: ci $(CI_STEPS)
@@ -34,6 +34,11 @@ ci-bench-top:
 
 ci-bench-port:
 	signoff run signoff/csa_port.toml --only lock,design,bench -j 4 --out $(CI_OUT)/bench_port
+	$(CI_MARK)
+
+# The bench with its monitors bound into the RTL, which sign-off's bench leaves out
+ci-bench-monitors:
+	$(MAKE) --no-print-directory bench
 	$(CI_MARK)
 
 # Mutants and coverage of the testbench at both levels

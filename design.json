@@ -71,6 +71,7 @@
     "files": [
       "tb/csa_tb_pkg.sv",
       "tb/csa_scoreboard.sv",
+      "tb/pair_figures.sv",
       "tb/chi_fabric.sv",
       "tb/eib_home.sv",
       "tb/reg_host.sv",

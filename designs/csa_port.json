@@ -76,6 +76,7 @@
       "rtl/top/csa_top_rpltx.sv",
       "tb/csa_tb_pkg.sv",
       "tb/csa_scoreboard.sv",
+      "tb/pair_figures.sv",
       "tb/chi_fabric.sv",
       "tb/eib_home.sv",
       "tb/reg_host.sv",

@@ -97,6 +97,7 @@ module chi_fabric
   int  hold_writes[$];
   longint hold_since;
   int  pattern;
+  int  schedule_round;
 
   // Cache of the port
   int           cache_state[logic [41:0]];
@@ -204,6 +205,7 @@ module chi_fabric
     rx_fall_in_reset = 0;
     hold_since = 0;
     pattern = 0;
+    schedule_round = 0;
     cache_state.delete();
     cache_data.delete();
     for (int s = 0; s < 128; s++) txnid_next[s] = 0;
@@ -314,25 +316,52 @@ module chi_fabric
           3: half = (pick % 2 == 0) ? step : 1 - step;
           default: half = step;
         endcase
-        dat_queue.push_back(build_dat(txns[id].srcid, txns[id].dbid,
-                                      (txns[id].cls == CLS_COPYBACK) ? DAT_COPYBACKWRDATA : DAT_NONCOPYBACKWRDATA,
-                                      (txns[id].cls == CLS_COPYBACK) ? ST_UC : 0, half,
-                                      txns[id].data[half*256 +: 256], txns[id].be[half*32 +: 32], txns[id].bad_parity[half]));
-        dat_due.push_back(cycle);
-        dat_owner.push_back(id);
-        dat_snoop.push_back(-1);
+        queue_write_half(id, half, cycle);
       end
     end
     pattern++;
     hold_writes.delete();
   endfunction
 
+  // Release four held writes on a fixed schedule. The first halves of writes 0 and 1 go a
+  // half_clk cycle apart, so each arrives alone and both take macro 0, and their second halves
+  // follow together and must both wait for macro 1. Writes 2 and 3 then arrive back to back, and
+  // in rounds that start in the right core_clk phase the fourth half finds three waiting. Rounds
+  // start in even and odd cycles in turn, and every other pair of rounds sends half 1 first.
+  function automatic void release_scheduled();
+    int offsets[8] = '{0, 2, 4, 5, 6, 7, 8, 9};
+    int writes[8] = '{0, 1, 0, 1, 2, 2, 3, 3};
+    int steps[8] = '{0, 0, 1, 1, 0, 1, 0, 1};
+    longint start;
+    start = cycle + 1;
+    if (start % 2 != schedule_round % 2) start++;
+    for (int k = 0; k < 8; k++) begin
+      int half;
+      half = ((schedule_round / 2) % 2 == 0) ? steps[k] : 1 - steps[k];
+      queue_write_half(hold_writes[writes[k]], half, start + offsets[k]);
+    end
+    schedule_round++;
+    hold_writes.delete();
+  endfunction
+
+  // Queue one data half of a held write
+  function automatic void queue_write_half(int id, int half, longint due);
+    dat_queue.push_back(build_dat(txns[id].srcid, txns[id].dbid,
+                                  (txns[id].cls == CLS_COPYBACK) ? DAT_COPYBACKWRDATA : DAT_NONCOPYBACKWRDATA,
+                                  (txns[id].cls == CLS_COPYBACK) ? ST_UC : 0, half,
+                                  txns[id].data[half*256 +: 256], txns[id].be[half*32 +: 32], txns[id].bad_parity[half]));
+    dat_due.push_back(due);
+    dat_owner.push_back(id);
+    dat_snoop.push_back(-1);
+  endfunction
+
   // Start the write data of a transaction
   function automatic void start_write_data(int id);
-    if (fab_dat_mode[PORT] == 1) begin
+    if (fab_dat_mode[PORT] == 1 || fab_dat_mode[PORT] == 3) begin
       if (hold_writes.size() == 0) hold_since = cycle;
       hold_writes.push_back(id);
-      if (hold_writes.size() >= OPEN_DATA) release_held();
+      if (hold_writes.size() >= OPEN_DATA && fab_dat_mode[PORT] == 3) release_scheduled();
+      else if (hold_writes.size() >= OPEN_DATA) release_held();
     end else begin
       queue_line(id, -1, txns[id].srcid, txns[id].dbid,
                  (txns[id].cls == CLS_COPYBACK) ? DAT_COPYBACKWRDATA : DAT_NONCOPYBACKWRDATA,

@@ -72,6 +72,12 @@ package csa_scoreboard;
   real    drain_figure = 0.0;
   int     drain_lines = 0;
 
+  // Write queue fill per partition, from the probes bound into the RTL
+  int queue_probes = 0;
+  int queue_fill_worst[PORTS];
+  int queue_full_arrivals[PORTS];
+  logic [3:0] queue_full_free[PORTS];
+
   // Fabric controls
   bit fab_link_on[PORTS];
   bit fab_pause[PORTS];

@@ -637,6 +637,7 @@ module tb;
       finish_req_credits();
       finish_pcrd();
       if (test == "retry_storm" && pcrd_samples == 0) fail("no PCrdGrant could be timed");
+      pair_figures::report(test);
       if (reset_count > 1) $display("CHI outputs were low %0d cycles after core_rst_n was first sampled low, at worst", quiet_worst);
       $display("at most %0d retried requests waited for RetryAck on one port", retry_waiting_worst);
       $display("FIGURE cycles %0d", now_cycle() - run_start);
@@ -1734,6 +1735,10 @@ module tb;
         end
       quiesce(30000);
       for (int p = 0; p < PORTS; p++) fab_dat_mode[p] = 0;
+
+      $display("groups of four writes with both second halves forced onto one macro");
+      forced_second_halves();
+
       $display("reading the lines back");
       for (int i = 0; i < 40; i++)
         for (int p = 0; p < PORTS; p++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, i)));
@@ -1743,6 +1748,40 @@ module tb;
       read_bursts();
       check_read_returns();
       final_checks(1);
+    endtask
+
+    // Four full writes per port in each group, whose data the requesters release on the fabric's
+    // fixed schedule (data mode 3). In groups that start in the right core_clk phase, every
+    // partition's write queue takes a fourth half while three halves wait.
+    task forced_second_halves();
+      for (int p = 0; p < PORTS; p++) begin
+        fab_dat_mode[p] = 3;
+        queue_fill_worst[p] = 0;
+        queue_full_arrivals[p] = 0;
+        queue_full_free[p] = '0;
+      end
+      for (int group = 0; group < 4; group++) begin
+        for (int p = 0; p < PORTS; p++)
+          for (int k = 0; k < OPEN_DATA; k++)
+            void'(push(p, srcid_of(p, 2 + k), (k % 2 == 0) ? REQ_WRITENOSNPFULL : REQ_WRITEUNIQUEFULL,
+                       port_line(p, 80 + 4 * group + k)));
+        quiesce(4000);
+      end
+      for (int p = 0; p < PORTS; p++) fab_dat_mode[p] = 0;
+
+      // Judge the fill where the queues can be seen. A flattened design or a netlist has no probe.
+      if (queue_probes == 0) begin
+        $display("write queue fill not measured: this build has no partition write queue to probe");
+        return;
+      end
+      if (queue_probes != PORTS) fail($sformatf("%0d write queue probes, expected %0d", queue_probes, PORTS));
+      for (int p = 0; p < PORTS; p++) begin
+        $display("port %0d write queue: highest fill %0d, %0d arrivals with three halves waiting, free positions then %04b",
+                 p, queue_fill_worst[p], queue_full_arrivals[p], queue_full_free[p]);
+        if (queue_fill_worst[p] < 4)
+          fail($sformatf("port %0d write queue reached a fill of %0d, not 4, with second halves forced onto one macro",
+                         p, queue_fill_worst[p]));
+      end
     endtask
 
     // The home holds 8 CompData of a port and then sends them two at a time, back to back,
