@@ -125,8 +125,8 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - The read return bound assumes that a read is alone at its pair. A burst of CompData lines to one port, with its requesters timing write data into each read's aged window, makes every read wait for the ones ahead, so the seventh read exceeds the bound and the partition's CompData queue of 4 is pushed while full.
      - medium
      - The replay receiver counts, per port, written lines whose read has not been served, and a line beyond the first keeps its response credit until a read of its port is served. A port then has at most three such lines, the CompData queue never holds more than three, and the read term of the bound covers two reads ahead.
-     - bench runs read_starve and workload at the read return bound, and a directed burst of CompData lines to one port
-     - open until the bench run passes
+     - bench runs read_starve and workload at the read return bound, and a directed burst of CompData lines to each port in interleave, which checks the same bound
+     - closed: gate-level simulation passes 24 of 24 runs at both levels in run F7, and interleave's worst read return is 61 cycles over 384 reads at RTL
    * - W3
      - A CompDBIDResp held at the head of the in-order reply queue by the hold stops the Comps behind it, and the home can keep sending Comps on its response credits until the queue of 4 is pushed while full.
      - medium
@@ -136,15 +136,15 @@ Before design work began, reviewers who had no part in the plan, and who had onl
    * - W4
      - The read return bound of W1 is far above what the unfixed design measured, so read_starve passes before the fix, and no check looks at the beat bound, the read bound or the hold itself.
      - medium
-     - None yet. read_starve now streams the write halves in all eight phases of an 8-cycle period, which took the design before the fix to 73 cycles (run B4), still under the bound. A run that fails before the fix needs several writers on one port, or checks of the beat bound, the head read bound and the hold at the partition's boundary.
-     - read_starve at the read return bound, shown failing on the design before the fix
-     - open
+     - read_starve streams the write halves in all eight phases of an 8-cycle period, which took the design before the fix to 73 cycles (run B4), still under the read return bound. Monitors bound into each SRAM pair, the replay receiver and each partition now check the beat bound, the head read bound and the hold on both sides of the boundary in every run of ``make bench``.
+     - monitors of ``make bench`` on the beat bound, the head read bound and the hold at both sides of the boundary, shown failing on the RTL of commit 0b70fcd, before the fix
+     - closed in ``make bench`` (run B6): read_starve fails on 0b70fcd's RTL with a return beat over 12 ``half_clk`` cycles late, and passes on the design with at most 6. Sign-off's bench may not bind into the design and does not carry these monitors
    * - W5
      - The drain miss rule left out a partition read that has waited 4 cycles, which also takes a macro from a drain read.
      - low
      - The drain arbiter's miss rule names all three causes.
      - cover point on a drain miss caused by a partition read in the bench
-     - open until the bench run passes
+     - closed in ``make bench`` (run B6): read_starve must reach the cover point, and reaches it 42 times
    * - W6
      - The interface said that Comp is never held and that the port opens no transfer at all while a read waits. A Comp queued behind a held grant waits with it, and the hold starts only after a read has waited 4 cycles.
      - low
