@@ -138,7 +138,7 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - read_starve streams the write halves in all eight phases of an 8-cycle period, which took the design before the fix to 73 cycles (run B4), still under the read return bound. Monitors bound into each SRAM pair, the replay receiver and each partition now check the beat bound, the head read bound and the hold on both sides of the boundary in every run of ``make bench``.
      - monitors of ``make bench`` on the beat bound, the head read bound and the hold at both sides of the boundary, shown failing on the RTL of commit 0b70fcd, before the fix
-     - closed in ``make bench`` (run B6): read_starve fails on 0b70fcd's RTL with a return beat over 12 ``half_clk`` cycles late, and passes on the design with at most 6. Sign-off's bench may not bind into the design and does not carry these monitors
+     - closed in ``make bench`` (run B6): with the hold checks left out, since that RTL has no hold, read_starve fails on 0b70fcd's RTL with a return beat over 12 ``half_clk`` cycles late, and passes on the design with at most 6. Sign-off's bench may not bind into the design and does not carry these monitors
    * - W5
      - The drain miss rule left out a partition read that has waited 4 cycles, which also takes a macro from a drain read.
      - low
