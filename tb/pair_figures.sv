@@ -33,12 +33,13 @@ package pair_figures;
   int opens_held[PORTS] = '{default: 0};
 
   // Take the port number from an instance path such as tb.dut.u_pair3.u_pair_monitor
+  // or tb.dut.u_port3.u_write.u_queue_probe
   function automatic int port_of(string path, string name);
     for (int i = 0; i + name.len() < path.len(); i++) begin
       if (path.substr(i, i + name.len() - 1) == name && path[i + name.len()] inside {["0":"7"]})
         return path[i + name.len()] - "0";
     end
-    fail($sformatf("pair monitor: no port number in instance %s", path));
+    fail($sformatf("monitor: no port number in instance %s", path));
     return 0;
   endfunction
 

@@ -4,6 +4,7 @@
 module write_queue_probe
   import csa_tb_pkg::*;
   import csa_scoreboard::*;
+  import pair_figures::*;
 (
   input logic       core_clk,
   input logic       run,
@@ -17,18 +18,13 @@ module write_queue_probe
 
   // Find the partition from the instance path
   initial begin
-    string path;
-    path = $sformatf("%m");
-    port = -1;
-    for (int i = 0; i + 6 < path.len(); i++)
-      if (path.substr(i, i + 5) == "u_port") port = path[i + 6] - "0";
-    if (port < 0 || port >= PORTS) fail($sformatf("write queue probe at %s names no partition", path));
-    else queue_probes++;
+    port = port_of($sformatf("%m"), "u_port");
+    queue_probes++;
   end
 
   // Count the halves that stay in the queue past each arrival
   always @(posedge core_clk) begin
-    if (checks_on && run === 1'b1 && write_push === 1'b1 && port >= 0 && port < PORTS) begin
+    if (checks_on && run === 1'b1 && write_push === 1'b1) begin
       logic [3:0] held;
       int fill;
       held = queued & ~(half_next ? picked : 4'b0000);
