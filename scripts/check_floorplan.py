@@ -237,22 +237,36 @@ def check_pins(checker, level, design, settings, sizes):
             middle = all(abs(x - width / 2) < 0.1 * width for _, x, _ in clocks)
             checker.judge(spread < 3.0 and middle, f"clock pins together at the inner edge's middle (spread {spread:.2f} um)")
     else:
-        strip = float(settings.get("strip_y", 0))
-        buffers = 0
-        in_strip = 0
-        for net, connections in design["nets"].items():
-            if not any(inst == "PIN" and pin.startswith("chi") for inst, pin in connections):
-                continue
-            for inst, pin in connections:
-                component = design["components"].get(inst)
-                if component and inst.startswith(("input", "output")) and component[0].startswith("BUF"):
-                    buffers += 1
-                    in_strip += component[3] < strip or component[3] > height - strip
-        checker.judge(buffers > 0 and in_strip >= 0.95 * buffers,
-                      f"CHI port buffers in the edge strips ({in_strip} of {buffers})")
+        # The strips run from each die edge to the partitions' outer edges.
+        # The bottom one grows with the floorplan's track phase, so it is
+        # taken from where the long arm stands, not from strip_y.
+        if any(name not in design["components"] for name in LONG_ARM + SHORT_ARM):
+            checker.judge(False, "CHI port buffers in the edge strips (a partition is missing)")
+        else:
+            check_port_strips(checker, design, sizes)
         notch_x = sorted(set(xs))[1]
         clock = design["pins"].get("core_clk")
         checker.judge(clock is not None and abs(clock[1] - notch_x) < 5.0, "core_clk at the notch corner")
+
+
+def check_port_strips(checker, design, sizes):
+    """CHI port buffers lie between the die edges and the partitions"""
+    strip_bottom = min(box_of(design["components"][name], sizes)[1] for name in LONG_ARM)
+    strip_top = max(box_of(design["components"][name], sizes)[3] for name in SHORT_ARM)
+    buffers = 0
+    in_strip = 0
+    for net, connections in design["nets"].items():
+        if not any(inst == "PIN" and pin.startswith("chi") for inst, pin in connections):
+            continue
+        for inst, pin in connections:
+            component = design["components"].get(inst)
+            if component and inst.startswith(("input", "output")) and component[0].startswith("BUF"):
+                buffers += 1
+                cell_top = component[3] + sizes.get(component[0], (0.0, 0.27))[1]
+                in_strip += cell_top <= strip_bottom or component[3] >= strip_top
+    checker.judge(buffers > 0 and in_strip >= 0.95 * buffers,
+                  f"CHI port buffers in the edge strips below {strip_bottom:.2f} um and above "
+                  f"{strip_top:.2f} um ({in_strip} of {buffers})")
 
 
 def check_macros(checker, design, settings, sizes, pin_x):
