@@ -15,6 +15,26 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# Hold every port buffer through global placement. In run F9 the
+# timing-driven placement's repair took 49 of them out, and 33 replay ports
+# reached sign-off with no buffer. The nets are freed for repair_design,
+# which must still buffer the long ones.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+      break
+    }
+  }
+}
+puts "place: [llength $port_nets] port nets held with their buffers"
+
 # Hold the drain arbiter and the header queues beside the header SRAMs for
 # the first placement. Both talk to all eight partitions and pairs, whose
 # middle is pair 2's gap, and with the port disable the placer left the
@@ -112,6 +132,11 @@ write_chains $layout_dir/scan_chains.txt $chains
 
 # Place again, timing driven, with the chains in the netlist
 global_placement -density $density -timing_driven -skip_initial_place
+
+# Free the port nets
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # Repair slew, load and fanout, which also gives test_mode and scan_en their
 # buffer trees. Nets held constant get no wire estimate, so the two are freed
