@@ -29,20 +29,24 @@ foreach partition [concat $long_arm $short_arm] {
   pad_partition_pins_routed $partition BUFx2_ASAP7_75t_SL 18.0 eco
 }
 
-# List the load pins over the slew limit, kept 20 ps below the constraints'
-# Routed nets run longer than the placement estimate, and a few of them
-# reach their loads over the limit.
-proc slow_pins {} {
+# List the nets with a pin or port over the slew limit, kept 20 ps below
+# the constraints'. Routed nets run longer than the placement estimate, and
+# a few of them reach their loads over the limit.
+proc slow_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 2
   set text [sta::redirect_string_end]
-  set pins {}
+  set nets {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports $name]
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
     }
   }
-  return [lsort -unique $pins]
+  return [lsort -unique $nets]
 }
 set_max_transition 300 [current_design]
 
@@ -69,8 +73,8 @@ proc stronger_cell {cell} {
 set resized {}
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
-  foreach pin [slow_pins] {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+  foreach net [slow_nets] {
+    foreach driver [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
       set inst [get_cells -of_objects $driver]
       set name [get_full_name $inst]
       if {![get_property $inst is_macro] && ![[[ord::get_db_block] findInst $name] isDoNotTouch]} {
@@ -94,19 +98,15 @@ for {set round 0} {$round < 3} {incr round} {
   puts "eco: round $round sized up $sized of [llength $drivers] drivers"
 }
 set resized [lsort -unique $resized]
-puts "eco: [llength $resized] cells sized up, [llength [slow_pins]] pins still over 300 ps"
+puts "eco: [llength $resized] cells sized up, [llength [slow_nets]] nets still over 300 ps"
 
 # Buffer each net that still has a pin over, halfway between its driver and
 # its loads. A stronger driver cannot mend a long wire: run F3 left nets of
 # 180 and 300 um at 343 and 346 ps at SS, driven by cells already at their
 # largest size.
 proc buffer_slow_nets {} {
-  set slow_nets {}
-  foreach pin [slow_pins] {
-    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
-  }
   set buffered 0
-  foreach name [lsort -unique $slow_nets] {
+  foreach name [slow_nets] {
     lassign [halfway_point [sta::sta_to_db_net [get_nets $name]]] x y
     insert_buffer -net $name -buffer_cell BUFx6f_ASAP7_75t_R -location [list $x $y] -buffer_name slew_buffer
     incr buffered
@@ -117,7 +117,13 @@ proc buffer_slow_nets {} {
 buffer_slow_nets
 
 # Repair functional hold, which the pads take from paths into the partitions
-if {[catch {repair_timing -hold -hold_margin 2 -max_buffer_percent 6} message]} {
+# The margin covers the CHI inputs' reference register. Their input delays
+# count from the core_clk register nearest the mean clock arrival, and the
+# router's timer and sign-off's timer pick different registers: in run F9
+# the router's sat 8.5 ps later at FF than sign-off's, so that the ECO left
+# the CHI inputs of u_port5 at +2.5 ps and sign-off read -4.1 ps. Only 68
+# endpoints, 64 of them CHI inputs, were under 12 ps at FF in F9.
+if {[catch {repair_timing -hold -hold_margin 14 -max_buffer_percent 6} message]} {
   if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
     error $message
   }
