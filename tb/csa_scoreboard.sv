@@ -31,6 +31,10 @@ package csa_scoreboard;
   int      home_resets_done[PORTS];
   longint  home_done_cycle[PORTS];
 
+  // Last partial write of each port on the replay link
+  longint  home_partial_data_cycle[PORTS];
+  longint  home_partial_mask_cycle[PORTS];
+
   // Transactions
   txn_t     txns[MAX_TXNS];
   int       txn_count = 0;
@@ -186,6 +190,8 @@ package csa_scoreboard;
       home_port_reset_cycle[p] = -1;
       home_resets_done[p] = 0;
       home_done_cycle[p] = -1;
+      home_partial_data_cycle[p] = -1;
+      home_partial_mask_cycle[p] = -1;
     end
     for (int t = 0; t < 256; t++) snoops[t].active = 0;
     clear_line_holders();

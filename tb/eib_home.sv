@@ -646,6 +646,8 @@ module eib_home
         line_freed(id, cycle - 4);
         if (txns[id].cls == CLS_PARTIAL || txns[id].opcode == REQ_WRITEBACKPTL) begin
           mask_for = id;
+          home_partial_data_cycle[port] = cycle;
+          home_partial_mask_cycle[port] = -1;
         end else begin
           logic [41:0] line_addr;
           line_addr = txns[id].addr[47:6];
@@ -674,6 +676,7 @@ module eib_home
     ntf_t message;
     id = mask_for;
     mask_for = -1;
+    home_partial_mask_cycle[port] = cycle;
     if (data_valid) error("byte enables with rpl_tx_data_valid");
     if (int'(mask.srcid) != txns[id].srcid || int'(mask.line) != txns[id].home_line || port != txns[id].port || !mask.rsp_class || mask.rsvd != 0)
       error($sformatf("byte-enable word srcid 0x%02h line %0d port %0d for %s", mask.srcid, mask.line, port, txn_text(id)));

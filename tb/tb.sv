@@ -422,7 +422,8 @@ module tb;
   initial begin
     watchdog_ns = 40000;
     if ($test$plusargs("test=reset_min")) watchdog_ns = 80000;
-    if ($test$plusargs("test=port_disable") || $test$plusargs("test=registers")) watchdog_ns = 60000;
+    if ($test$plusargs("test=registers")) watchdog_ns = 60000;
+    if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -653,6 +654,7 @@ module tb;
       check_order();
       if (fabric_credits_lost()) fail("the fabric does not hold all 8 credits of a channel once traffic has stopped");
       if (u_home.credits_lost()) fail("the replay link did not return every credit once traffic stopped");
+      if (u_home.mask_for >= 0) fail($sformatf("partial write data without its byte enables at the end: %s", txn_text(u_home.mask_for)));
       if (read_counters) check_counters();
     endtask
 
@@ -2347,7 +2349,7 @@ module tb;
     // next Comp stays in the port, and does the same with CompData and DAT credits. More would
     // make the port keep the home's response credits. The write data goes 36 cycles into the
     // write, so that it is still crossing the adapter when the links fall.
-    task disable_in_traffic(int port, int phase);
+    task disable_in_traffic(int port, int phase, int first_line);
       int other;
       int falls_before;
       int resets_before;
@@ -2359,7 +2361,7 @@ module tb;
       longint write_start;
       other = (port + 3) % PORTS;
       for (int k = 0; k < 2; k++) begin
-        lines[k] = coherent_line(1000 + 8 * phase + k);
+        lines[k] = coherent_line(first_line + k);
         own_dirty(other, lines[k]);
       end
       fab_snoop_delay[other] = 200;
@@ -2448,8 +2450,8 @@ module tb;
       fab_dat_quota[port] = -1;
       fab_rsp_hold[port] = 0;
       fab_dat_credit_hold[port] = 0;
-      $display("disable %0d: register write from cycle %0d (quarter_clk cycle %0d), links fell at cycle %0d (quarter_clk cycle %0d)",
-               phase, write_start, phase, disable_fall_cycle[port], ((disable_fall_cycle[port] - eib_rise_cycle) % 4 + 4) % 4);
+      $display("disable %0d of port %0d: register write from cycle %0d (quarter_clk cycle %0d), links fell at cycle %0d (quarter_clk cycle %0d)",
+               phase, port, write_start, phase, disable_fall_cycle[port], ((disable_fall_cycle[port] - eib_rise_cycle) % 4 + 4) % 4);
       $display("  in flight for port %0d: %0d snoops, %0d Comp, %0d CompData, %0d writes with data, %0d snoops of port %0d for its requests",
                port, kept[0], kept[1], kept[2], kept[3], kept[4], other);
       if (kept[0] == 0 || kept[1] == 0 || kept[2] == 0 || kept[3] == 0 || kept[4] == 0)
@@ -2478,7 +2480,67 @@ module tb;
       if (u_home.credits_lost()) fail("the home does not hold its full replay link credits after the disables");
     endtask
 
-    // Disables of port 2 in mid-traffic, a re-enable under full load, then ten disables in a row
+    // A message granted in the first cycle of a port's stop reaches the replay link 16 core
+    // cycles after the fabric sees the port's links fall (6 cycles from the stop to the fall, 22
+    // from a grant to the link), as measured once against the drain arbiter's own grants.
+    localparam int STOP_TO_LINK = 16;
+
+    // Partial writes of one port at the full rate of the drain, with a disable that comes one
+    // cycle later in each step and moves on to another port. The drain locks onto a partial
+    // write from its data to its byte enables, so some stops must fall inside that lock.
+    task partial_write_disables(int count);
+      int port;
+      int hits;
+      int next_line;
+      int falls_before;
+      int resets_before;
+      longint stop;
+      longint data_at;
+      longint mask_at;
+      hits = 0;
+      next_line = 0;
+      for (int k = 0; k < count; k++) begin
+        port = (3 * k) % PORTS;
+        falls_before = disable_falls[port];
+        resets_before = home_port_resets[port];
+        start_background(port);
+
+        // Keep the port full of partial writes until its links fall
+        fork
+          begin
+            cycles(48 + k);
+            disable_port(port, 0);
+          end
+          while (disable_falls[port] == falls_before) begin
+            if (cmd_queue[port].size() < 8) begin
+              void'(push(port, srcid_of(port, 2 + next_line % 6), (next_line % 2 == 0) ? REQ_WRITENOSNPPTL : REQ_WRITEUNIQUEPTL,
+                         port_line(port, 1200 + next_line % 2048)));
+              next_line++;
+            end
+            @(posedge core_clk);
+            if (errors > 0) report_and_finish();
+          end
+        join
+        wait_port_reset(port, resets_before);
+
+        // Place the stop on the replay link by the fall that the fabric saw. A drain miss can
+        // delay a pair, which then leaves back to back, so such a pair is not counted.
+        stop = disable_fall_cycle[port] + STOP_TO_LINK;
+        data_at = home_partial_data_cycle[port];
+        mask_at = home_partial_mask_cycle[port];
+        if (data_at >= 0 && data_at < stop && mask_at >= stop && mask_at - data_at > 4) hits++;
+        $display("partial disable %0d of port %0d: last partial write data at %0d and byte enables at %0d, counted from the stop",
+                 k, port, data_at - stop, mask_at - stop);
+        enable_port(port);
+        stop_background();
+        quiesce(8000);
+      end
+      $display("%0d of %0d disables stopped a port between a partial write's data and its byte enables", hits, count);
+      if (hits == 0) fail("no disable stopped a port between a partial write's data and its byte enables");
+    endtask
+
+    // Disables of port 2 in mid-traffic, a re-enable under full load, ten disables in a row, then
+    // one disable of every other port and disables among partial writes
     task test_port_disable();
       int port;
       int first;
@@ -2486,7 +2548,7 @@ module tb;
       longint drain_from;
       port = 2;
       for (int phase = 0; phase < 4; phase++) begin
-        disable_in_traffic(port, phase);
+        disable_in_traffic(port, phase, 1000 + 8 * phase);
         if (phase < 3) begin
           enable_port(port);
           quiesce(8000);
@@ -2550,6 +2612,17 @@ module tb;
                home_port_resets[port], home_resets_done[port]);
       if (home_port_resets[port] != disable_falls[port] || home_resets_done[port] != disable_falls[port])
         fail("port reset messages or answers differ from the disables");
+
+      $display("a disable of every other port in mid-traffic");
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == port) continue;
+        disable_in_traffic(p, p % 4, 1100 + 8 * p);
+        enable_port(p);
+        quiesce(8000);
+      end
+
+      $display("disables between partial write data and byte enables");
+      partial_write_disables(24);
       count_credits();
       final_checks(1);
     endtask
