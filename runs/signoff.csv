@@ -21,16 +21,16 @@ csa_top,bench_credit_return_cycles,3
 csa_top,bench_cycles,10952
 csa_top,bench_drain_cycles_per_line,4
 csa_top,bench_pcrdgrant_cycles,5
-csa_top,cell_area_um2,11642.8
+csa_top,cell_area_um2,11671.8
 csa_top,core_area_um2,170807
 csa_top,die_area_um2,172620
 csa_top,excepted_endpoints,202
 csa_top,exceptions,8
-csa_top,hold_slack_ns,-0.004094
+csa_top,hold_slack_ns,0.013392
 csa_top,max_delays_ns,5
 csa_top,period_ns,1.25
-csa_top,power_mw,191.027
-csa_top,setup_slack_ns,0.214751
+csa_top,power_mw,191.022
+csa_top,setup_slack_ns,0.193333
 csa_top,synth_cells,53541
 csa_top,timed_endpoints,84640
-csa_top,wire_length_um,1.9682e+06
+csa_top,wire_length_um,1.9755e+06
