@@ -192,7 +192,7 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - high
      - A stopped port still offers the byte-enable word that completes a granted partial write.
      - bench run port_disable
-     - closed at RTL: port_disable's 24 disables among partial writes stop the port between a partial write's data and its byte enables 9 times in ``make bench`` and 6 times in sign-off's bench, and pass (run B9); gate-level simulation in the next full run
+     - closed: port_disable's 24 disables among partial writes stop the port between a partial write's data and its byte enables 9 times in ``make bench`` and 6 times in sign-off's bench, and pass at RTL (run B9) and in gate-level simulation at both levels (run F10)
    * - P3
      - Both header holding registers of the port hold headers when it stops. They are neither offered nor cleared, so after the re-enable they are enqueued, their bus credits reach a partition that has 2 again, and a stale request reaches the home.
      - high
