@@ -262,7 +262,7 @@ def check_port_strips(checker, design, sizes):
             component = design["components"].get(inst)
             if component and inst.startswith(("input", "output")) and component[0].startswith("BUF"):
                 buffers += 1
-                cell_top = component[3] + sizes.get(component[0], (0.0, 0.27))[1]
+                cell_top = component[3] + sizes[component[0]][1]
                 in_strip += cell_top <= strip_bottom or component[3] >= strip_top
     checker.judge(buffers > 0 and in_strip >= 0.95 * buffers,
                   f"CHI port buffers in the edge strips below {strip_bottom:.2f} um and above "
