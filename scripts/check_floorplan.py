@@ -184,7 +184,7 @@ def check_utilization(checker, level, layout, sizes, settings, port_sizes):
                           f"starting utilization {utilization:.1f}% within the {target:.0f}% target")
 
 
-def check_pins(checker, level, design, settings, sizes):
+def check_pins(checker, level, design, sizes):
     xs = [x for x, _ in design["die"]]
     ys = [y for _, y in design["die"]]
     width, height = max(xs), max(ys)
@@ -237,9 +237,6 @@ def check_pins(checker, level, design, settings, sizes):
             middle = all(abs(x - width / 2) < 0.1 * width for _, x, _ in clocks)
             checker.judge(spread < 3.0 and middle, f"clock pins together at the inner edge's middle (spread {spread:.2f} um)")
     else:
-        # The strips run from each die edge to the partitions' outer edges.
-        # The bottom one grows with the floorplan's track phase, so it is
-        # taken from where the long arm stands, not from strip_y.
         if any(name not in design["components"] for name in LONG_ARM + SHORT_ARM):
             checker.judge(False, "CHI port buffers in the edge strips (a partition is missing)")
         else:
@@ -251,6 +248,8 @@ def check_pins(checker, level, design, settings, sizes):
 
 def check_port_strips(checker, design, sizes):
     """CHI port buffers lie between the die edges and the partitions"""
+    # Take the strips from the arms' outer edges, since the bottom one grows
+    # with the floorplan's track phase
     strip_bottom = min(box_of(design["components"][name], sizes)[1] for name in LONG_ARM)
     strip_top = max(box_of(design["components"][name], sizes)[3] for name in SHORT_ARM)
     buffers = 0
@@ -463,7 +462,7 @@ def main():
     if "utilization" in groups:
         check_utilization(checker, options.level, options.layout, sizes, settings, None)
     if "pins" in groups:
-        check_pins(checker, options.level, design, settings, sizes)
+        check_pins(checker, options.level, design, sizes)
     if "macros" in groups:
         check_macros(checker, design, settings, sizes, pin_x)
     if "chains" in groups:
