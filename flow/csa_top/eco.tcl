@@ -121,8 +121,8 @@ buffer_slow_nets
 # count from the core_clk register nearest the mean clock arrival, and the
 # router's timer and sign-off's timer pick different registers: in run F9
 # the router's sat 8.5 ps later at FF than sign-off's, so that the ECO left
-# the CHI inputs of u_port5 at +2.5 ps and sign-off read -4.1 ps. Only 68
-# endpoints, 64 of them CHI inputs, were under 12 ps at FF in F9.
+# the CHI inputs of u_port5 at +2.5 ps and sign-off read -4.1 ps. The
+# margin took 5,711 hold buffers in run F10, against 2,631 at 2 ps.
 if {[catch {repair_timing -hold -hold_margin 14 -max_buffer_percent 6} message]} {
   if {![string match "*$::env(HOLD_CAP_MESSAGE)*" $message]} {
     error $message
