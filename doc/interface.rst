@@ -168,7 +168,7 @@ Inbound direction:
 1. The fabric raises ``rxlinkactivereq``.
 2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
 3. The fabric sends a flit only while it holds a credit of that channel, and spends the credit with the flit.
-4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit.
+4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit. A credit can still come in the cycle after the adapter samples the request low, and it is void too.
 
 Outbound direction:
 
@@ -388,7 +388,8 @@ Link credit bounds
 
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
 - The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, as long as the ``RetryAck`` store had room when it arrived.
-- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` carries it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
+- For a flit that arrives before the 8th initial credit, the bound counts from the cycle after that credit, and the credits then owed leave one per cycle.
+- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` rises with it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
@@ -399,13 +400,13 @@ Reads
 
 1. The request is accepted into an entry and a buffer line is reserved. Its header is sent to the ordering queue of its ordering ID.
 2. The header leaves on the replay link, and the entry is freed.
-3. The home returns ``CompData`` with the line. The adapter sends two DAT flits (``CompData``, TxnID the requester's TxnID, DBID the line number, Resp from the home, HomeNID the adapter's node ID).
-4. If ExpCompAck was set, the requester sends ``CompAck`` with TxnID equal to that DBID. The adapter forwards it to the home and frees the line. Otherwise the line is freed once both DAT flits have been sent.
+3. The home returns ``CompData`` with the line. The adapter sends two DAT flits (``CompData``, TxnID the requester's TxnID, DBID the line number, Resp from the home, HomeNID the adapter's node ID). CompData flits carry BE with every bit set.
+4. If ExpCompAck was set, the requester sends ``CompAck`` with TxnID equal to that DBID. CompAck may come as soon as the first CompData flit has been sent. The adapter forwards it to the home and frees the line. Otherwise the line is freed once both DAT flits have been sent.
 
 Dataless requests
 ~~~~~~~~~~~~~~~~~
 
-The header is sent as for a read. The home returns ``Comp``, which the adapter sends on RSP (TxnID the requester's TxnID, Resp from the home). A dataless request with ExpCompAck set reserves a line, whose number is the DBID of the ``Comp``, and the following ``CompAck`` is forwarded as for a read.
+The header is sent as for a read. The home returns ``Comp``, which the adapter sends on RSP (TxnID the requester's TxnID, Resp from the home). A dataless request with ExpCompAck set reserves a line, whose number is the DBID of the ``Comp``, and the following ``CompAck`` is forwarded as for a read. Every ``Comp`` carries as its DBID the line that the home echoes.
 
 Writes
 ~~~~~~
@@ -416,7 +417,7 @@ Full writes that are not copy-backs (WriteNoSnpFull, WriteUniqueFull) take one m
 2. The adapter sends ``DBIDResp`` with DBID equal to the line number. The port holds at most 4 open data transfers (writes given a DBID and snoops issued whose data or response has not yet arrived). A ``DBIDResp`` that would exceed this waits. A ``DBIDResp``, a ``CompDBIDResp`` or the issue of a snoop can also be delayed by the port's buffer traffic, and a ``Comp`` queued behind a delayed ``CompDBIDResp`` or ``DBIDResp`` is delayed with it.
 3. The requester sends two DAT flits with TxnID equal to the DBID. Each half is written into the buffer as it arrives.
 4. The header leaves on the replay link with its line once both halves are in, and not before. The entry and the line are then freed.
-5. The home sends ``Comp``, which the adapter forwards.
+5. The home sends ``Comp``, which the adapter forwards as for a dataless request.
 
 Copy-backs (WriteBackFull, WriteBackPtl, WriteCleanFull, WriteEvictFull) and partial writes (WriteUniquePtl, WriteNoSnpPtl) take two messages, so that the home orders them before their data is released:
 
@@ -424,7 +425,7 @@ Copy-backs (WriteBackFull, WriteBackPtl, WriteCleanFull, WriteEvictFull) and par
 2. The header leaves on the replay link without data, and the entry is freed.
 3. The home grants the write. For a copy-back the adapter then sends ``CompDBIDResp``, otherwise ``DBIDResp``, with DBID equal to the line number, within the limit of 4 open data transfers.
 4. The requester sends two DAT flits with TxnID equal to the DBID.
-5. Once both halves are in, the port sends a write-data response with the line to the home. A partial write adds a second header word with the 64 byte enables, which leaves right after the write data.
+5. Once both halves are in, the port sends a write-data response with the line to the home. A partial write (WriteUniquePtl, WriteNoSnpPtl or WriteBackPtl) adds a second header word with the 64 byte enables, which leaves right after the write data.
 6. The line is freed once its data has left. For a write that is not a copy-back, the home then sends ``Comp``, and the adapter forwards it.
 
 The adapter never completes a write by itself, and a copy-back's data is released only after the home has granted it.
@@ -441,12 +442,12 @@ Inbound DAT flits are matched to their write or snoop by TxnID alone: TxnID[6] s
 Parity and errors
 ~~~~~~~~~~~~~~~~~
 
-DataCheck of every inbound DAT flit is checked when ``CTRL.parity_en`` is 1. A flit with a wrong byte parity is written as received, and the response or write data that carries its line goes to the home with the poison bit set. The port's error counter (register ``PORTn``) counts the flit. DataCheck of every outbound DAT flit is generated from its Data. A flit whose TxnID names no open transfer is counted as an error and dropped, and its credit is returned.
+DataCheck of every inbound DAT flit is checked when ``CTRL.parity_en`` is 1. A flit with a wrong byte parity is written as received, and the response or write data that carries its line goes to the home with the poison bit set. The port's error counter (register ``PORTn``) counts the flit. DataCheck of every outbound DAT flit is generated from its Data. A flit whose TxnID names no open transfer is counted in the same counter, whatever ``parity_en`` is, and dropped, and its credit is returned.
 
 Ordering
 ~~~~~~~~
 
-- Requests that one port accepts for the same 64-byte line leave on the replay link in the order of acceptance, whatever their ordering IDs.
+- Requests that one port accepts for the same 64-byte line leave on the replay link in the order of acceptance, whatever their ordering IDs. A line is Addr[47:6] together with NS.
 - Requests that one port accepts with the same ordering ID leave in the order of acceptance. The ordering ID is SrcID[3:0].
 - Responses (``CompAck``, ``SnpResp``, ``SnpRespData``, write data) leave independently of requests. A response is never held behind a request.
 - There is no order between ports, and none between different lines with different ordering IDs of one port.
@@ -524,7 +525,7 @@ At most one message leaves per cycle. A request-class message spends a request c
      - Meaning
    * - 2:0
      - kind
-     - 0 read, 1 request without data (dataless, and the first message of a copy-back or partial write), 2 full write with its data, 3 CompAck, 4 SnpResp, 5 SnpRespData, 6 write data of a copy-back or partial write, 7 byte enables of a partial write
+     - 0 read, 1 request without data (dataless, and the first message of a copy-back or partial write), 2 full write with its data, 3 CompAck, 4 SnpResp, 5 SnpRespData, 6 write data of a copy-back or partial write, 7 byte enables of a partial write (WriteUniquePtl, WriteNoSnpPtl or WriteBackPtl)
    * - 3
      - rsp_class
      - 1 for kinds 3 to 7
@@ -701,14 +702,14 @@ The registers are 32 bits wide and live in the ``quarter_clk`` domain.
      - ``PORTn``
      - RO
      - 0x00000000
-     - port n (0 to 7): 15:0 DAT parity errors, 31:16 retried requests, both saturating
+     - port n (0 to 7): 15:0 DAT flits with a parity error (while ``parity_en`` is 1) or naming no open transfer, each counted once, 31:16 requests answered with ``RetryAck``, each counted when it arrives, both saturating
    * - 0x30
      - ``SCRATCH``
      - RW
      - 0x00000000
      - free for software
 
-A write to a read-only or unmapped address is ignored. A read of an unmapped address returns 0. Disabling a port resets that port, as `Port disable`_ describes.
+Bits outside the listed fields read 0, and writes to them are ignored. A write to a read-only or unmapped address is ignored. A read of an unmapped address returns 0. Disabling a port resets that port, as `Port disable`_ describes.
 
 Clocks, modes and resets
 ------------------------
@@ -721,7 +722,7 @@ Reset of the adapter alone
 ``core_rst_n`` resets the whole adapter except the ``reg_clk`` side of the register port. Its minimum length is 32 cycles of ``core_clk``. While it is low:
 
 - ``half_clk`` and ``quarter_clk`` finish their current high phase, stay low for at least 4 ``core_clk`` cycles, and then run again from a rising edge aligned to ``core_clk``. ``eib_clk`` never has a high or low phase shorter than 2.5 ns.
-- Every CHI port and both replay link directions are taken down as described above. Every credit held on either side is void. The CHI outputs are low at most 5 ``core_clk`` cycles after the first cycle in which the reset is sampled. The replay link outputs follow the stopped ``quarter_clk`` and are low at most 16 ``core_clk`` cycles after it, so the EIB must not judge them earlier.
+- Every CHI port and both replay link directions are taken down as described above. Every credit held on either side is void. The CHI outputs are low at most 5 ``core_clk`` cycles after the first cycle in which the reset is sampled. Flits sent before the fall are well formed, and the fall abandons their transactions. The replay link outputs follow the stopped ``quarter_clk`` and are low at most 16 ``core_clk`` cycles after it, so the EIB must not judge them earlier.
 - The register port starts no access. An acknowledge that was already on its way to ``reg_clk`` can still appear up to 3 ``reg_clk`` cycles after the reset is first sampled.
 
 After ``core_rst_n`` rises, the top's reset controller releases the ``quarter_clk`` domain first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. Each partition adds two stages in each domain. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
@@ -760,4 +761,4 @@ The home must treat the port reset message as the adapter's reset for that port 
 Leaving shift mode
 ~~~~~~~~~~~~~~~~~~
 
-After ``test_mode`` and ``scan_en`` fall, ``core_rst_n`` must be held low for its minimum length before any traffic, so that the dividers restart in phase.
+After ``test_mode`` and ``scan_en`` fall, ``core_rst_n`` must be held low for its minimum length before any traffic, so that the dividers restart in phase. Hold ``csr_rst_n`` low for at least 4 ``reg_clk`` cycles with ``reg_clk`` running before ``core_rst_n`` rises, so that the ``reg_clk`` side of the register port leaves shift mode reset too.
