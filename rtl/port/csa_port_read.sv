@@ -42,6 +42,8 @@ module csa_port_read
   localparam int READS = 2;
 
   logic              issue;
+  logic              issue_two;
+  logic              issue_one;
   logic              stage_valid;
   logic [LINE_W-1:0] stage_line;
   logic [1:0]        outstanding;
@@ -53,15 +55,24 @@ module csa_port_read
   logic              data_valid;
   logic [DATA_W-1:0] data0;
   logic [DATA_W-1:0] data1;
+  logic              read_single;
   logic              send_first;
+  logic              slot_second;
+  logic              second_wait;
+  logic              second_due;
   logic              send_second;
   dat_flit_t         flit;
 
-  // Issue a read once two DAT credits are set aside for its flits
-  assign issue = half_next & compdata_valid & tx_up
-               & (outstanding < 2'(READS)) & (dat_credits >= 4'd2);
+  // Issue a read with a DAT credit set aside for each flit
+  // A read issued on a single credit goes alone, so that its half 1 can wait
+  // in data1 for the next credit without being overwritten.
+  assign issue_two = half_next & compdata_valid & tx_up & (dat_credits >= 4'd2)
+                   & (outstanding < 2'(READS)) & !((outstanding != '0) & read_single);
+  assign issue_one = half_next & compdata_valid & tx_up & (dat_credits == 4'd1)
+                   & (outstanding == '0);
+  assign issue = issue_two | issue_one;
   assign compdata_take = issue;
-  assign dat_spent = issue ? 2'd2 : 2'd0;
+  assign dat_spent = issue_two ? 2'd2 : {1'b0, issue_one | (send_second & read_single)};
 
   always_ff @(posedge core_clk) begin
     if (!run) begin
@@ -86,15 +97,15 @@ module csa_port_read
 
   // Keep the reads in flight in request order
   csa_port_fifo #(
-    .WIDTH(LINE_W + 20),
+    .WIDTH(LINE_W + 21),
     .DEPTH(READS)
   ) u_reads (
     .clk      (core_clk),
     .run      (run),
     .push     (issue),
-    .push_data({compdata_line, compdata_srcid, compdata_txnid, compdata_resp, compdata_resperr}),
+    .push_data({issue_one, compdata_line, compdata_srcid, compdata_txnid, compdata_resp, compdata_resperr}),
     .pop      (send_second),
-    .head     ({read_line, read_srcid, read_txnid, read_resp, read_resperr}),
+    .head     ({read_single, read_line, read_srcid, read_txnid, read_resp, read_resperr}),
     .empty    (),
     .full     (),
     .count    (outstanding)
@@ -111,7 +122,12 @@ module csa_port_read
 
   always_ff @(posedge half_clk) begin
     data0 <= spn_dn_rd_data0;
-    data1 <= spn_dn_rd_data1;
+  end
+
+  always_ff @(posedge half_clk) begin
+    if (spn_dn_rd_valid) begin
+      data1 <= spn_dn_rd_data1;
+    end
   end
 
   // Send half 0 and then half 1 in the two core cycles of the period
@@ -119,9 +135,21 @@ module csa_port_read
 
   always_ff @(posedge core_clk) begin
     if (!run) begin
-      send_second <= 1'b0;
+      slot_second <= 1'b0;
     end else begin
-      send_second <= send_first;
+      slot_second <= send_first;
+    end
+  end
+
+  // Hold half 1 of a lone read until a DAT credit arrives
+  assign second_due = slot_second | second_wait;
+  assign send_second = second_due & (!read_single | (dat_credits != '0) | !tx_up);
+
+  always_ff @(posedge core_clk) begin
+    if (!run) begin
+      second_wait <= 1'b0;
+    end else begin
+      second_wait <= second_due & !send_second;
     end
   end
 
