@@ -381,18 +381,18 @@ Each port has a transaction table of 16 entries. A REQ flit is accepted into the
 - When an entry is freed and the P-credit queue is not empty, the entry is reserved for the oldest recorded requester, and ``PCrdGrant`` (PCrdType 0, TgtID the requester's SrcID) is sent.
 - A request with AllowRetry 0 uses a reserved entry. The fabric sends such a request only after a ``PCrdGrant``.
 
-``RetryAck`` records wait in a store of 24 records. A REQ credit is returned only while fewer than 16 records wait, so the store always has room for every flit that the fabric can send on the 8 credits it may hold. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
+``RetryAck`` records wait in a store of 24 records. A record waits from the cycle in which its request arrives to the cycle before the one in which its ``RetryAck`` is sent. The store has room in a cycle in which fewer than 16 records of requests that arrived in earlier cycles wait. The credit of a REQ flit is returned only after a cycle, from the flit's arrival on, in which the store has room, so the store always has room for every flit that the fabric can send on the 8 credits it may hold. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
 
 Link credit bounds
 ~~~~~~~~~~~~~~~~~~
 
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
-- The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, as long as the ``RetryAck`` store had room when it arrived.
+- The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, or in the cycle after the credit before it if that is later, as long as the ``RetryAck`` store has room in the cycle in which the flit arrives.
 - ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` carries it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
-While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, and the REQ credit bound holds for a retry burst of up to 32 requests, starting with an empty store. A longer burst is slowed by withheld REQ credits but loses nothing.
+While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, after the 3 cycles that the first ``RetryAck`` takes to be sent, and the REQ credit bound holds for a retry burst of up to 28 requests, starting with an empty store. A longer burst is slowed by withheld REQ credits but loses nothing.
 
 Reads
 ~~~~~

@@ -41,6 +41,7 @@ module csa_port_retry
   logic               queue_full;
   logic [QUEUE_W-1:0] queue_count;
   logic [QUEUE_W-1:0] owed;
+  logic               retry_sent;
 
   // Keep RetryAck records in arrival order
   csa_port_fifo #(
@@ -58,10 +59,18 @@ module csa_port_retry
     .count    (store_count)
   );
 
-  // Leave one record of margin for the credit pipeline
-  // A credit leaves three cycles after this decision, and a retried request can
-  // join the store in between while PCrdGrant and DBIDResp take the RSP slots.
-  assign retry_room = store_count < STORE_W'(RETRY_DEPTH - 1);
+  // Count the records that waited in the arrival cycle of the request now decided
+  // The store already holds the record of the request before it, and a record
+  // popped in the last cycle has its RetryAck sent only in this one.
+  always_ff @(posedge core_clk) begin
+    if (!run) begin
+      retry_sent <= 1'b0;
+    end else begin
+      retry_sent <= retry_take;
+    end
+  end
+
+  assign retry_room = store_count + STORE_W'(retry_sent) < STORE_W'(RETRY_DEPTH);
 
   // Record the requester when its RetryAck leaves
   assign retry_valid = !store_empty & !queue_full;
