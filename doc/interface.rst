@@ -166,7 +166,7 @@ Each direction has its own activation handshake, and link credits exist only whi
 Inbound direction:
 
 1. The fabric raises ``rxlinkactivereq``.
-2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
+2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel. The REQ credits are sent only after a cycle in which the ``RetryAck`` store has room (see `Acceptance and retry`_).
 3. The fabric sends a flit only while it holds a credit of that channel, and spends the credit with the flit.
 4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit.
 

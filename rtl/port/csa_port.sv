@@ -282,7 +282,7 @@ module csa_port
     .link_up     (rx_credit_up),
     .earned      (rsp_credit),
     .earned_held (1'b0),
-    .release_held(1'b0),
+    .release_held(1'b1),
     .lcrdv       (chi_rxrsplcrdv)
   );
 
@@ -292,7 +292,7 @@ module csa_port
     .link_up     (rx_credit_up),
     .earned      (dat_credit),
     .earned_held (1'b0),
-    .release_held(1'b0),
+    .release_held(1'b1),
     .lcrdv       (chi_rxdatlcrdv)
   );
 

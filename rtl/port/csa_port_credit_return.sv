@@ -24,10 +24,15 @@ module csa_port_credit_return
   assign give = link_up & (owed != '0);
   assign move = release_held & (held != '0);
 
+  // Hold the activation credits too while the sink has no room for them
   always_ff @(posedge core_clk) begin
-    if (!run || !link_up) begin
+    if (!run) begin
       owed <= FULL;
       held <= '0;
+      lcrdv <= 1'b0;
+    end else if (!link_up) begin
+      owed <= release_held ? FULL : '0;
+      held <= release_held ? '0 : FULL;
       lcrdv <= 1'b0;
     end else begin
       owed <= owed + COUNT_W'(earned) - COUNT_W'(give) + (move ? held : '0);
