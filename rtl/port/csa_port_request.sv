@@ -84,6 +84,7 @@ module csa_port_request
   logic [TXN_DEPTH-1:0] gen;
   logic [TXN_DEPTH-1:0] youngest;
   logic [TXN_DEPTH-1:0] dbid_wait;
+  logic [TXN_DEPTH-1:0] held;
   logic [USE_W-1:0]     used;
   logic [USE_W-1:0]     reserved;
 
@@ -98,6 +99,9 @@ module csa_port_request
   logic                 free_found;
   logic [INDEX_W-1:0]   free_entry;
   logic [INDEX_W-1:0]   drain_index;
+  logic                 drain_hold;
+  logic [INDEX_W-1:0]   release_index;
+  logic                 release_held;
   logic [INDEX_W-1:0]   dbid_index;
   logic                 accept;
   logic                 entry_room;
@@ -167,12 +171,12 @@ module csa_port_request
 
   assign tag_valid = |same_line;
 
-  // Pick the lowest free entry
+  // Pick the lowest free entry that no tag holds back
   always_comb begin
     free_found = 1'b0;
     free_entry = '0;
     for (int i = TXN_DEPTH - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
+      if (!valid[i] && !held[i]) begin
         free_found = 1'b1;
         free_entry = INDEX_W'(i);
       end
@@ -214,6 +218,24 @@ module csa_port_request
     end
   end
 
+  // Hold back a drained entry while an open tag names its other generation
+  // Its next use would take that generation, and one bit cannot tell the two
+  // apart. The entry stays counted as used, so it gives no PCrdGrant until the
+  // request whose tag holds it back drains too.
+  always_comb begin
+    drain_hold = 1'b0;
+    for (int i = 0; i < TXN_DEPTH; i++) begin
+      if (valid[i] && entries[i].tag_valid && entries[i].tag_entry == drain_index
+          && entries[i].tag_gen != gen[drain_index]) begin
+        drain_hold = 1'b1;
+      end
+    end
+  end
+
+  assign release_index = entries[drain_index].tag_entry;
+  assign release_held = drain_request & entries[drain_index].tag_valid & held[release_index]
+                      & (entries[drain_index].tag_gen != gen[release_index]);
+
   // Track entry state and counts
   always_ff @(posedge core_clk) begin
     if (!run) begin
@@ -221,6 +243,7 @@ module csa_port_request
       gen <= '0;
       youngest <= '0;
       dbid_wait <= '0;
+      held <= '0;
       used <= '0;
       reserved <= '0;
     end else begin
@@ -233,11 +256,15 @@ module csa_port_request
       if (drain_request) begin
         valid[drain_index] <= 1'b0;
         youngest[drain_index] <= 1'b0;
+        held[drain_index] <= drain_hold;
+      end
+      if (release_held) begin
+        held[release_index] <= 1'b0;
       end
       if (dbid_take) begin
         dbid_wait[dbid_index] <= 1'b0;
       end
-      used <= used + USE_W'(accept) - USE_W'(drain_request);
+      used <= used + USE_W'(accept) - USE_W'(drain_request & !drain_hold) - USE_W'(release_held);
       reserved <= reserved + USE_W'(reserve) - USE_W'(accept & use_reserved);
     end
   end
@@ -325,6 +352,17 @@ module csa_port_request
   assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) arrival_valid |-> (accept | arrival_allowretry));
   assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) drain_request |-> drain_entry < TXN_W'(TXN_DEPTH));
   assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) drain_request |-> valid[drain_index] & !dbid_wait[drain_index]);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1) USE_W'($countones(valid | held)) == used);
+
+  // Never give an entry the generation that an open tag names
+  always_comb begin
+    if (reset_seen && run === 1'b1 && accept) begin
+      for (int i = 0; i < TXN_DEPTH; i++) begin
+        assert (!(valid[i] && entries[i].tag_valid && entries[i].tag_entry == free_entry
+                  && entries[i].tag_gen != gen[free_entry]));
+      end
+    end
+  end
 `endif
 
 endmodule
