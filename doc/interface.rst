@@ -166,7 +166,7 @@ Each direction has its own activation handshake, and link credits exist only whi
 Inbound direction:
 
 1. The fabric raises ``rxlinkactivereq``.
-2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel.
+2. The adapter raises ``rxlinkactiveack`` once the port is out of reset and enabled (``CTRL.port_enable``). It then sends exactly 8 credits on each of ``rxreqlcrdv``, ``rxrsplcrdv`` and ``rxdatlcrdv``, at most one per cycle per channel. The REQ credits are sent only after a cycle in which the ``RetryAck`` store has room (see `Acceptance and retry`_).
 3. The fabric sends a flit only while it holds a credit of that channel, and spends the credit with the flit.
 4. To take the link down, the fabric stops sending flits, then lowers ``rxlinkactivereq``. The adapter lowers ``rxlinkactiveack`` one or two cycles later. Credits held by the fabric are void from the cycle in which the request falls, and the adapter sends no further credit. A credit can still come in the cycle after the adapter samples the request low, and it is void too.
 
@@ -381,19 +381,19 @@ Each port has a transaction table of 16 entries. A REQ flit is accepted into the
 - When an entry is freed and the P-credit queue is not empty, the entry is reserved for the oldest recorded requester, and ``PCrdGrant`` (PCrdType 0, TgtID the requester's SrcID) is sent.
 - A request with AllowRetry 0 uses a reserved entry. The fabric sends such a request only after a ``PCrdGrant``.
 
-``RetryAck`` records wait in a store of 24 records. A REQ credit is returned only while fewer than 16 records wait, so the store always has room for every flit that the fabric can send on the 8 credits it may hold. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
+``RetryAck`` records wait in a store of 24 records. A record waits from the cycle in which its request arrives to the cycle before the one in which its ``RetryAck`` is sent. The store has room in a cycle in which fewer than 16 records of requests that arrived in earlier cycles wait. The credit of a REQ flit is returned only after a cycle, from the flit's arrival on, in which the store has room, so the store always has room for every flit that the fabric can send on the 8 credits it may hold. The outbound RSP channel serves ``PCrdGrant`` first, then ``RetryAck``, then ``DBIDResp``, ``CompDBIDResp`` and ``Comp``. While the last class waits, at least one of every four RSP flits sent is from it.
 
 Link credit bounds
 ~~~~~~~~~~~~~~~~~~
 
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
-- The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, as long as the ``RetryAck`` store had room when it arrived.
+- The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, or in the cycle after the credit before it if that is later, as long as the ``RetryAck`` store has room in the cycle in which the flit arrives.
 - For a flit that arrives before the 8th initial credit, the bound counts from the cycle after that credit, and the credits then owed leave one per cycle.
-- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` rises with it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted.
+- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` rises with it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted. An entry that is held back, because an open request's tag names it with the generation that its next use would take, gives no grant when its header leaves. It is free again when the header of that request leaves.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
-While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, and the REQ credit bound holds for a retry burst of up to 32 requests, starting with an empty store. A longer burst is slowed by withheld REQ credits but loses nothing.
+While requests are being retried, ``PCrdGrant`` and the guaranteed share of the third class can each take one RSP flit in every four cycles, so the ``RetryAck`` store is certain to drain only two records in every four cycles. A burst of retried requests at one per cycle therefore fills it by one record every two cycles, after the 3 cycles that the first ``RetryAck`` takes to be sent, and the REQ credit bound holds for a retry burst of up to 28 requests, starting with an empty store. A longer burst is slowed by withheld REQ credits but loses nothing.
 
 Reads
 ~~~~~
