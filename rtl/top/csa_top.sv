@@ -339,6 +339,7 @@ module csa_top
   // Replay link
   logic                 req_credit;
   logic                 rsp_credit;
+  logic                 rsp_credit_pair;
   logic                 spend_req;
   logic                 spend_rsp;
   logic                 tx_link_up;
@@ -1494,6 +1495,7 @@ module csa_top
     .drain_upper       (drain_upper),
     .req_credit        (req_credit),
     .rsp_credit        (rsp_credit),
+    .rsp_credit_pair   (rsp_credit_pair),
     .spend_req         (spend_req),
     .spend_rsp         (spend_rsp),
     .rpl_tx_valid      (rpl_tx_valid),
@@ -1526,6 +1528,7 @@ module csa_top
     .spend_rsp            (spend_rsp),
     .req_credit           (req_credit),
     .rsp_credit           (rsp_credit),
+    .rsp_credit_pair      (rsp_credit_pair),
     .link_up              (tx_link_up)
   );
 

@@ -39,6 +39,7 @@ module csa_top_drain
   // Replay credits
   input  logic                 req_credit,
   input  logic                 rsp_credit,
+  input  logic                 rsp_credit_pair,
   output logic                 spend_req,
   output logic                 spend_rsp,
 
@@ -111,8 +112,11 @@ module csa_top_drain
 
   logic [7:0][ENTRIES-1:0]       tail;
 
-  // Per port
+  // Per port: response words queued, whether the last one waits for its byte
+  // enables, and which queued words are partial write data, the head in bit 0
   logic [7:0][3:0]             rsp_count;
+  logic [7:0]                  rsp_open;
+  logic [7:0][HDR_RSP_WORDS-1:0] rsp_partial;
 
   // Ready messages, two per quarter cycle
   logic [7:0]                  rdy_late_valid;
@@ -148,7 +152,6 @@ module csa_top_drain
   logic                        locked;
   logic [2:0]                  locked_port;
   hdr_t                        word;
-  logic                        partial_data;
 
   // Grant stage
   logic                        grant_valid;
@@ -207,20 +210,21 @@ module csa_top_drain
     rdy_early_poison <= rdy_late_poison;
   end
 
-  // Hold the arbiter on a partial write's data until its byte enables follow
   assign word = hdr_t'(deq_word[grant_port[2]][PACKED_W-1:0]);
-  assign partial_data = grant_valid & grant_rsp & ~grant_notify & ~grant_discard & (word.kind == HK_WRDATA)
-                      & ((word.opcode == REQ_WRITEUNIQUEPTL)
-                       | (word.opcode == REQ_WRITEBACKPTL)
-                       | (word.opcode == REQ_WRITENOSNPPTL));
-  assign locked = lock_hold | partial_data;
-  assign locked_port = lock_hold ? lock_port : grant_port;
+
+  // Hold the arbiter on a partial write's data for one cycle, in which its
+  // byte enables go
+  assign locked = lock_hold;
+  assign locked_port = lock_port;
 
   // Find the eligible heads
-  // A stopped port's heads are granted without readiness, order or a credit and
-  // discarded, which empties its queues, and its port reset message goes once
-  // they are empty. The emptiness that the message waits for is a cycle old,
-  // which only lets a header that arrives in that cycle be discarded after it.
+  // A partial write's data goes only once its byte enables are queued behind it
+  // and the link has both response credits, so that neither can keep the
+  // arbiter locked. A stopped port's heads are granted without readiness,
+  // order or a credit and discarded, which empties its queues, and its port
+  // reset message goes once they are empty. The emptiness that the message
+  // waits for is a cycle old, which only lets a header that arrives in that
+  // cycle be discarded after it.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -228,7 +232,7 @@ module csa_top_drain
       end
       port_empty[p] = (pending[p] == '0) & (rsp_count[p] == 4'd0);
       req_ready[p] = (|eligible[p]) & req_credit & ~stopped[p];
-      rsp_ready[p] = (rsp_count[p] != 4'd0) & rsp_credit & ~stopped[p];
+      rsp_ready[p] = (rsp_count[p] > 4'(rsp_open[p])) & (rsp_partial[p][0] ? rsp_credit_pair : rsp_credit) & ~stopped[p];
       discard_ready[p] = stopped[p] & ((|eligible[p]) | (rsp_count[p] != 4'd0));
       notify_ready[p] = notify[p] & ~notify_granted[p] & rsp_credit & was_empty[p];
       candidate[p] = req_ready[p] | rsp_ready[p] | discard_ready[p] | notify_ready[p];
@@ -241,7 +245,8 @@ module csa_top_drain
 
   // Pick a port round robin, responses first within a port
   // A locked port sends the byte enables that complete its partial write, even
-  // when it has stopped since.
+  // when it has stopped since. They are queued, and a credit is left, so only
+  // a full message queue can delay them.
   always_comb begin
     pick_valid = 1'b0;
     pick_port = port_rotate;
@@ -295,7 +300,8 @@ module csa_top_drain
       for (int p = 0; p < 8; p++) begin
         notify_granted[p] <= notify[p] & (notify_granted[p] | (grant_fire & pick_notify & (pick_port == 3'(p))));
       end
-      lock_hold <= locked & ~grant_fire;
+      lock_hold <= locked ? ~grant_fire
+                          : grant_fire & pick_rsp & ~pick_discard & rsp_partial[pick_port][0];
       if (grant_fire && !locked) begin
         port_rotate <= pick_port + 3'd1;
       end
@@ -313,7 +319,7 @@ module csa_top_drain
     grant_map <= map[pick_port][pick_entry];
     grant_poison <= poison[pick_port][pick_entry];
     grant_queue <= queue_id[pick_port][pick_entry];
-    lock_port <= locked_port;
+    lock_port <= pick_port;
   end
 
   // Read the granted head in the first half of the next quarter cycle
@@ -326,9 +332,12 @@ module csa_top_drain
   for (genvar p = 0; p < 8; p++) begin : g_port
     localparam logic BANK = 1'(p / 4);
     control_t   enq_fields;
+    hdr_t       enq_word;
     logic       enq_here;
     logic       enq_req;
     logic       enq_rsp;
+    logic       enq_partial;
+    logic [3:0] rsp_slot;
     logic [4:0] enq_entry;
     logic [3:0] enq_queue;
     logic       tag_open;
@@ -346,6 +355,11 @@ module csa_top_drain
     assign enq_rsp = enq_here & enq_fields.rsp_class;
     assign enq_entry = enq_fields.entry;
     assign enq_queue = ordering_id(enq_fields.srcid);
+    assign enq_word = hdr_t'(enq_hdr[BANK]);
+    assign enq_partial = enq_rsp & (enq_word.kind == HK_WRDATA)
+                       & ((enq_word.opcode == REQ_WRITEUNIQUEPTL)
+                        | (enq_word.opcode == REQ_WRITEBACKPTL)
+                        | (enq_word.opcode == REQ_WRITENOSNPPTL));
 
     assign grant_here = grant_fire && pick_port == 3'(p);
     assign grant_req = grant_here & ~pick_rsp & ~pick_notify;
@@ -383,6 +397,7 @@ module csa_top_drain
         ready[p] <= '0;
         tail[p] <= '0;
         rsp_count[p] <= 4'd0;
+        rsp_open[p] <= 1'b0;
       end else begin
         // Release the granted head
         if (grant_req) begin
@@ -432,6 +447,22 @@ module csa_top_drain
         end
 
         rsp_count[p] <= rsp_count[p] + 4'(enq_rsp) - 4'(grant_rsp_here);
+        if (enq_rsp) begin
+          rsp_open[p] <= enq_partial;
+        end
+      end
+    end
+
+    // Keep the kind of every queued response word in queue order
+    assign rsp_slot = rsp_count[p] - 4'(grant_rsp_here);
+
+    always_ff @(posedge clk_quarter) begin
+      for (int i = 0; i < HDR_RSP_WORDS; i++) begin
+        if (enq_rsp && rsp_slot == 4'(i)) begin
+          rsp_partial[p][i] <= enq_partial;
+        end else if (grant_rsp_here && i < HDR_RSP_WORDS - 1) begin
+          rsp_partial[p][i] <= rsp_partial[p][i + 1];
+        end
       end
     end
 
@@ -619,6 +650,12 @@ module csa_top_drain
     .rst_n(rst_quarter_n),
     .seen (reset_seen)
   );
+
+  // Check that a port never queues more response words than it reserves
+  for (genvar p = 0; p < 8; p++) begin : g_rsp_check
+    rsp_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
+      rsp_count[p] <= 4'(HDR_RSP_WORDS));
+  end
 
   // Check that the queue never overflows
   queue_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)

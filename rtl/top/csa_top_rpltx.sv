@@ -15,6 +15,7 @@ module csa_top_rpltx (
   input  logic spend_rsp,
   output logic req_credit,
   output logic rsp_credit,
+  output logic rsp_credit_pair,
   output logic link_up
 );
 
@@ -59,6 +60,7 @@ module csa_top_rpltx (
   // credit loop through the drain's four cycles within the EIB's 8 credits
   assign req_credit = link_up & ((req_count != 4'd0) | req_given);
   assign rsp_credit = link_up & ((rsp_count != 4'd0) | rsp_given);
+  assign rsp_credit_pair = link_up & ((rsp_count > 4'd1) | ((rsp_count == 4'd1) & rsp_given));
 
   // Check from the first reset on, since the state before it is random
 `ifndef SYNTHESIS
