@@ -106,6 +106,8 @@ module csa_top_rplrx
   logic [1:0]    rsp_owed;
   logic [1:0]    rsp_returned;
   logic [7:0][2:0] snp_owed;
+  logic [7:0][2:0] snp_held;
+  logic [7:0][2:0] snp_held_next;
   logic [2:0]    snp_rotate;
   logic          snp_pick_valid;
   logic [2:0]    snp_pick_port;
@@ -389,8 +391,28 @@ module csa_top_rplrx
     end
   end
 
+  // Count snoops that each port holds until their responses leave
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      snp_held_next[p] = snp_held[p] + 3'(rx_direct && !rx_stopped && rx_hdr.kind == NK_SNOOP && rx_hdr.port == 3'(p))
+                       - 3'(snoop_sent && snoop_sent_port == 3'(p));
+      if (stopped[p]) begin
+        snp_held_next[p] = 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_quarter_n) begin
+      snp_held <= '0;
+    end else begin
+      snp_held <= snp_held_next;
+    end
+  end
+
   // Give the initial credits when the link comes up, then one back for
-  // every message handled
+  // every message handled. A snoop that its port still holds keeps its
+  // credit across a new activation, and the credit returns when the response leaves.
   assign activate = req_seen & ~ack;
   assign rsp_back = 3'(rx_reply) + 3'(writer_finish) + 3'(rx_dropped) + 3'(excess) - 3'(excess_next)
                   + 3'(reply_excess) - 3'(reply_excess_next);
@@ -417,7 +439,7 @@ module csa_top_rplrx
     end else if (activate) begin
       rsp_owed <= 2'(RSP_CREDITS) - excess_next - reply_excess_next;
       for (int p = 0; p < 8; p++) begin
-        snp_owed[p] <= credits_void[p] ? 3'd0 : 3'(RPL_SNP_CREDITS);
+        snp_owed[p] <= credits_void[p] ? 3'd0 : 3'(RPL_SNP_CREDITS) - snp_held_next[p];
       end
     end else begin
       rsp_give <= rsp_owed != 2'd0;
@@ -468,6 +490,8 @@ module csa_top_rplrx
   // Check that no port has more than three unread lines, and no more
   // untaken messages than its reply queue holds
   for (genvar p = 0; p < 8; p++) begin : g_unread
+    snoop_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
+      snp_held[p] <= 3'(RPL_SNP_CREDITS));
     unread_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
       !(unread[p] == 2'd3 && writer_finish && writer_info.port == 3'(p)));
     untaken_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
