@@ -85,7 +85,7 @@
       "+test=workload",
       "+test=ordering",
       "+test=snoop_race",
-      "+test=retry_storm",
+      "+test=retry_storm +next=retry_relink",
       "+test=snoop_data",
       "+test=header_wrap +next=reply_hold",
       "+test=reset_core",

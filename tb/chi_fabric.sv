@@ -73,6 +73,7 @@ module chi_fabric
   int  tx_lower_delay;
   longint tx_ack_low;
   longint rx_ack_fall;
+  longint rx_down_at;
   bit  rx_fall_in_reset;
   bit  lost_in_reset;
   longint tx_req_fall;
@@ -231,6 +232,7 @@ module chi_fabric
     tx_lower_delay = 0;
     tx_ack_low = -8;
     rx_ack_fall = 0;
+    rx_down_at = 0;
     rx_fall_in_reset = 0;
     lost_in_reset = 0;
     tx_req_fall = -1;
@@ -606,10 +608,29 @@ module chi_fabric
       trace(PORT, $sformatf("rxlinkactiveack %b txlinkactivereq %b", rxlinkactiveack, txlinkactivereq));
     rxlinkactiveack_last = rxlinkactiveack;
     txlinkactivereq_last = txlinkactivereq;
+
+    // Take the inbound link down when the test asks, once no flit is on its way
+    if (rx_state == 2 && fab_rx_cycle[PORT] && rxlinkactiveack === 1'b1 &&
+        rxreqflitv !== 1'b1 && rxrspflitv !== 1'b1 && rxdatflitv !== 1'b1) begin
+      trace(PORT, "inbound link taken down");
+      rx_state = 3;
+      rx_down_at = cycle;
+      clear_rx();
+    end
     case (rx_state)
       0: begin
         if (rx_restart > 0) rx_restart--;
         else if (fab_link_on[PORT]) rx_state = 1;
+      end
+      3: begin
+        // Raise the request again once the acknowledge has fallen
+        if (rxlinkactiveack !== 1'b1) begin
+          rx_state = 1;
+          fab_rx_cycle[PORT] = 0;
+          fab_relinks[PORT]++;
+        end else if (cycle - rx_down_at == 16) begin
+          error("rxlinkactiveack still high 16 cycles after the fabric lowered rxlinkactivereq");
+        end
       end
       1: begin
         if (rxlinkactiveack === 1'b1) begin
@@ -646,7 +667,7 @@ module chi_fabric
         end
       end
     endcase
-    next_rx_active = (rx_state != 0);
+    next_rx_active = (rx_state != 0 && rx_state != 3);
 
     // Count credits, and pair each returned one with its flit
     if (rxreqlcrdv === 1'b1) begin

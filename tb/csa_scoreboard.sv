@@ -119,6 +119,10 @@ package csa_scoreboard;
   int fab_dat_credit_release[PORTS];
   int fab_snoop_delay[PORTS];
 
+  // Inbound link taken down and up by the fabric
+  bit fab_rx_cycle[PORTS];
+  int fab_relinks[PORTS];
+
   // Home controls
   bit home_link_on = 0;
   bit home_hold_req_credits = 0;
@@ -178,6 +182,8 @@ package csa_scoreboard;
       fab_dat_credit_hold[p] = 0;
       fab_dat_credit_release[p] = 0;
       fab_snoop_delay[p] = 0;
+      fab_rx_cycle[p] = 0;
+      fab_relinks[p] = 0;
       home_hold_compdata[p] = 0;
       home_compdata_release[p] = 0;
       home_hold_replies[p] = 0;

@@ -2627,6 +2627,94 @@ module tb;
       final_checks(1);
     endtask
 
+    // Directed cases at the ports
+
+    // Retried requests of a port that still wait for their RetryAck, at least, while no header
+    // leaves: the new requests sent since the first attempt counted, less the RetryAcks received,
+    // and less what the table can have taken. The table holds 16 requests, one more for each
+    // header that has left, and one fewer for each request resent after a PCrdGrant, which always
+    // takes its reserved entry.
+    function int records_at_least(int port, int first_attempt, int acks_before);
+      int sent;
+      int resent;
+      int departed;
+      sent = 0;
+      resent = 0;
+      departed = 0;
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        if (attempts[port][k].reissue) resent++;
+        else sent++;
+        if (attempts[port][k].departed) departed++;
+      end
+      return sent - (retry_count[port] - acks_before) - (TXN_DEPTH + departed - resent);
+    endfunction
+
+    // The fabric takes its inbound link down and up while the store and its overflow are full.
+    // The credits given at the activation must fit in the store, and every retried requester must
+    // still get its RetryAck.
+    task test_retry_relink();
+      int port;
+      int first_attempt;
+      int acks_before;
+      int stopped;
+      int waited;
+      int relinks;
+      int worst;
+      port = 1;
+      quiesce(4000);
+      first_attempt = attempts[port].size();
+      acks_before = retry_count[port];
+      home_hold_req_credits = 1;
+      fab_max_outstanding[port] = 1000;
+      $display("port %0d: 150 CleanShared requests from 16 requesters with the request credits of the replay link held", port);
+      for (int i = 0; i < 150; i++) void'(push(port, srcid_of(port, i % 16), REQ_CLEANSHARED, port_line(port, 900 + i)));
+
+      // Wait until the port withholds every REQ credit
+      stopped = 0;
+      waited = 0;
+      while (stopped < 64 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+        stopped = (fabric_req_credits(port) == 0 && cmd_queue[port].size() > 0) ? stopped + 1 : 0;
+      end
+      if (stopped < 64) begin
+        fail($sformatf("port %0d still gave REQ credits %0d cycles into the retry burst", port, waited));
+        report_and_finish();
+      end
+      $display("REQ credits stopped at cycle %0d with %0d requests sent, %0d RetryAcks received, at least %0d records waiting",
+               now_cycle(), attempts[port].size() - first_attempt, retry_count[port] - acks_before,
+               records_at_least(port, first_attempt, acks_before));
+
+      // Take the inbound link down and up
+      relinks = fab_relinks[port];
+      fab_rx_cycle[port] = 1;
+      for (waited = 0; waited < 64 && fab_relinks[port] == relinks; waited++) @(posedge core_clk);
+      if (fab_relinks[port] == relinks) begin
+        fail($sformatf("port %0d inbound link did not go down within 64 cycles", port));
+        report_and_finish();
+      end
+      $display("inbound link of port %0d down and requested again at cycle %0d", port, now_cycle());
+
+      // Records and fabric credits together must fit in the store while nothing drains
+      worst = 0;
+      for (int c = 0; c < 300; c++) begin
+        int held;
+        @(posedge core_clk);
+        held = records_at_least(port, first_attempt, acks_before) + fabric_req_credits(port);
+        if (held > worst) worst = held;
+      end
+      $display("at most %0d records and REQ credits at the fabric after the activation", worst);
+      if (worst > RETRY_RECORDS)
+        fail($sformatf("port %0d gave REQ credits at the activation for %0d flits beyond its RetryAck store of %0d",
+                       port, worst - RETRY_RECORDS, RETRY_RECORDS));
+
+      // Every requester must get its RetryAck and complete
+      home_hold_req_credits = 0;
+      quiesce(6000);
+      fab_max_outstanding[port] = 48;
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2649,6 +2737,7 @@ module tb;
       "registers": runner.test_registers();
       "reply_hold": runner.test_reply_hold();
       "port_disable": runner.test_port_disable();
+      "retry_relink": runner.test_retry_relink();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
