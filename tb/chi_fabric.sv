@@ -776,11 +776,15 @@ module chi_fabric
     next_snp_credit = 0;
     next_dat_credit = 0;
     if (tx_state == 2) begin
+      if (fab_dat_credit_one[PORT] && dat_owed > 0 && held_dat == 0 && due_dat.size() == 0) begin
+        dat_owed--;
+        due_dat.push_back(cycle);
+      end
       while (snp_owed > 0 && !fab_snp_hold[PORT]) begin
         snp_owed--;
         due_snp.push_back(cycle);
       end
-      while (dat_owed > 0 && (!fab_dat_credit_hold[PORT] || fab_dat_credit_release[PORT] > 0)) begin
+      while (dat_owed > 0 && !fab_dat_credit_one[PORT] && (!fab_dat_credit_hold[PORT] || fab_dat_credit_release[PORT] > 0)) begin
         dat_owed--;
         if (fab_dat_credit_hold[PORT]) fab_dat_credit_release[PORT]--;
         due_dat.push_back(cycle);
@@ -1280,7 +1284,7 @@ module chi_fabric
       if (txdatflitv === 1'b1) begin
         if (held_dat > 0) held_dat--;
         else if (!core_in_reset) error("DAT flit sent without a credit");
-        if (tx_state == 2 && fab_dat_credit_hold[PORT]) dat_owed++;
+        if (tx_state == 2 && (fab_dat_credit_hold[PORT] || fab_dat_credit_one[PORT])) dat_owed++;
         else if (tx_state == 2) due_dat.push_back(cycle + fab_rsp_lag);
         take_dat(txdatflit);
       end

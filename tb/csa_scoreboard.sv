@@ -119,9 +119,10 @@ package csa_scoreboard;
   int fab_dat_credit_release[PORTS];
   int fab_snoop_delay[PORTS];
 
-  // Inbound link taken down and up by the fabric
+  // Inbound link taken down and up by the fabric, and DAT credits given one at a time
   bit fab_rx_cycle[PORTS];
   int fab_relinks[PORTS];
+  bit fab_dat_credit_one[PORTS];
 
   // Home controls
   bit home_link_on = 0;
@@ -184,6 +185,7 @@ package csa_scoreboard;
       fab_snoop_delay[p] = 0;
       fab_rx_cycle[p] = 0;
       fab_relinks[p] = 0;
+      fab_dat_credit_one[p] = 0;
       home_hold_compdata[p] = 0;
       home_compdata_release[p] = 0;
       home_hold_replies[p] = 0;

@@ -2715,6 +2715,54 @@ module tb;
       final_checks(1);
     endtask
 
+    // A fabric that keeps at most one DAT credit at the adapter, on two ports. Reads with
+    // ExpCompAck use the 8 credits of the activation and then one credit at a time. The bound is
+    // generous, because no document bounds a read that waits for DAT credits.
+    task test_dat_credit_one();
+      int ports[2];
+      int reads[$];
+      int waited;
+      bit late;
+      bit open;
+      ports = '{3, 6};
+      foreach (ports[k]) fab_dat_credit_one[ports[k]] = 1;
+      $display("ReadClean with ExpCompAck on ports %0d and %0d, one DAT credit at a time", ports[0], ports[1]);
+      for (int i = 0; i < 6; i++) begin
+        foreach (ports[k]) begin
+          int id;
+          id = push(ports[k], srcid_of(ports[k], 2 + i), REQ_READCLEAN, port_line(ports[k], 940 + i));
+          txns[id].expcompack = 1;
+          reads.push_back(id);
+        end
+      end
+
+      // Each read's CompData must reach the requester on the credits that the adapter holds
+      late = 0;
+      waited = 0;
+      while (waited < 4000 && !late) begin
+        @(posedge core_clk);
+        waited++;
+        open = 0;
+        foreach (reads[k]) begin
+          int id;
+          id = reads[k];
+          if (!txns[id].fabric_done) open = 1;
+          if (txns[id].expect_valid && txns[id].got_half != 2'b11 && now_cycle() - txns[id].answer_at > 1000) begin
+            fail($sformatf("CompData halves %b of 11 at the requester 1000 cycles after the home sent it, with %0d DAT credit at the adapter: %s",
+                           txns[id].got_half, fabric_dat_credits(txns[id].port), txn_text(id)));
+            late = 1;
+          end
+        end
+        if (!open) break;
+      end
+      $display("reads with one DAT credit at a time finished at cycle %0d", now_cycle());
+      if (open && !late) fail("reads with one DAT credit at a time still open after 4000 cycles");
+      foreach (ports[k]) fab_dat_credit_one[ports[k]] = 0;
+      if (late) report_and_finish();
+      quiesce(8000);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2738,6 +2786,7 @@ module tb;
       "reply_hold": runner.test_reply_hold();
       "port_disable": runner.test_port_disable();
       "retry_relink": runner.test_retry_relink();
+      "dat_credit_one": runner.test_dat_credit_one();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
