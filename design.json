@@ -88,7 +88,7 @@
       "+test=retry_storm +next=retry_relink",
       "+test=snoop_data",
       "+test=header_wrap +next=reply_hold",
-      "+test=reset_core",
+      "+test=reset_core +next=csr_held_reset",
       "+test=reset_csr +next=port_disable",
       "+test=reset_min",
       "+test=interleave +next=dat_credit_one",

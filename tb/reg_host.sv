@@ -96,6 +96,59 @@ module reg_host
     handshake(write, addr, wdata, rdata, status);
   endtask
 
+  // An access whose request stays high for some cycles after the acknowledge, which must stay
+  // high until the request falls. The task returns once the acknowledge is low.
+  task automatic access_held(input bit write, input logic [7:0] addr, input logic [31:0] wdata, input int extra,
+                             output logic [31:0] rdata, output int status);
+    int waited;
+    @(posedge reg_clk);
+    write_next = write;
+    addr_next = addr;
+    wdata_next = wdata;
+    @(posedge reg_clk);
+    status = DONE;
+    rdata = '0;
+    req_next = 1;
+
+    // Wait for the acknowledge
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_ack === 1'b1) break;
+      if (waited > CSR_ACK_MAX + 1) begin
+        fail($sformatf("register %s of 0x%02h not acknowledged within %0d reg_clk cycles", write ? "write" : "read", addr, CSR_ACK_MAX));
+        req_next = 0;
+        status = TIMEOUT;
+        return;
+      end
+    end
+    rdata = csr_rdata;
+
+    // Keep the request high
+    for (int k = 1; k <= extra; k++) begin
+      @(posedge reg_clk);
+      if (csr_ack !== 1'b1) begin
+        fail($sformatf("csr_ack fell %0d reg_clk cycles after it rose, while csr_req was still high (address 0x%02h)", k, addr));
+        break;
+      end
+    end
+    req_next = 0;
+
+    // Wait for the acknowledge to fall
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      waited++;
+      if (csr_ack === 1'b0) break;
+      if (waited > CSR_ACK_MAX + 6) begin
+        fail($sformatf("csr_ack stayed high after csr_req fell (address 0x%02h)", addr));
+        status = TIMEOUT;
+        return;
+      end
+    end
+  endtask
+
   task automatic handshake(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                            output logic [31:0] rdata, output int status);
     int waited;

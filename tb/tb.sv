@@ -2763,6 +2763,41 @@ module tb;
       final_checks(1);
     endtask
 
+    // A SCRATCH write whose request stays high for 2 to 4 reg_clk cycles after its acknowledge,
+    // with core_rst_n from the cycle after the acknowledge, and then a read of ID as soon as the
+    // handshake allows. The write must be performed once, so its value is lost in the reset.
+    task test_csr_held_reset();
+      for (int extra = 2; extra <= 4; extra++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          logic [31:0] value;
+          logic [31:0] id_value;
+          logic [31:0] unused;
+          int write_status;
+          int read_status;
+          value = 32'h5C00_0000 + 32'(extra * 16 + offset);
+          $display("SCRATCH write held %0d reg_clk cycles after its acknowledge, core_rst_n %0d cycles after it", extra, offset);
+          fork
+            begin
+              u_host.access_held(1, REG_SCRATCH, value, extra, unused, write_status);
+              u_host.access_now(0, REG_ID, 32'h0, 0, id_value, read_status);
+            end
+            begin
+              wait (csr_ack === 1'b1);
+              repeat (offset) @(posedge core_clk);
+              core_reset(CORE_RESET_MIN);
+            end
+          join
+          if (write_status != 0) fail("SCRATCH write before core_rst_n did not complete");
+          if (read_status != 0 || id_value !== ID_VALUE)
+            fail($sformatf("ID read right after a write held across core_rst_n gave 0x%08h, expected 0x%08h", id_value, ID_VALUE));
+          wait_links(LINK_UP_MAX + 40);
+          reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after a write acknowledged before core_rst_n");
+          if (errors > 0) report_and_finish();
+        end
+      end
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2787,6 +2822,7 @@ module tb;
       "port_disable": runner.test_port_disable();
       "retry_relink": runner.test_retry_relink();
       "dat_credit_one": runner.test_dat_credit_one();
+      "csr_held_reset": runner.test_csr_held_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
