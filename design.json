@@ -93,7 +93,7 @@
       "+test=reset_min",
       "+test=interleave +next=dat_credit_one",
       "+test=read_starve",
-      "+test=registers"
+      "+test=registers +next=retry_credit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2798,6 +2798,132 @@ module tb;
       final_checks(1);
     endtask
 
+    // REQ credits of retried requests, one flit at a time on every port while the requesters
+    // hold their RSP credits, so that no RetryAck leaves once the adapter has spent its own. The
+    // credit of every flit that arrives while fewer than 16 records wait must come back within 4
+    // cycles, and the next flit's credit is withheld.
+    task retry_credit_steps();
+      int sent[PORTS];
+      int acks_before[PORTS];
+      bit withheld[PORTS];
+      int remaining;
+      home_hold_req_credits = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        fab_max_outstanding[p] = 1000;
+        for (int i = 0; i < TXN_DEPTH + RPL_REQ_GIVE; i++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, 600 + i)));
+      end
+      cycles(80);
+      for (int p = 0; p < PORTS; p++)
+        for (int waited = 0; waited < 200 && fabric_req_credits(p) != LINK_CREDITS_IN; waited++) @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (fabric_req_credits(p) != LINK_CREDITS_IN || cmd_queue[p].size() != 0)
+          fail($sformatf("port %0d: the requests that fill the table were not all answered", p));
+        acks_before[p] = retry_count[p];
+        fab_rsp_hold[p] = 1;
+        sent[p] = 0;
+        withheld[p] = 0;
+      end
+      remaining = PORTS;
+      for (int round = 0; round < RETRY_RECORDS + LINK_CREDITS_IN && remaining > 0; round++) begin
+        int waiting[PORTS];
+        int index[PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          if (withheld[p]) continue;
+          waiting[p] = sent[p] - (retry_count[p] - acks_before[p]);
+          index[p] = req_arrival[p].size();
+          void'(push(p, srcid_of(p, 2 + sent[p] % 6), REQ_READNOSNP, port_line(p, 640 + sent[p])));
+          sent[p]++;
+        end
+        cycles(24);
+        for (int p = 0; p < PORTS; p++) begin
+          int latency;
+          if (withheld[p]) continue;
+          if (req_arrival[p].size() != index[p] + 1) begin
+            fail($sformatf("port %0d: a request was not sent on the REQ credit that the fabric held", p));
+            withheld[p] = 1;
+            remaining--;
+            continue;
+          end
+          latency = req_latency[p][index[p]];
+          if (latency >= 0 && latency <= CREDIT_RETURN_LIMIT) begin
+            if (waiting[p] >= RETRY_CREDIT_LIMIT)
+              fail($sformatf("port %0d returned the REQ credit of a flit that arrived with %0d RetryAck records waiting", p, waiting[p]));
+            continue;
+          end
+          withheld[p] = 1;
+          remaining--;
+          $display("port %0d withheld a REQ credit for %0d cycles or more, the flit arrived with %0d RetryAck records waiting",
+                   p, (latency < 0) ? 24 : latency, waiting[p]);
+          if (waiting[p] < RETRY_CREDIT_LIMIT)
+            fail($sformatf("port %0d REQ credit of a flit that arrived with %0d RetryAck records waiting came %s",
+                           p, waiting[p], (latency < 0) ? "not within 24 cycles" : $sformatf("%0d cycles after it", latency)));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) fab_rsp_hold[p] = 0;
+      cycles(40);
+      home_hold_req_credits = 0;
+      quiesce(8000);
+      for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
+    endtask
+
+    // Every REQ flit of a port that arrived while fewer than 16 retried requests waited must have
+    // its credit within 4 cycles. A request counts as waiting from its flit until its RetryAck
+    // reaches the fabric, which is later than its record leaves the store.
+    function int credits_while_room(int port, int first_attempt);
+      int checked;
+      checked = 0;
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        int waiting;
+        waiting = 0;
+        for (int j = first_attempt; j < k; j++)
+          if (attempts[port][j].retried && attempts[port][j].retry_cycle >= attempts[port][k].cycle) waiting++;
+        if (waiting >= RETRY_CREDIT_LIMIT) continue;
+        checked++;
+        if (req_latency[port][k] < 0 || req_latency[port][k] > CREDIT_RETURN_LIMIT) begin
+          fail($sformatf("port %0d REQ credit of the flit of cycle %0d, which arrived with %0d RetryAck records waiting, came %0d cycles after it",
+                         port, attempts[port][k].cycle, waiting, req_latency[port][k]));
+          return checked;
+        end
+      end
+      return checked;
+    endfunction
+
+    // A retry burst on ports 0 and 1 with the request credits of the replay link held and then
+    // returned, then the stepwise check of the store's limit on every port
+    task test_retry_credit();
+      int first_attempt[2];
+      int checked;
+      quiesce(4000);
+      for (int p = 0; p < 2; p++) begin
+        first_attempt[p] = attempts[p].size();
+        fab_max_outstanding[p] = 1000;
+      end
+      $display("requests at up to one per cycle on ports 0 and 1, replay request credits held");
+      home_hold_req_credits = 1;
+      for (int c = 0; c < 600; c++) begin
+        if (c == 300) begin
+          $display("replay request credits returned");
+          home_hold_req_credits = 0;
+        end
+        for (int p = 0; p < 2; p++)
+          if (cmd_queue[p].size() < 2)
+            void'(push(p, srcid_of(p, $urandom % 16), ($urandom % 2) ? REQ_READNOSNP : REQ_CLEANSHARED, port_line(p, 1000 + $urandom % 256)));
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      quiesce(20000);
+      checked = 0;
+      for (int p = 0; p < 2; p++) begin
+        checked += credits_while_room(p, first_attempt[p]);
+        fab_max_outstanding[p] = 48;
+      end
+      $display("%0d REQ flits that arrived with fewer than %0d records waiting checked", checked, RETRY_CREDIT_LIMIT);
+
+      $display("retried requests one at a time on every port, RSP credits held");
+      retry_credit_steps();
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2823,6 +2949,7 @@ module tb;
       "retry_relink": runner.test_retry_relink();
       "dat_credit_one": runner.test_dat_credit_one();
       "csr_held_reset": runner.test_csr_held_reset();
+      "retry_credit": runner.test_retry_credit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
