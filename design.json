@@ -83,7 +83,7 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +next=entry_reuse",
       "+test=snoop_race",
       "+test=retry_storm +next=retry_relink",
       "+test=snoop_data",

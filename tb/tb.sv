@@ -974,8 +974,8 @@ module tb;
 
     // Tag that names a reused entry. A (a read) and B (a full write whose data is held) on line X
     // take the last two entries, B tagged with A. A leaves, C on line Y takes A's entry and leaves
-    // ahead of B, and D on line X takes the same entry again with A's generation while B waits.
-    // B's tag then names D's entry and generation, so B must still leave first, and D after it.
+    // ahead of B, and D on line X arrives while B waits. The only free entry would give D A's
+    // generation, which B's tag names, so D is retried. B must still leave first, and D after it.
     task tagged_entry_reuse();
       int pins[$];
       int id_a;
@@ -1004,11 +1004,10 @@ module tb;
                txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
                txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_d].hdr_entry, txns[id_d].hdr_gen,
                txns[id_d].hdr_tag_valid, txns[id_d].hdr_tag_entry, txns[id_d].hdr_tag_gen);
-      if (was_retried(id_a) || was_retried(id_b) || was_retried(id_c) || was_retried(id_d))
+      if (was_retried(id_a) || was_retried(id_b) || was_retried(id_c))
         fail("a request of the tag reuse sequence was retried");
-      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_d].hdr_entry != txns[id_a].hdr_entry ||
-          txns[id_d].hdr_gen != txns[id_a].hdr_gen)
-        fail("C and D did not take A's entry, so the tag reuse case was not reached");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry)
+        fail("C did not take A's entry, so the tag reuse case was not reached");
       if (!(departure_of(id_b) < departure_of(id_d)))
         fail($sformatf("D left at %0d ahead of B at %0d on line X", departure_of(id_d), departure_of(id_b)));
     endtask
@@ -2924,6 +2923,79 @@ module tb;
       final_checks(1);
     endtask
 
+    // Entry and generation against open tags on port 2. A (WriteUniqueFull to X, ID 1) and W
+    // (WriteNoSnpFull, ID 2) hold their data, B (ReadShared of X, ID 2) is tagged with A, and 13
+    // reads of ID 2 fill the table behind W. A's data goes and A leaves, C (ID 3) takes A's entry
+    // and leaves, and L (ID 2) arrives while B still waits behind W. L must not get the entry and
+    // generation that B's tag names.
+    function void tags_against_entries(int port, int first_attempt);
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        int id;
+        if (attempts[port][k].retried || !attempts[port][k].departed) continue;
+        id = attempts[port][k].id;
+        for (int j = first_attempt; j < k; j++) begin
+          int older;
+          if (attempts[port][j].retried || !attempts[port][j].departed) continue;
+          older = attempts[port][j].id;
+          if (older == id || !txns[older].hdr_tag_valid) continue;
+          if (txns[older].depart_at > attempts[port][k].cycle + 8 &&
+              txns[older].hdr_tag_entry == txns[id].hdr_entry && txns[older].hdr_tag_gen == txns[id].hdr_gen)
+            fail($sformatf("port %0d accepted a request into entry %0d generation %0d at cycle %0d, which the tag of a request open until cycle %0d names: %s",
+                           port, txns[id].hdr_entry, txns[id].hdr_gen, attempts[port][k].cycle, txns[older].depart_at, txn_text(id)));
+        end
+      end
+    endfunction
+
+    task test_entry_reuse();
+      int port;
+      int first_attempt;
+      int id_a;
+      int id_w;
+      int id_b;
+      int id_c;
+      int id_l;
+      int fill[$];
+      logic [47:0] x;
+      port = 2;
+      x = port_line(port, 960);
+      quiesce(4000);
+      first_attempt = attempts[port].size();
+      fab_dat_quota[port] = 0;
+      id_a = push(port, srcid_of(port, 1), REQ_WRITEUNIQUEFULL, x);
+      id_w = push(port, srcid_of(port, 2), REQ_WRITENOSNPFULL, port_line(port, 961));
+      id_b = push(port, srcid_of(port, 2), REQ_READSHARED, x);
+      for (int i = 0; i < TXN_DEPTH - 3; i++) fill.push_back(push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 962 + i)));
+      wait_issued(id_b, 200);
+      foreach (fill[k]) wait_issued(fill[k], 200);
+      cycles(40);
+      if (was_retried(id_a) || was_retried(id_w) || was_retried(id_b)) fail("A, W or B was retried, so the table did not fill as intended");
+
+      // Let A's data go alone
+      fab_dat_quota[port] = 1;
+      wait_departed(id_a, 400);
+      if (txns[id_w].data_started) fail("W's data went ahead of A's, so B did not wait behind W");
+      cycles(16);
+      id_c = push(port, srcid_of(port, 3), REQ_READNOSNP, port_line(port, 980));
+      wait_departed(id_c, 400);
+      cycles(16);
+      id_l = push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 981));
+      wait_issued(id_l, 200);
+      cycles(100);
+      if (txns[id_b].departed) fail("B left before W's data was released");
+      fab_dat_quota[port] = -1;
+      quiesce(8000);
+      $display("entry reuse: A entry %0d gen %0d, B tag %0b %0d %0d, C entry %0d gen %0d, L entry %0d gen %0d retried %0b, B left at %0d, L at %0d",
+               txns[id_a].hdr_entry, txns[id_a].hdr_gen, txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
+               txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_l].hdr_entry, txns[id_l].hdr_gen, was_retried(id_l),
+               txns[id_b].depart_at, txns[id_l].depart_at);
+      if (!txns[id_b].hdr_tag_valid || txns[id_b].hdr_tag_entry != txns[id_a].hdr_entry || txns[id_b].hdr_tag_gen != txns[id_a].hdr_gen)
+        fail("B was not tagged with A's entry and generation");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_c].hdr_gen == txns[id_a].hdr_gen)
+        fail("C did not take A's entry with the other generation");
+      tags_against_entries(port, first_attempt);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2950,6 +3022,7 @@ module tb;
       "dat_credit_one": runner.test_dat_credit_one();
       "csr_held_reset": runner.test_csr_held_reset();
       "retry_credit": runner.test_retry_credit();
+      "entry_reuse": runner.test_entry_reuse();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
