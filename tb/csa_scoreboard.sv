@@ -591,7 +591,43 @@ package csa_scoreboard;
     end
   endfunction
 
-  // Pair each PCrdGrant, oldest first, with the departures that freed entries while requesters waited
+  // Cycles in which departures free their entries, in order. An entry whose header leaves while
+  // an open request's tag names its other generation is held back until that request's header
+  // leaves, and its grant is not timed. A request counts as open from a little after its flit.
+  function automatic void entry_frees(int port, ref longint free_at[$], ref bit timed[$]);
+    longint keys[$];
+    int tag_holders[$];
+    free_at.delete();
+    timed.delete();
+    foreach (attempts[port][t])
+      if (!attempts[port][t].retried && attempts[port][t].departed && txns[attempts[port][t].id].hdr_tag_valid) tag_holders.push_back(t);
+    foreach (attempts[port][h]) begin
+      int id;
+      longint held_until;
+      if (attempts[port][h].retried || !attempts[port][h].departed) continue;
+      id = attempts[port][h].id;
+      held_until = -1;
+      foreach (tag_holders[k]) begin
+        int t;
+        int other;
+        t = tag_holders[k];
+        other = attempts[port][t].id;
+        if (t != h && attempts[port][t].epoch == attempts[port][h].epoch &&
+            txns[other].hdr_tag_entry == txns[id].hdr_entry && txns[other].hdr_tag_gen != txns[id].hdr_gen &&
+            attempts[port][t].cycle < txns[id].depart_at + 8 && txns[other].depart_at > txns[id].depart_at && txns[other].depart_at > held_until)
+          held_until = txns[other].depart_at;
+      end
+      keys.push_back((held_until < 0) ? 2 * txns[id].depart_at : 2 * held_until + 1);
+    end
+    keys.sort();
+    foreach (keys[k]) begin
+      free_at.push_back(keys[k] / 2);
+      timed.push_back(keys[k] % 2 == 0);
+    end
+  endfunction
+
+  // Pair each PCrdGrant, oldest first, with the departures that freed entries while requesters
+  // waited. A grant with no departure to pair stands for a held-back entry given at once.
   function automatic void finish_pcrd();
     pcrd_worst = 0;
     pcrd_samples = 0;
@@ -601,10 +637,16 @@ package csa_scoreboard;
       int g;
       int waiting;
       int x;
+      int early;
       longint pending[$];
+      bit     pending_timed[$];
+      longint free_at[$];
+      bit     free_timed[$];
       longint line_from[$];
       longint line_to[$];
       line_intervals(p, line_from, line_to);
+      entry_frees(p, free_at, free_timed);
+      early = 0;
       retry_arrival[p].sort();
       r = 0;
       d = 0;
@@ -617,27 +659,41 @@ package csa_scoreboard;
         longint t_g;
         longint t_x;
         t_r = (r < retry_arrival[p].size()) ? retry_arrival[p][r] : 64'h7FFF_FFFF_FFFF_FFFF;
-        t_d = (d < depart_cycle[p].size()) ? depart_cycle[p][d] : 64'h7FFF_FFFF_FFFF_FFFF;
+        t_d = (d < free_at.size()) ? free_at[d] : 64'h7FFF_FFFF_FFFF_FFFF;
         t_g = grant_cycle[p][g];
         t_x = (x < abandon_cycles[p].size()) ? abandon_cycles[p][x] : 64'h7FFF_FFFF_FFFF_FFFF;
 
         // A reset of the adapter voids every retried requester and freed entry
         if (t_x <= t_r && t_x <= t_d && t_x <= t_g) begin
           waiting = 0;
+          early = 0;
           pending.delete();
+          pending_timed.delete();
           x++;
         end else if (t_r <= t_d && t_r <= t_g) begin
           waiting++;
           r++;
         end else if (t_d <= t_g) begin
-          if (waiting - pending.size() > 0) pending.push_back(t_d);
+          if (waiting - pending.size() > 0) begin
+            if (!free_timed[d] && early > 0) begin
+              early--;
+            end else begin
+              pending.push_back(t_d);
+              pending_timed.push_back(free_timed[d]);
+            end
+          end
           d++;
         end else begin
           if (waiting > 0) waiting--;
-          if (pending.size() > 0) begin
+          if (pending.size() == 0) early++;
+          if (pending.size() > 0 && !pending_timed[0]) begin
+            void'(pending.pop_front());
+            void'(pending_timed.pop_front());
+          end else if (pending.size() > 0) begin
             longint t_free;
             bit starved;
             t_free = pending.pop_front();
+            void'(pending_timed.pop_front());
 
             // The bound holds only while a line is free for the retried request
             starved = 0;
