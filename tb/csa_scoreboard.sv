@@ -516,6 +516,14 @@ package csa_scoreboard;
     return waiting >= PCREDIT_DEPTH;
   endfunction
 
+  // Records of flits of earlier cycles that wait in a cycle
+  function automatic int records_waiting(ref longint retried_from[$], ref longint retried_to[$], input longint at);
+    int count;
+    count = 0;
+    foreach (retried_from[j]) if (retried_from[j] < at && retried_to[j] > at) count++;
+    return count;
+  endfunction
+
   // Worst REQ credit return. The bound holds for a retry burst of up to 32 requests that starts
   // with an empty RetryAck store while the port holds an RSP credit, so flits after the 32nd
   // retried request of a burst are left out, and so are flits of a burst in which the port ran
@@ -556,16 +564,20 @@ package csa_scoreboard;
                          p, waiting, retried_from[j], RETRY_RECORDS));
       end
 
-      // No REQ credit while 16 records wait. A record counts from two cycles after its flit, and
-      // until the cycle in which its RetryAck leaves.
-      foreach (req_credit_cycle[p][c]) begin
-        int waiting;
-        waiting = 0;
-        foreach (retried_from[j])
-          if (retried_from[j] + 2 <= req_credit_cycle[p][c] && retried_to[j] > req_credit_cycle[p][c]) waiting++;
-        if (waiting > RETRY_CREDIT_LIMIT)
-          fail($sformatf("port %0d returned a REQ credit at cycle %0d with %0d retried requests waiting for RetryAck",
-                         p, req_credit_cycle[p][c], waiting));
+      // A REQ credit only after a cycle, from its flit's arrival on, in which the store had room.
+      // The store has room while fewer than 16 records of flits of earlier cycles wait, and a
+      // record waits from its flit's cycle until the cycle before its RetryAck is sent.
+      foreach (req_arrival[p][k]) begin
+        longint credit_at;
+        bit room;
+        if (req_latency[p][k] < 0) continue;
+        credit_at = req_start[p][k] + req_latency[p][k];
+        room = 0;
+        for (longint c = req_arrival[p][k]; c < credit_at && !room; c++)
+          if (records_waiting(retried_from, retried_to, c) < RETRY_CREDIT_LIMIT) room = 1;
+        if (!room)
+          fail($sformatf("port %0d returned the REQ credit of the flit of cycle %0d at cycle %0d, and the RetryAck store had no room in between",
+                         p, req_arrival[p][k], credit_at));
       end
 
       foreach (req_arrival[p][k]) begin

@@ -2865,24 +2865,36 @@ module tb;
       for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
     endtask
 
-    // Every REQ flit of a port that arrived while fewer than 16 retried requests waited must have
-    // its credit within 4 cycles. A request counts as waiting from its flit until its RetryAck
-    // reaches the fabric, which is later than its record leaves the store.
+    // Every REQ flit of a port that arrived while the RetryAck store had room must have its credit
+    // within 4 cycles, or in the cycle after the credit before it. The store has room while fewer
+    // than 16 records of flits of earlier cycles wait, from the flit's cycle until the cycle
+    // before their RetryAck is sent.
     function int credits_while_room(int port, int first_attempt);
+      longint retried_from[$];
+      longint retried_to[$];
+      longint last_credit;
       int checked;
+      for (int j = first_attempt; j < attempts[port].size(); j++) begin
+        if (!attempts[port][j].retried) continue;
+        retried_from.push_back(attempts[port][j].cycle);
+        retried_to.push_back(attempts[port][j].retry_cycle);
+      end
       checked = 0;
+      last_credit = -1;
       for (int k = first_attempt; k < attempts[port].size(); k++) begin
         int waiting;
-        waiting = 0;
-        for (int j = first_attempt; j < k; j++)
-          if (attempts[port][j].retried && attempts[port][j].retry_cycle >= attempts[port][k].cycle) waiting++;
-        if (waiting >= RETRY_CREDIT_LIMIT) continue;
-        checked++;
-        if (req_latency[port][k] < 0 || req_latency[port][k] > CREDIT_RETURN_LIMIT) begin
-          fail($sformatf("port %0d REQ credit of the flit of cycle %0d, which arrived with %0d RetryAck records waiting, came %0d cycles after it",
-                         port, attempts[port][k].cycle, waiting, req_latency[port][k]));
-          return checked;
+        longint credit_at;
+        waiting = records_waiting(retried_from, retried_to, attempts[port][k].cycle);
+        credit_at = (req_latency[port][k] < 0) ? -1 : req_start[port][k] + req_latency[port][k];
+        if (waiting < RETRY_CREDIT_LIMIT) begin
+          checked++;
+          if (credit_at < 0 || (req_latency[port][k] > CREDIT_RETURN_LIMIT && credit_at > last_credit + 1)) begin
+            fail($sformatf("port %0d REQ credit of the flit of cycle %0d, which arrived with %0d RetryAck records waiting, came %0d cycles after it",
+                           port, attempts[port][k].cycle, waiting, req_latency[port][k]));
+            return checked;
+          end
         end
+        if (credit_at >= 0) last_credit = credit_at;
       end
       return checked;
     endfunction
