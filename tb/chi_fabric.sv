@@ -232,7 +232,7 @@ module chi_fabric
     tx_lower_delay = 0;
     tx_ack_low = -8;
     rx_ack_fall = 0;
-    rx_down_at = 0;
+    rx_down_at = -16;
     rx_fall_in_reset = 0;
     lost_in_reset = 0;
     tx_req_fall = -1;
@@ -609,7 +609,8 @@ module chi_fabric
     rxlinkactiveack_last = rxlinkactiveack;
     txlinkactivereq_last = txlinkactivereq;
 
-    // Take the inbound link down when the test asks, once no flit is on its way
+    // Take the inbound link down when the test asks, once no flit is on its way. A credit can
+    // still come in the cycle after the adapter samples the request low, and it is void.
     if (rx_state == 2 && fab_rx_cycle[PORT] && rxlinkactiveack === 1'b1 &&
         rxreqflitv !== 1'b1 && rxrspflitv !== 1'b1 && rxdatflitv !== 1'b1) begin
       trace(PORT, "inbound link taken down");
@@ -672,7 +673,7 @@ module chi_fabric
     // Count credits, and pair each returned one with its flit
     if (rxreqlcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("REQ credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("REQ credit while the inbound link is down");
       end else if (initial_req < LINK_CREDITS_IN) begin
         if (initial_req == 0) initial_req_at = cycle;
         initial_req++;
@@ -690,7 +691,7 @@ module chi_fabric
     end
     if (rxrsplcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("RSP credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("RSP credit while the inbound link is down");
       end else if (initial_rsp < LINK_CREDITS_IN) begin
         if (initial_rsp == 0) initial_rsp_at = cycle;
         initial_rsp++;
@@ -708,7 +709,7 @@ module chi_fabric
     end
     if (rxdatlcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("DAT credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("DAT credit while the inbound link is down");
       end else if (initial_dat < LINK_CREDITS_IN) begin
         if (initial_dat == 0) initial_dat_at = cycle;
         initial_dat++;

@@ -2679,6 +2679,7 @@ module tb;
       if (stopped < 64) begin
         fail($sformatf("port %0d still gave REQ credits %0d cycles into the retry burst", port, waited));
         report_and_finish();
+        return;
       end
       $display("REQ credits stopped at cycle %0d with %0d requests sent, %0d RetryAcks received, at least %0d records waiting",
                now_cycle(), attempts[port].size() - first_attempt, retry_count[port] - acks_before,
@@ -2691,6 +2692,7 @@ module tb;
       if (fab_relinks[port] == relinks) begin
         fail($sformatf("port %0d inbound link did not go down within 64 cycles", port));
         report_and_finish();
+        return;
       end
       $display("inbound link of port %0d down and requested again at cycle %0d", port, now_cycle());
 
@@ -2757,7 +2759,10 @@ module tb;
       $display("reads with one DAT credit at a time finished at cycle %0d", now_cycle());
       if (open && !late) fail("reads with one DAT credit at a time still open after 4000 cycles");
       foreach (ports[k]) fab_dat_credit_one[ports[k]] = 0;
-      if (late) report_and_finish();
+      if (late) begin
+        report_and_finish();
+        return;
+      end
       quiesce(8000);
       final_checks(1);
     endtask
@@ -2791,7 +2796,10 @@ module tb;
             fail($sformatf("ID read right after a write held across core_rst_n gave 0x%08h, expected 0x%08h", id_value, ID_VALUE));
           wait_links(LINK_UP_MAX + 40);
           reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after a write acknowledged before core_rst_n");
-          if (errors > 0) report_and_finish();
+          if (errors > 0) begin
+            report_and_finish();
+            return;
+          end
         end
       end
       final_checks(1);
