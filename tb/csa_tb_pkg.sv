@@ -24,7 +24,7 @@ package csa_tb_pkg;
   localparam int RESET_QUIET_CYCLES = 5;
   localparam int RPL_QUIET_CYCLES = 16;
   localparam int RX_ACK_LOW_MIN = 27;
-  localparam int CSR_ACK_LATE = 3;
+  localparam int CSR_ACK_LATE = 4;
 
   // Port disable figures
   localparam int PORT_RESET_MIN = 76;

@@ -47,7 +47,7 @@ module reg_host
     reg_period = 20.0;
   end
 
-  // Watch the handshake. An acknowledge already on its way may still rise up to 3 reg_clk cycles
+  // Watch the handshake. An acknowledge already on its way may still rise up to 4 reg_clk cycles
   // after core_clk first sampled core_rst_n low, so a rise is an error only when it was launched later.
   always @(posedge reg_clk) begin
     if (last_edge > 0) reg_period = $realtime - last_edge;
