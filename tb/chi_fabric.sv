@@ -73,6 +73,7 @@ module chi_fabric
   int  tx_lower_delay;
   longint tx_ack_low;
   longint rx_ack_fall;
+  longint rx_down_at;
   bit  rx_fall_in_reset;
   bit  lost_in_reset;
   longint tx_req_fall;
@@ -231,6 +232,7 @@ module chi_fabric
     tx_lower_delay = 0;
     tx_ack_low = -8;
     rx_ack_fall = 0;
+    rx_down_at = -16;
     rx_fall_in_reset = 0;
     lost_in_reset = 0;
     tx_req_fall = -1;
@@ -606,10 +608,30 @@ module chi_fabric
       trace(PORT, $sformatf("rxlinkactiveack %b txlinkactivereq %b", rxlinkactiveack, txlinkactivereq));
     rxlinkactiveack_last = rxlinkactiveack;
     txlinkactivereq_last = txlinkactivereq;
+
+    // Take the inbound link down when the test asks, once no flit is on its way. A credit can
+    // still come in the cycle after the adapter samples the request low, and it is void.
+    if (rx_state == 2 && fab_rx_cycle[PORT] && rxlinkactiveack === 1'b1 &&
+        rxreqflitv !== 1'b1 && rxrspflitv !== 1'b1 && rxdatflitv !== 1'b1) begin
+      trace(PORT, "inbound link taken down");
+      rx_state = 3;
+      rx_down_at = cycle;
+      clear_rx();
+    end
     case (rx_state)
       0: begin
         if (rx_restart > 0) rx_restart--;
         else if (fab_link_on[PORT]) rx_state = 1;
+      end
+      3: begin
+        // Raise the request again once the acknowledge has fallen
+        if (rxlinkactiveack !== 1'b1) begin
+          rx_state = 1;
+          fab_rx_cycle[PORT] = 0;
+          fab_relinks[PORT]++;
+        end else if (cycle - rx_down_at == 16) begin
+          error("rxlinkactiveack still high 16 cycles after the fabric lowered rxlinkactivereq");
+        end
       end
       1: begin
         if (rxlinkactiveack === 1'b1) begin
@@ -646,12 +668,12 @@ module chi_fabric
         end
       end
     endcase
-    next_rx_active = (rx_state != 0);
+    next_rx_active = (rx_state != 0 && rx_state != 3);
 
     // Count credits, and pair each returned one with its flit
     if (rxreqlcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("REQ credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("REQ credit while the inbound link is down");
       end else if (initial_req < LINK_CREDITS_IN) begin
         if (initial_req == 0) initial_req_at = cycle;
         initial_req++;
@@ -669,7 +691,7 @@ module chi_fabric
     end
     if (rxrsplcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("RSP credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("RSP credit while the inbound link is down");
       end else if (initial_rsp < LINK_CREDITS_IN) begin
         if (initial_rsp == 0) initial_rsp_at = cycle;
         initial_rsp++;
@@ -687,7 +709,7 @@ module chi_fabric
     end
     if (rxdatlcrdv === 1'b1) begin
       if (rx_state != 2) begin
-        error("DAT credit while the inbound link is down");
+        if (cycle - rx_down_at > 2) error("DAT credit while the inbound link is down");
       end else if (initial_dat < LINK_CREDITS_IN) begin
         if (initial_dat == 0) initial_dat_at = cycle;
         initial_dat++;
@@ -755,11 +777,15 @@ module chi_fabric
     next_snp_credit = 0;
     next_dat_credit = 0;
     if (tx_state == 2) begin
+      if (fab_dat_credit_one[PORT] && dat_owed > 0 && held_dat == 0 && due_dat.size() == 0) begin
+        dat_owed--;
+        due_dat.push_back(cycle);
+      end
       while (snp_owed > 0 && !fab_snp_hold[PORT]) begin
         snp_owed--;
         due_snp.push_back(cycle);
       end
-      while (dat_owed > 0 && (!fab_dat_credit_hold[PORT] || fab_dat_credit_release[PORT] > 0)) begin
+      while (dat_owed > 0 && !fab_dat_credit_one[PORT] && (!fab_dat_credit_hold[PORT] || fab_dat_credit_release[PORT] > 0)) begin
         dat_owed--;
         if (fab_dat_credit_hold[PORT]) fab_dat_credit_release[PORT]--;
         due_dat.push_back(cycle);
@@ -1259,7 +1285,7 @@ module chi_fabric
       if (txdatflitv === 1'b1) begin
         if (held_dat > 0) held_dat--;
         else if (!core_in_reset) error("DAT flit sent without a credit");
-        if (tx_state == 2 && fab_dat_credit_hold[PORT]) dat_owed++;
+        if (tx_state == 2 && (fab_dat_credit_hold[PORT] || fab_dat_credit_one[PORT])) dat_owed++;
         else if (tx_state == 2) due_dat.push_back(cycle + fab_rsp_lag);
         take_dat(txdatflit);
       end

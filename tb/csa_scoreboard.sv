@@ -119,6 +119,11 @@ package csa_scoreboard;
   int fab_dat_credit_release[PORTS];
   int fab_snoop_delay[PORTS];
 
+  // Inbound link taken down and up by the fabric, and DAT credits given one at a time
+  bit fab_rx_cycle[PORTS];
+  int fab_relinks[PORTS];
+  bit fab_dat_credit_one[PORTS];
+
   // Home controls
   bit home_link_on = 0;
   bit home_hold_req_credits = 0;
@@ -178,6 +183,9 @@ package csa_scoreboard;
       fab_dat_credit_hold[p] = 0;
       fab_dat_credit_release[p] = 0;
       fab_snoop_delay[p] = 0;
+      fab_rx_cycle[p] = 0;
+      fab_relinks[p] = 0;
+      fab_dat_credit_one[p] = 0;
       home_hold_compdata[p] = 0;
       home_compdata_release[p] = 0;
       home_hold_replies[p] = 0;
@@ -508,6 +516,14 @@ package csa_scoreboard;
     return waiting >= PCREDIT_DEPTH;
   endfunction
 
+  // Records of flits of earlier cycles that wait in a cycle
+  function automatic int records_waiting(ref longint retried_from[$], ref longint retried_to[$], input longint at);
+    int count;
+    count = 0;
+    foreach (retried_from[j]) if (retried_from[j] < at && retried_to[j] > at) count++;
+    return count;
+  endfunction
+
   // Worst REQ credit return. The bound holds for a retry burst of up to 32 requests that starts
   // with an empty RetryAck store while the port holds an RSP credit, so flits after the 32nd
   // retried request of a burst are left out, and so are flits of a burst in which the port ran
@@ -548,16 +564,20 @@ package csa_scoreboard;
                          p, waiting, retried_from[j], RETRY_RECORDS));
       end
 
-      // No REQ credit while 16 records wait. A record counts from two cycles after its flit, and
-      // until the cycle in which its RetryAck leaves.
-      foreach (req_credit_cycle[p][c]) begin
-        int waiting;
-        waiting = 0;
-        foreach (retried_from[j])
-          if (retried_from[j] + 2 <= req_credit_cycle[p][c] && retried_to[j] > req_credit_cycle[p][c]) waiting++;
-        if (waiting > RETRY_CREDIT_LIMIT)
-          fail($sformatf("port %0d returned a REQ credit at cycle %0d with %0d retried requests waiting for RetryAck",
-                         p, req_credit_cycle[p][c], waiting));
+      // A REQ credit only after a cycle, from its flit's arrival on, in which the store had room.
+      // The store has room while fewer than 16 records of flits of earlier cycles wait, and a
+      // record waits from its flit's cycle until the cycle before its RetryAck is sent.
+      foreach (req_arrival[p][k]) begin
+        longint credit_at;
+        bit room;
+        if (req_latency[p][k] < 0) continue;
+        credit_at = req_start[p][k] + req_latency[p][k];
+        room = 0;
+        for (longint c = req_arrival[p][k]; c < credit_at && !room; c++)
+          if (records_waiting(retried_from, retried_to, c) < RETRY_CREDIT_LIMIT) room = 1;
+        if (!room)
+          fail($sformatf("port %0d returned the REQ credit of the flit of cycle %0d at cycle %0d, and the RetryAck store had no room in between",
+                         p, req_arrival[p][k], credit_at));
       end
 
       foreach (req_arrival[p][k]) begin
@@ -583,7 +603,43 @@ package csa_scoreboard;
     end
   endfunction
 
-  // Pair each PCrdGrant, oldest first, with the departures that freed entries while requesters waited
+  // Cycles in which departures free their entries, in order. An entry whose header leaves while
+  // an open request's tag names its other generation is held back until that request's header
+  // leaves, and its grant is not timed. A request counts as open from a little after its flit.
+  function automatic void entry_frees(int port, ref longint free_at[$], ref bit timed[$]);
+    longint keys[$];
+    int tag_holders[$];
+    free_at.delete();
+    timed.delete();
+    foreach (attempts[port][t])
+      if (!attempts[port][t].retried && attempts[port][t].departed && txns[attempts[port][t].id].hdr_tag_valid) tag_holders.push_back(t);
+    foreach (attempts[port][h]) begin
+      int id;
+      longint held_until;
+      if (attempts[port][h].retried || !attempts[port][h].departed) continue;
+      id = attempts[port][h].id;
+      held_until = -1;
+      foreach (tag_holders[k]) begin
+        int t;
+        int other;
+        t = tag_holders[k];
+        other = attempts[port][t].id;
+        if (t != h && attempts[port][t].epoch == attempts[port][h].epoch &&
+            txns[other].hdr_tag_entry == txns[id].hdr_entry && txns[other].hdr_tag_gen != txns[id].hdr_gen &&
+            attempts[port][t].cycle < txns[id].depart_at + 8 && txns[other].depart_at > txns[id].depart_at && txns[other].depart_at > held_until)
+          held_until = txns[other].depart_at;
+      end
+      keys.push_back((held_until < 0) ? 2 * txns[id].depart_at : 2 * held_until + 1);
+    end
+    keys.sort();
+    foreach (keys[k]) begin
+      free_at.push_back(keys[k] / 2);
+      timed.push_back(keys[k] % 2 == 0);
+    end
+  endfunction
+
+  // Pair each PCrdGrant, oldest first, with the departures that freed entries while requesters
+  // waited. A grant with no departure to pair stands for a held-back entry given at once.
   function automatic void finish_pcrd();
     pcrd_worst = 0;
     pcrd_samples = 0;
@@ -593,10 +649,16 @@ package csa_scoreboard;
       int g;
       int waiting;
       int x;
+      int early;
       longint pending[$];
+      bit     pending_timed[$];
+      longint free_at[$];
+      bit     free_timed[$];
       longint line_from[$];
       longint line_to[$];
       line_intervals(p, line_from, line_to);
+      entry_frees(p, free_at, free_timed);
+      early = 0;
       retry_arrival[p].sort();
       r = 0;
       d = 0;
@@ -609,27 +671,41 @@ package csa_scoreboard;
         longint t_g;
         longint t_x;
         t_r = (r < retry_arrival[p].size()) ? retry_arrival[p][r] : 64'h7FFF_FFFF_FFFF_FFFF;
-        t_d = (d < depart_cycle[p].size()) ? depart_cycle[p][d] : 64'h7FFF_FFFF_FFFF_FFFF;
+        t_d = (d < free_at.size()) ? free_at[d] : 64'h7FFF_FFFF_FFFF_FFFF;
         t_g = grant_cycle[p][g];
         t_x = (x < abandon_cycles[p].size()) ? abandon_cycles[p][x] : 64'h7FFF_FFFF_FFFF_FFFF;
 
         // A reset of the adapter voids every retried requester and freed entry
         if (t_x <= t_r && t_x <= t_d && t_x <= t_g) begin
           waiting = 0;
+          early = 0;
           pending.delete();
+          pending_timed.delete();
           x++;
         end else if (t_r <= t_d && t_r <= t_g) begin
           waiting++;
           r++;
         end else if (t_d <= t_g) begin
-          if (waiting - pending.size() > 0) pending.push_back(t_d);
+          if (waiting - pending.size() > 0) begin
+            if (!free_timed[d] && early > 0) begin
+              early--;
+            end else begin
+              pending.push_back(t_d);
+              pending_timed.push_back(free_timed[d]);
+            end
+          end
           d++;
         end else begin
           if (waiting > 0) waiting--;
-          if (pending.size() > 0) begin
+          if (pending.size() == 0) early++;
+          if (pending.size() > 0 && !pending_timed[0]) begin
+            void'(pending.pop_front());
+            void'(pending_timed.pop_front());
+          end else if (pending.size() > 0) begin
             longint t_free;
             bit starved;
             t_free = pending.pop_front();
+            void'(pending_timed.pop_front());
 
             // The bound holds only while a line is free for the retried request
             starved = 0;

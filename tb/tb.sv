@@ -974,8 +974,8 @@ module tb;
 
     // Tag that names a reused entry. A (a read) and B (a full write whose data is held) on line X
     // take the last two entries, B tagged with A. A leaves, C on line Y takes A's entry and leaves
-    // ahead of B, and D on line X takes the same entry again with A's generation while B waits.
-    // B's tag then names D's entry and generation, so B must still leave first, and D after it.
+    // ahead of B, and D on line X arrives while B waits. The only free entry would give D A's
+    // generation, which B's tag names, so D is retried. B must still leave first, and D after it.
     task tagged_entry_reuse();
       int pins[$];
       int id_a;
@@ -1004,11 +1004,10 @@ module tb;
                txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
                txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_d].hdr_entry, txns[id_d].hdr_gen,
                txns[id_d].hdr_tag_valid, txns[id_d].hdr_tag_entry, txns[id_d].hdr_tag_gen);
-      if (was_retried(id_a) || was_retried(id_b) || was_retried(id_c) || was_retried(id_d))
+      if (was_retried(id_a) || was_retried(id_b) || was_retried(id_c))
         fail("a request of the tag reuse sequence was retried");
-      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_d].hdr_entry != txns[id_a].hdr_entry ||
-          txns[id_d].hdr_gen != txns[id_a].hdr_gen)
-        fail("C and D did not take A's entry, so the tag reuse case was not reached");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry)
+        fail("C did not take A's entry, so the tag reuse case was not reached");
       if (!(departure_of(id_b) < departure_of(id_d)))
         fail($sformatf("D left at %0d ahead of B at %0d on line X", departure_of(id_d), departure_of(id_b)));
     endtask
@@ -2627,6 +2626,396 @@ module tb;
       final_checks(1);
     endtask
 
+    // Directed cases at the ports
+
+    // Retried requests of a port that still wait for their RetryAck, at least, while no header
+    // leaves: the new requests sent since the first attempt counted, less the RetryAcks received,
+    // and less what the table can have taken. The table holds 16 requests, one more for each
+    // header that has left, and one fewer for each request resent after a PCrdGrant, which always
+    // takes its reserved entry.
+    function int records_at_least(int port, int first_attempt, int acks_before);
+      int sent;
+      int resent;
+      int departed;
+      sent = 0;
+      resent = 0;
+      departed = 0;
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        if (attempts[port][k].reissue) resent++;
+        else sent++;
+        if (attempts[port][k].departed) departed++;
+      end
+      return sent - (retry_count[port] - acks_before) - (TXN_DEPTH + departed - resent);
+    endfunction
+
+    // The fabric takes its inbound link down and up while the store and its overflow are full.
+    // The credits given at the activation must fit in the store, and every retried requester must
+    // still get its RetryAck.
+    task test_retry_relink();
+      int port;
+      int first_attempt;
+      int acks_before;
+      int stopped;
+      int waited;
+      int relinks;
+      int worst;
+      port = 1;
+      quiesce(4000);
+      first_attempt = attempts[port].size();
+      acks_before = retry_count[port];
+      home_hold_req_credits = 1;
+      fab_max_outstanding[port] = 1000;
+      $display("port %0d: 150 CleanShared requests from 16 requesters with the request credits of the replay link held", port);
+      for (int i = 0; i < 150; i++) void'(push(port, srcid_of(port, i % 16), REQ_CLEANSHARED, port_line(port, 900 + i)));
+
+      // Wait until the port withholds every REQ credit
+      stopped = 0;
+      waited = 0;
+      while (stopped < 64 && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+        stopped = (fabric_req_credits(port) == 0 && cmd_queue[port].size() > 0) ? stopped + 1 : 0;
+      end
+      if (stopped < 64) begin
+        fail($sformatf("port %0d still gave REQ credits %0d cycles into the retry burst", port, waited));
+        report_and_finish();
+        return;
+      end
+      $display("REQ credits stopped at cycle %0d with %0d requests sent, %0d RetryAcks received, at least %0d records waiting",
+               now_cycle(), attempts[port].size() - first_attempt, retry_count[port] - acks_before,
+               records_at_least(port, first_attempt, acks_before));
+
+      // Take the inbound link down and up
+      relinks = fab_relinks[port];
+      fab_rx_cycle[port] = 1;
+      for (waited = 0; waited < 64 && fab_relinks[port] == relinks; waited++) @(posedge core_clk);
+      if (fab_relinks[port] == relinks) begin
+        fail($sformatf("port %0d inbound link did not go down within 64 cycles", port));
+        report_and_finish();
+        return;
+      end
+      $display("inbound link of port %0d down and requested again at cycle %0d", port, now_cycle());
+
+      // Records and fabric credits together must fit in the store while nothing drains
+      worst = 0;
+      for (int c = 0; c < 300; c++) begin
+        int held;
+        @(posedge core_clk);
+        held = records_at_least(port, first_attempt, acks_before) + fabric_req_credits(port);
+        if (held > worst) worst = held;
+      end
+      $display("at most %0d records and REQ credits at the fabric after the activation", worst);
+      if (worst > RETRY_RECORDS)
+        fail($sformatf("port %0d gave REQ credits at the activation for %0d flits beyond its RetryAck store of %0d",
+                       port, worst - RETRY_RECORDS, RETRY_RECORDS));
+
+      // Every requester must get its RetryAck and complete
+      home_hold_req_credits = 0;
+      quiesce(6000);
+      fab_max_outstanding[port] = 48;
+      final_checks(1);
+    endtask
+
+    // A fabric that keeps at most one DAT credit at the adapter, on two ports. Reads with
+    // ExpCompAck use the 8 credits of the activation and then one credit at a time. The bound is
+    // generous, because no document bounds a read that waits for DAT credits.
+    task test_dat_credit_one();
+      int ports[2];
+      int reads[$];
+      int waited;
+      bit late;
+      bit open;
+      ports = '{3, 6};
+      foreach (ports[k]) fab_dat_credit_one[ports[k]] = 1;
+      $display("ReadClean with ExpCompAck on ports %0d and %0d, one DAT credit at a time", ports[0], ports[1]);
+      for (int i = 0; i < 6; i++) begin
+        foreach (ports[k]) begin
+          int id;
+          id = push(ports[k], srcid_of(ports[k], 2 + i), REQ_READCLEAN, port_line(ports[k], 940 + i));
+          txns[id].expcompack = 1;
+          reads.push_back(id);
+        end
+      end
+
+      // Each read's CompData must reach the requester on the credits that the adapter holds
+      late = 0;
+      waited = 0;
+      while (waited < 4000 && !late) begin
+        @(posedge core_clk);
+        waited++;
+        open = 0;
+        foreach (reads[k]) begin
+          int id;
+          id = reads[k];
+          if (!txns[id].fabric_done) open = 1;
+          if (txns[id].expect_valid && txns[id].got_half != 2'b11 && now_cycle() - txns[id].answer_at > 1000) begin
+            fail($sformatf("CompData halves %b of 11 at the requester 1000 cycles after the home sent it, with %0d DAT credit at the adapter: %s",
+                           txns[id].got_half, fabric_dat_credits(txns[id].port), txn_text(id)));
+            late = 1;
+          end
+        end
+        if (!open) break;
+      end
+      $display("reads with one DAT credit at a time finished at cycle %0d", now_cycle());
+      if (open && !late) fail("reads with one DAT credit at a time still open after 4000 cycles");
+      foreach (ports[k]) fab_dat_credit_one[ports[k]] = 0;
+      if (late) begin
+        report_and_finish();
+        return;
+      end
+      quiesce(8000);
+      final_checks(1);
+    endtask
+
+    // A SCRATCH write whose request stays high for 2 to 4 reg_clk cycles after its acknowledge,
+    // with core_rst_n from the cycle after the acknowledge, and then a read of ID as soon as the
+    // handshake allows. The write must be performed once, so its value is lost in the reset.
+    task test_csr_held_reset();
+      for (int extra = 2; extra <= 4; extra++) begin
+        for (int offset = 0; offset < 2; offset++) begin
+          logic [31:0] value;
+          logic [31:0] id_value;
+          logic [31:0] unused;
+          int write_status;
+          int read_status;
+          value = 32'h5C00_0000 + 32'(extra * 16 + offset);
+          $display("SCRATCH write held %0d reg_clk cycles after its acknowledge, core_rst_n %0d cycles after it", extra, offset);
+          fork
+            begin
+              u_host.access_held(1, REG_SCRATCH, value, extra, unused, write_status);
+              u_host.access_now(0, REG_ID, 32'h0, 0, id_value, read_status);
+            end
+            begin
+              wait (csr_ack === 1'b1);
+              repeat (offset) @(posedge core_clk);
+              core_reset(CORE_RESET_MIN);
+            end
+          join
+          if (write_status != 0) fail("SCRATCH write before core_rst_n did not complete");
+          if (read_status != 0 || id_value !== ID_VALUE)
+            fail($sformatf("ID read right after a write held across core_rst_n gave 0x%08h, expected 0x%08h", id_value, ID_VALUE));
+          wait_links(LINK_UP_MAX + 40);
+          reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after a write acknowledged before core_rst_n");
+          if (errors > 0) begin
+            report_and_finish();
+            return;
+          end
+        end
+      end
+      final_checks(1);
+    endtask
+
+    // REQ credits of retried requests, one flit at a time on every port while the requesters
+    // hold their RSP credits, so that no RetryAck leaves once the adapter has spent its own. The
+    // credit of every flit that arrives while fewer than 16 records wait must come back within 4
+    // cycles, and the next flit's credit is withheld.
+    task retry_credit_steps();
+      int sent[PORTS];
+      int acks_before[PORTS];
+      bit withheld[PORTS];
+      int remaining;
+      home_hold_req_credits = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        fab_max_outstanding[p] = 1000;
+        for (int i = 0; i < TXN_DEPTH + RPL_REQ_GIVE; i++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_READNOSNP, port_line(p, 600 + i)));
+      end
+      cycles(80);
+      for (int p = 0; p < PORTS; p++)
+        for (int waited = 0; waited < 200 && fabric_req_credits(p) != LINK_CREDITS_IN; waited++) @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (fabric_req_credits(p) != LINK_CREDITS_IN || cmd_queue[p].size() != 0)
+          fail($sformatf("port %0d: the requests that fill the table were not all answered", p));
+        acks_before[p] = retry_count[p];
+        fab_rsp_hold[p] = 1;
+        sent[p] = 0;
+        withheld[p] = 0;
+      end
+      remaining = PORTS;
+      for (int round = 0; round < RETRY_RECORDS + LINK_CREDITS_IN && remaining > 0; round++) begin
+        int waiting[PORTS];
+        int index[PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          if (withheld[p]) continue;
+          waiting[p] = sent[p] - (retry_count[p] - acks_before[p]);
+          index[p] = req_arrival[p].size();
+          void'(push(p, srcid_of(p, 2 + sent[p] % 6), REQ_READNOSNP, port_line(p, 640 + sent[p])));
+          sent[p]++;
+        end
+        cycles(24);
+        for (int p = 0; p < PORTS; p++) begin
+          int latency;
+          if (withheld[p]) continue;
+          if (req_arrival[p].size() != index[p] + 1) begin
+            fail($sformatf("port %0d: a request was not sent on the REQ credit that the fabric held", p));
+            withheld[p] = 1;
+            remaining--;
+            continue;
+          end
+          latency = req_latency[p][index[p]];
+          if (latency >= 0 && latency <= CREDIT_RETURN_LIMIT) begin
+            if (waiting[p] >= RETRY_CREDIT_LIMIT)
+              fail($sformatf("port %0d returned the REQ credit of a flit that arrived with %0d RetryAck records waiting", p, waiting[p]));
+            continue;
+          end
+          withheld[p] = 1;
+          remaining--;
+          $display("port %0d withheld a REQ credit for %0d cycles or more, the flit arrived with %0d RetryAck records waiting",
+                   p, (latency < 0) ? 24 : latency, waiting[p]);
+          if (waiting[p] < RETRY_CREDIT_LIMIT)
+            fail($sformatf("port %0d REQ credit of a flit that arrived with %0d RetryAck records waiting came %s",
+                           p, waiting[p], (latency < 0) ? "not within 24 cycles" : $sformatf("%0d cycles after it", latency)));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) fab_rsp_hold[p] = 0;
+      cycles(40);
+      home_hold_req_credits = 0;
+      quiesce(8000);
+      for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
+    endtask
+
+    // Every REQ flit of a port that arrived while the RetryAck store had room must have its credit
+    // within 4 cycles, or in the cycle after the credit before it. The store has room while fewer
+    // than 16 records of flits of earlier cycles wait, from the flit's cycle until the cycle
+    // before their RetryAck is sent.
+    function int credits_while_room(int port, int first_attempt);
+      longint retried_from[$];
+      longint retried_to[$];
+      longint last_credit;
+      int checked;
+      for (int j = first_attempt; j < attempts[port].size(); j++) begin
+        if (!attempts[port][j].retried) continue;
+        retried_from.push_back(attempts[port][j].cycle);
+        retried_to.push_back(attempts[port][j].retry_cycle);
+      end
+      checked = 0;
+      last_credit = -1;
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        int waiting;
+        longint credit_at;
+        waiting = records_waiting(retried_from, retried_to, attempts[port][k].cycle);
+        credit_at = (req_latency[port][k] < 0) ? -1 : req_start[port][k] + req_latency[port][k];
+        if (waiting < RETRY_CREDIT_LIMIT) begin
+          checked++;
+          if (credit_at < 0 || (req_latency[port][k] > CREDIT_RETURN_LIMIT && credit_at > last_credit + 1)) begin
+            fail($sformatf("port %0d REQ credit of the flit of cycle %0d, which arrived with %0d RetryAck records waiting, came %0d cycles after it",
+                           port, attempts[port][k].cycle, waiting, req_latency[port][k]));
+            return checked;
+          end
+        end
+        if (credit_at >= 0) last_credit = credit_at;
+      end
+      return checked;
+    endfunction
+
+    // A retry burst on ports 0 and 1 with the request credits of the replay link held and then
+    // returned, then the stepwise check of the store's limit on every port
+    task test_retry_credit();
+      int first_attempt[2];
+      int checked;
+      quiesce(4000);
+      for (int p = 0; p < 2; p++) begin
+        first_attempt[p] = attempts[p].size();
+        fab_max_outstanding[p] = 1000;
+      end
+      $display("requests at up to one per cycle on ports 0 and 1, replay request credits held");
+      home_hold_req_credits = 1;
+      for (int c = 0; c < 600; c++) begin
+        if (c == 300) begin
+          $display("replay request credits returned");
+          home_hold_req_credits = 0;
+        end
+        for (int p = 0; p < 2; p++)
+          if (cmd_queue[p].size() < 2)
+            void'(push(p, srcid_of(p, $urandom % 16), ($urandom % 2) ? REQ_READNOSNP : REQ_CLEANSHARED, port_line(p, 1000 + $urandom % 256)));
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      quiesce(20000);
+      checked = 0;
+      for (int p = 0; p < 2; p++) begin
+        checked += credits_while_room(p, first_attempt[p]);
+        fab_max_outstanding[p] = 48;
+      end
+      $display("%0d REQ flits that arrived with fewer than %0d records waiting checked", checked, RETRY_CREDIT_LIMIT);
+
+      $display("retried requests one at a time on every port, RSP credits held");
+      retry_credit_steps();
+      final_checks(1);
+    endtask
+
+    // Entry and generation against open tags on port 2. A (WriteUniqueFull to X, ID 1) and W
+    // (WriteNoSnpFull, ID 2) hold their data, B (ReadShared of X, ID 2) is tagged with A, and 13
+    // reads of ID 2 fill the table behind W. A's data goes and A leaves, C (ID 3) takes A's entry
+    // and leaves, and L (ID 2) arrives while B still waits behind W. L must not get the entry and
+    // generation that B's tag names.
+    function void tags_against_entries(int port, int first_attempt);
+      for (int k = first_attempt; k < attempts[port].size(); k++) begin
+        int id;
+        if (attempts[port][k].retried || !attempts[port][k].departed) continue;
+        id = attempts[port][k].id;
+        for (int j = first_attempt; j < k; j++) begin
+          int older;
+          if (attempts[port][j].retried || !attempts[port][j].departed) continue;
+          older = attempts[port][j].id;
+          if (older == id || !txns[older].hdr_tag_valid) continue;
+          if (txns[older].depart_at > attempts[port][k].cycle + 8 &&
+              txns[older].hdr_tag_entry == txns[id].hdr_entry && txns[older].hdr_tag_gen == txns[id].hdr_gen)
+            fail($sformatf("port %0d accepted a request into entry %0d generation %0d at cycle %0d, which the tag of a request open until cycle %0d names: %s",
+                           port, txns[id].hdr_entry, txns[id].hdr_gen, attempts[port][k].cycle, txns[older].depart_at, txn_text(id)));
+        end
+      end
+    endfunction
+
+    task test_entry_reuse();
+      int port;
+      int first_attempt;
+      int id_a;
+      int id_w;
+      int id_b;
+      int id_c;
+      int id_l;
+      int fill[$];
+      logic [47:0] x;
+      port = 2;
+      x = port_line(port, 960);
+      quiesce(4000);
+      first_attempt = attempts[port].size();
+      fab_dat_quota[port] = 0;
+      id_a = push(port, srcid_of(port, 1), REQ_WRITEUNIQUEFULL, x);
+      id_w = push(port, srcid_of(port, 2), REQ_WRITENOSNPFULL, port_line(port, 961));
+      id_b = push(port, srcid_of(port, 2), REQ_READSHARED, x);
+      for (int i = 0; i < TXN_DEPTH - 3; i++) fill.push_back(push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 962 + i)));
+      wait_issued(id_b, 200);
+      foreach (fill[k]) wait_issued(fill[k], 200);
+      cycles(40);
+      if (was_retried(id_a) || was_retried(id_w) || was_retried(id_b)) fail("A, W or B was retried, so the table did not fill as intended");
+
+      // Let A's data go alone
+      fab_dat_quota[port] = 1;
+      wait_departed(id_a, 400);
+      if (txns[id_w].data_started) fail("W's data went ahead of A's, so B did not wait behind W");
+      cycles(16);
+      id_c = push(port, srcid_of(port, 3), REQ_READNOSNP, port_line(port, 980));
+      wait_departed(id_c, 400);
+      cycles(16);
+      id_l = push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 981));
+      wait_issued(id_l, 200);
+      cycles(100);
+      if (txns[id_b].departed) fail("B left before W's data was released");
+      fab_dat_quota[port] = -1;
+      quiesce(8000);
+      $display("entry reuse: A entry %0d gen %0d, B tag %0b %0d %0d, C entry %0d gen %0d, L entry %0d gen %0d retried %0b, B left at %0d, L at %0d",
+               txns[id_a].hdr_entry, txns[id_a].hdr_gen, txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
+               txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_l].hdr_entry, txns[id_l].hdr_gen, was_retried(id_l),
+               txns[id_b].depart_at, txns[id_l].depart_at);
+      if (!txns[id_b].hdr_tag_valid || txns[id_b].hdr_tag_entry != txns[id_a].hdr_entry || txns[id_b].hdr_tag_gen != txns[id_a].hdr_gen)
+        fail("B was not tagged with A's entry and generation");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_c].hdr_gen == txns[id_a].hdr_gen)
+        fail("C did not take A's entry with the other generation");
+      tags_against_entries(port, first_attempt);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2649,6 +3038,11 @@ module tb;
       "registers": runner.test_registers();
       "reply_hold": runner.test_reply_hold();
       "port_disable": runner.test_port_disable();
+      "retry_relink": runner.test_retry_relink();
+      "dat_credit_one": runner.test_dat_credit_one();
+      "csr_held_reset": runner.test_csr_held_reset();
+      "retry_credit": runner.test_retry_credit();
+      "entry_reuse": runner.test_entry_reuse();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
