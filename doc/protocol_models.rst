@@ -212,7 +212,7 @@ Found by the pipeline model after about 300,000 states. Ordering ID 0 sends A to
 
 One generation bit tells the tagged request only from the next request in its entry. The fix is that an entry is not allocated while a waiting request carries a tag naming it with the generation that the allocation would give it. Such an entry is free for reuse again when that request drains, and the PCrdGrant bound counts from that drain.
 
-The RTL takes the other way out of this case. The top resolves each tag when the header is enqueued and clears the mark on the tagged entry's departure, so a later occupant of the entry, whose header is always enqueued after the waiting one, can never be mistaken for the tagged request, and no entry is held back. The pipeline model checks the tag at dequeue time with the hold-back. It has not been run with tags resolved at enqueue, so that variant rests on the argument above and on the bench test below.
+The RTL holds such an entry back in the partition, as the fix says, and the top also resolves each tag when the header is enqueued and clears the mark on the tagged entry's departure. The headers that the home receives therefore let a tag name one request only.
 
 Bench test: pin all entries but two with WriteNoSnpFull requests whose data the requester holds back, on ordering IDs other than the two used here. Send A and B as above, and withhold ``rpl_tx_reqcrd`` after A drains. Send C, return one credit so that C drains ahead of B (with a round-robin drain arbiter, repeat with C on each ordering ID until it does), then send D to line X while B still waits, and return credits. B must leave before D, and D must not hang.
 
