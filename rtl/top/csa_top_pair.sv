@@ -64,6 +64,14 @@ module csa_top_pair #(
   logic         return_go1;
   logic         drain_go0;
   logic         drain_go1;
+  logic         write_go0;
+  logic         write_go1;
+  logic         held0_valid;
+  logic [5:0]   held0_line;
+  logic [255:0] held0_data;
+  logic         held1_valid;
+  logic [5:0]   held1_line;
+  logic [255:0] held1_data;
   logic [1:0]   drain_select;
   logic         ce0;
   logic         ce1;
@@ -105,44 +113,76 @@ module csa_top_pair #(
   assign drain_half = DRAIN_DELAY == 0 ? drain_macro : delay_macro[STAGES-1];
 
   // Arbitrate each macro
+  // A partition write that finds its macro taken is held for one cycle and then
+  // goes first, so that a drain read never loses its fixed slot to a new write
+  // and no write waits more than one cycle.
   assign read_waiting = read_count != 2'd0;
   assign read_aged = read_age == 3'd4;
   assign return_late = return_valid & return_waited;
-  assign read_go = read_waiting & ~wr0_valid & ~wr1_valid & ~return_late & (read_aged | ~(return_valid | drain_here));
-  assign return_go0 = return_valid & ~return_macro & ~wr0_valid & ~read_go;
-  assign return_go1 = return_valid & return_macro & ~wr1_valid & ~read_go;
-  assign drain_go0 = drain_here & ~drain_half & ~wr0_valid & ~read_go & ~return_go0;
-  assign drain_go1 = drain_here & drain_half & ~wr1_valid & ~read_go & ~return_go1;
+  assign read_go = read_waiting & ~held0_valid & ~held1_valid & ~return_late
+                 & (read_aged | ~(return_valid | drain_here | wr0_valid | wr1_valid));
+  assign return_go0 = return_valid & ~return_macro & ~held0_valid & ~read_go;
+  assign return_go1 = return_valid & return_macro & ~held1_valid & ~read_go;
+  assign drain_go0 = drain_here & ~drain_half & ~held0_valid & ~read_go & ~return_go0;
+  assign drain_go1 = drain_here & drain_half & ~held1_valid & ~read_go & ~return_go1;
+  assign write_go0 = wr0_valid & ~held0_valid & ~read_go & ~return_go0 & ~drain_go0;
+  assign write_go1 = wr1_valid & ~held1_valid & ~read_go & ~return_go1 & ~drain_go1;
+
+  // Hold each turned-away partition write
+  always_ff @(posedge clk_half) begin
+    if (!rst_half_n || cleared) begin
+      held0_valid <= 1'b0;
+      held1_valid <= 1'b0;
+    end else begin
+      held0_valid <= wr0_valid & ~write_go0;
+      held1_valid <= wr1_valid & ~write_go1;
+    end
+  end
+
+  // Load the held halves in every cycle, which needs no enable mux, because a
+  // held write is always written in the cycle after it arrived
+  always_ff @(posedge clk_half) begin
+    held0_line <= wr0_line;
+    held0_data <= wr0_data;
+    held1_line <= wr1_line;
+    held1_data <= wr1_data;
+  end
 
   // Drive macro 0
-  assign ce0 = wr0_valid | read_go | return_go0 | drain_go0;
-  assign we0 = wr0_valid | return_go0;
-  assign wdata0 = wr0_valid ? wr0_data : return_data;
+  // The data select leaves out the new write's valid, which arrives late
+  // from the partition. A cycle in which nothing is written ignores the data.
+  assign ce0 = held0_valid | write_go0 | read_go | return_go0 | drain_go0;
+  assign we0 = held0_valid | write_go0 | return_go0;
+  assign wdata0 = held0_valid ? held0_data : (return_valid & ~return_macro) ? return_data : wr0_data;
   always_comb begin
-    if (wr0_valid) begin
-      addr0 = wr0_line;
+    if (held0_valid) begin
+      addr0 = held0_line;
     end else if (read_go) begin
       addr0 = read_head;
     end else if (return_go0) begin
       addr0 = return_line;
-    end else begin
+    end else if (drain_go0) begin
       addr0 = drain_word;
+    end else begin
+      addr0 = wr0_line;
     end
   end
 
   // Drive macro 1
-  assign ce1 = wr1_valid | read_go | return_go1 | drain_go1;
-  assign we1 = wr1_valid | return_go1;
-  assign wdata1 = wr1_valid ? wr1_data : return_data;
+  assign ce1 = held1_valid | write_go1 | read_go | return_go1 | drain_go1;
+  assign we1 = held1_valid | write_go1 | return_go1;
+  assign wdata1 = held1_valid ? held1_data : (return_valid & return_macro) ? return_data : wr1_data;
   always_comb begin
-    if (wr1_valid) begin
-      addr1 = wr1_line;
+    if (held1_valid) begin
+      addr1 = held1_line;
     end else if (read_go) begin
       addr1 = read_head;
     end else if (return_go1) begin
       addr1 = return_line;
-    end else begin
+    end else if (drain_go1) begin
       addr1 = drain_word;
+    end else begin
+      addr1 = wr1_line;
     end
   end
 
