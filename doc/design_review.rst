@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, and rows P1 to P7 those of the review of the port disable that closes row W7. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, and rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +223,21 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - The interface states that a disable clears the port's ``PORTn`` counters and its link bit.
      - interface
      - closed in the interface
+   * - D1
+     - Every port has work, and one port takes a burst of full-line writes at the full DAT rate, one line per ``half_clk`` cycle, that spans two of its drain turns. Each held register absorbs one access, so the held halves of the burst's last line take both macros at the port's next drain read, which misses.
+     - medium
+     - No fix. A second held entry per macro would cost another 4,208 registers and new proofs of the return-beat and head-read bounds. The specification lists the case among the causes of a drain miss.
+     - workload run, whose full-write phase offers full writes on every port
+     - open: the miss remains for a burst that spans two of a port's drain turns
+   * - D2
+     - Only one port has work, so it is granted in consecutive ``quarter_clk`` cycles. A write half held on the macro of its next line's first half takes that macro, and the drain read misses. The old order missed in the same case.
+     - low
+     - No fix. The specification lists the case among the causes of a drain miss and gives the drain rate of one port alone.
+     - workload run
+     - open: one port alone does not reach the drain rate
+   * - D3
+     - The held registers add 4,208 registers and a third input to every macro's address and data mux, about 8,400 cells, and more with a load enable, since the kit has no enable flip-flop.
+     - medium
+     - The held data loads every cycle and only its valid bit marks it, so no enable mux is added. The top's cell count and utilization are measured again.
+     - synthesis and layout of the top
+     - open until the next full run
