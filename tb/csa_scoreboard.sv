@@ -123,6 +123,7 @@ package csa_scoreboard;
   bit home_link_on = 0;
   bit home_hold_req_credits = 0;
   bit home_hold_rsp_credits = 0;
+  bit home_quick_credits = 0;
   bit home_hold_while_snoop = 0;
   int home_delay_min = 1;
   int home_delay_max = 3;
@@ -549,9 +550,11 @@ package csa_scoreboard;
       end
 
       // No REQ credit while 16 records wait. A record counts from two cycles after its flit, and
-      // until the cycle in which its RetryAck leaves.
+      // until the cycle in which its RetryAck leaves. While the P-credit queue is full, records
+      // wait in the overflow, and each credit returns as one of them enters the store.
       foreach (req_credit_cycle[p][c]) begin
         int waiting;
+        if (pcredit_full(p, req_credit_cycle[p][c])) continue;
         waiting = 0;
         foreach (retried_from[j])
           if (retried_from[j] + 2 <= req_credit_cycle[p][c] && retried_to[j] > req_credit_cycle[p][c]) waiting++;

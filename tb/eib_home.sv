@@ -737,12 +737,12 @@ module eib_home
       if (held_rsp == 0) error("response message without a response credit");
       else held_rsp--;
       if (home_hold_rsp_credits) owed_rsp++;
-      else due_rsp.push_back(cycle + 1);
+      else due_rsp.push_back(home_quick_credits ? cycle : cycle + 1);
     end else begin
       if (held_req == 0) error("request message without a request credit");
       else held_req--;
       if (home_hold_req_credits || (home_hold_while_snoop && directed_left > 0)) owed_req++;
-      else due_req.push_back(cycle + 1);
+      else due_req.push_back(home_quick_credits ? cycle : cycle + 1);
     end
     if (header.kind != HK_WRMASK && !reset_message && raw.rsvd != 0) error("replay header with nonzero reserved bits");
     if (mask_for >= 0 && header.kind != HK_WRMASK) begin
@@ -827,6 +827,21 @@ module eib_home
       end
     end
   endtask
+
+  // Return a credit at the edge that took its message, if none went out at this edge
+  function automatic void quick_credits();
+    if (tx_state != 2) return;
+    if (!next_req_credit && due_req.size() > 0 && due_req[0] <= cycle) begin
+      void'(due_req.pop_front());
+      next_req_credit = 1;
+      held_req++;
+    end
+    if (!next_rsp_credit && due_rsp.size() > 0 && due_rsp[0] <= cycle) begin
+      void'(due_rsp.pop_front());
+      next_rsp_credit = 1;
+      held_rsp++;
+    end
+  endfunction
 
   // Inbound link and the adapter's credits
   task automatic rx_link();
@@ -1032,6 +1047,7 @@ module eib_home
       rx_link();
       if (rpl_tx_valid === 1'b1) take_message();
       else if (rpl_tx_data_valid === 1'b1) error("rpl_tx_data_valid without rpl_tx_valid");
+      if (home_quick_credits) quick_credits();
       schedule();
       send_next();
       rpl_tx_linkactiveack <= next_tx_ack;

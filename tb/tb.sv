@@ -1493,7 +1493,65 @@ module tb;
       if (first_cycle_steps == 0) fail("no snoop reached the queue of port 0 in the cycle in which its outbound link fell");
     endtask
 
-    // Sustained load, then a mixed phase
+    // Keep every port's requesters offering full writes, each on a line of its own
+    task offer_full_writes(ref int next_line[PORTS]);
+      for (int p = 0; p < PORTS; p++) begin
+        if (cmd_queue[p].size() < 2) begin
+          void'(push(p, srcid_of(p, 2 + next_line[p] % 6), REQ_WRITENOSNPFULL, port_line(p, 3000 + next_line[p] % 4096)));
+          next_line[p]++;
+        end
+      end
+    endtask
+
+    // Count the lines that leave on the replay link over a window of full write load. The load
+    // goes on for 8 more cycles, so that the home has recorded every departure of the window.
+    task full_write_window(int length, ref int next_line[PORTS], output int lines);
+      longint from;
+      from = now_cycle();
+      for (int c = 0; c < length + 8; c++) begin
+        offer_full_writes(next_line);
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      lines = 0;
+      foreach (drain_depart[k]) if (drain_depart[k] >= from && drain_depart[k] < from + length) lines++;
+    endtask
+
+    // Full writes on every port as fast as the REQ credits allow, with the data sent at once and
+    // the home answering at once. The EIB returns each credit at the edge that takes its message
+    // in the first window and one edge later in the second. A window is a multiple of 4 cycles,
+    // so a drain without a gap gives exactly 4.00 cycles per line.
+    task full_rate_drain(int warm_up, int window);
+      int next_line[PORTS];
+      int lines[2];
+      real figure[2];
+      int unused;
+      foreach (next_line[p]) next_line[p] = 0;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 1000;
+      home_delay_min = 0;
+      home_delay_max = 0;
+      drain_figure = 0.0;
+      for (int pass = 0; pass < 2; pass++) begin
+        home_quick_credits = (pass == 0);
+        full_write_window(warm_up, next_line, unused);
+        full_write_window(window, next_line, lines[pass]);
+        figure[pass] = (lines[pass] > 0) ? real'(window) / real'(lines[pass]) : real'(window);
+        $display("full write load, EIB credits %s: %0d lines in %0d cycles, %0.3f cycles per line",
+                 (pass == 0) ? "at the edge of the message" : "one edge later", lines[pass], window, figure[pass]);
+        if (figure[pass] > drain_figure) begin
+          drain_figure = figure[pass];
+          drain_lines = lines[pass];
+        end
+      end
+      home_quick_credits = 0;
+      quiesce(20000);
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 48;
+      home_delay_min = 1;
+      home_delay_max = 3;
+      if (drain_figure > DRAIN_LIMIT) fail($sformatf("drain takes %0.3f cycles per line under full write load, the limit is %0.1f", drain_figure, DRAIN_LIMIT));
+    endtask
+
+    // Sustained load, a mixed phase, then full writes at full rate
     task test_workload();
       int per_port;
       per_port = 48;
@@ -1513,6 +1571,9 @@ module tb;
       for (int p = 0; p < PORTS; p++) fab_coherent[p] = 0;
       quiesce(20000);
       check_read_returns();
+
+      $display("phase 3: full writes at full rate on every port");
+      full_rate_drain(400, 1200);
       final_checks(1);
     endtask
 
