@@ -86,7 +86,7 @@
       "+test=ordering",
       "+test=snoop_race",
       "+test=retry_storm",
-      "+test=snoop_data",
+      "+test=snoop_data +next=partial_drain",
       "+test=header_wrap +next=reply_hold",
       "+test=reset_core",
       "+test=reset_csr +next=port_disable",

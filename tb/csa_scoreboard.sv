@@ -35,6 +35,11 @@ package csa_scoreboard;
   longint  home_partial_data_cycle[PORTS];
   longint  home_partial_mask_cycle[PORTS];
 
+  // Partial writes whose byte enables left in the next quarter_clk cycle, and the others
+  int      partial_next = 0;
+  int      partial_late = 0;
+  int      partial_gap_worst = 0;
+
   // Transactions
   txn_t     txns[MAX_TXNS];
   int       txn_count = 0;
@@ -124,6 +129,7 @@ package csa_scoreboard;
   bit home_hold_req_credits = 0;
   bit home_hold_rsp_credits = 0;
   bit home_quick_credits = 0;
+  bit home_mask_next = 0;
   bit home_hold_while_snoop = 0;
   int home_delay_min = 1;
   int home_delay_max = 3;

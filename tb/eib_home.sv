@@ -677,6 +677,17 @@ module eib_home
     id = mask_for;
     mask_for = -1;
     home_partial_mask_cycle[port] = cycle;
+
+    // Time the byte enables from their write data
+    if (home_partial_data_cycle[port] >= 0) begin
+      int gap;
+      gap = int'(cycle - home_partial_data_cycle[port]);
+      if (gap > partial_gap_worst) partial_gap_worst = gap;
+      if (gap == 4) partial_next++;
+      else partial_late++;
+      if (home_mask_next && gap != 4)
+        error($sformatf("byte enables left %0d cycles after their write data, not in the next quarter_clk cycle: %s", gap, txn_text(id)));
+    end
     if (data_valid) error("byte enables with rpl_tx_data_valid");
     if (int'(mask.srcid) != txns[id].srcid || int'(mask.line) != txns[id].home_line || port != txns[id].port || !mask.rsp_class || mask.rsvd != 0)
       error($sformatf("byte-enable word srcid 0x%02h line %0d port %0d for %s", mask.srcid, mask.line, port, txn_text(id)));

@@ -424,6 +424,7 @@ module tb;
     if ($test$plusargs("test=reset_min")) watchdog_ns = 80000;
     if ($test$plusargs("test=registers")) watchdog_ns = 60000;
     if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
+    if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -2547,8 +2548,8 @@ module tb;
     localparam int STOP_TO_LINK = 16;
 
     // Partial writes of one port at the full rate of the drain, with a disable that comes one
-    // cycle later in each step and moves on to another port. The drain locks onto a partial
-    // write from its data to its byte enables, so some stops must fall inside that lock.
+    // cycle later in each step and moves on to another port. Some stops must fall between a
+    // partial write's data and its byte enables, which the drain still sends.
     task partial_write_disables(int count);
       int port;
       int hits;
@@ -2584,12 +2585,11 @@ module tb;
         join
         wait_port_reset(port, resets_before);
 
-        // Place the stop on the replay link by the fall that the fabric saw. A drain miss can
-        // delay a pair, which then leaves back to back, so such a pair is not counted.
+        // Place the stop on the replay link by the fall that the fabric saw
         stop = disable_fall_cycle[port] + STOP_TO_LINK;
         data_at = home_partial_data_cycle[port];
         mask_at = home_partial_mask_cycle[port];
-        if (data_at >= 0 && data_at < stop && mask_at >= stop && mask_at - data_at > 4) hits++;
+        if (data_at >= 0 && data_at < stop && mask_at >= stop) hits++;
         $display("partial disable %0d of port %0d: last partial write data at %0d and byte enables at %0d, counted from the stop",
                  k, port, data_at - stop, mask_at - stop);
         enable_port(port);
@@ -2688,6 +2688,87 @@ module tb;
       final_checks(1);
     endtask
 
+    // Partial writes beside full writes
+    // Port 0 sends a partial write and every other port a full write in the same cycle, every
+    // 8 cycles, and the home grants at once. Each byte-enable word must leave in the quarter_clk
+    // cycle after its write data.
+    task partial_beside_full(int count);
+      home_delay_min = 0;
+      home_delay_max = 0;
+      for (int i = 0; i < count; i++) begin
+        void'(push(0, 8'h05, REQ_WRITENOSNPPTL, port_line(0, 1500 + i)));
+        for (int p = 1; p < PORTS; p++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_WRITENOSNPFULL, port_line(p, 1500 + i)));
+        cycles(8);
+        if (errors > 0) report_and_finish();
+      end
+      quiesce(8000);
+      home_delay_min = 1;
+      home_delay_max = 3;
+      $display("%0d partial writes with byte enables in the next quarter_clk cycle, %0d later (worst %0d cycles)",
+               partial_next, partial_late, partial_gap_worst);
+    endtask
+
+    // Disables of one port while its partial writes stream beside full writes and random
+    // traffic of the other ports. The disable comes one cycle later in each step.
+    task partial_disables(int port, int count);
+      int hits;
+      int next_line;
+      int falls_before;
+      int resets_before;
+      longint stop;
+      longint data_at;
+      longint mask_at;
+      hits = 0;
+      next_line = 0;
+      for (int k = 0; k < count; k++) begin
+        falls_before = disable_falls[port];
+        resets_before = home_port_resets[port];
+        start_background(port);
+        fork
+          begin
+            cycles(200 + k);
+            disable_port(port, 0);
+          end
+          for (int step = 0; disable_falls[port] == falls_before; step++) begin
+            if (step % 16 == 0) begin
+              void'(push(port, srcid_of(port, 2 + next_line % 6), REQ_WRITEUNIQUEPTL, port_line(port, 1600 + next_line % 1024)));
+              next_line++;
+            end
+            for (int p = 0; p < PORTS; p++)
+              if (p != port && $urandom % 128 == 0)
+                void'(push(p, srcid_of(p, 2 + next_line % 6), REQ_WRITENOSNPFULL, port_line(p, 1600 + ($urandom % 1024))));
+            @(posedge core_clk);
+            if (errors > 0) report_and_finish();
+          end
+        join
+        wait_port_reset(port, resets_before);
+
+        // Place the stop on the replay link as port_disable does
+        stop = disable_fall_cycle[port] + STOP_TO_LINK;
+        data_at = home_partial_data_cycle[port];
+        mask_at = home_partial_mask_cycle[port];
+        if (data_at >= 0 && data_at < stop && mask_at >= stop) hits++;
+        $display("disable %0d of port %0d: last partial write data at %0d and byte enables at %0d, counted from the stop",
+                 k, port, data_at - stop, mask_at - stop);
+        enable_port(port);
+        stop_background();
+        quiesce(8000);
+      end
+      $display("%0d of %0d disables stopped port %0d between a partial write's data and its byte enables", hits, count, port);
+    endtask
+
+    // Partial writes next to full writes, then disables among partial writes
+    task test_partial_drain();
+      home_mask_next = 1;
+      $display("partial writes of port 0 beside full writes of every other port");
+      partial_beside_full(40);
+      $display("disables of port 7 among its partial writes");
+      partial_disables(7, 16);
+      count_credits();
+      final_checks(1);
+      home_mask_next = 0;
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2710,6 +2791,7 @@ module tb;
       "registers": runner.test_registers();
       "reply_hold": runner.test_reply_hold();
       "port_disable": runner.test_port_disable();
+      "partial_drain": runner.test_partial_drain();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
