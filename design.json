@@ -91,7 +91,7 @@
       "+test=reset_core",
       "+test=reset_csr +next=port_disable",
       "+test=reset_min",
-      "+test=interleave",
+      "+test=interleave +next=snoop_relink",
       "+test=read_starve",
       "+test=registers"
     ],

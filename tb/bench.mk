@@ -6,7 +6,7 @@ BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 # bench may not do, so tb/files.f lists them and design.json does not
 BENCH_FILES = $(shell cat tb/files.f)
 BENCH_RUNS := workload ordering snoop_race retry_storm snoop_data header_wrap reset_core reset_csr reset_min interleave read_starve registers reply_hold port_disable
-BENCH_RUNS += partial_drain
+BENCH_RUNS += partial_drain snoop_relink
 BENCH_PERIOD := 1.25
 
 .PHONY: bench bench-build

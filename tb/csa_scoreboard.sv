@@ -130,6 +130,8 @@ package csa_scoreboard;
   bit home_hold_rsp_credits = 0;
   bit home_quick_credits = 0;
   bit home_mask_next = 0;
+  bit home_rx_bounce = 0;
+  int home_rx_bounces = 0;
   bit home_hold_while_snoop = 0;
   int home_delay_min = 1;
   int home_delay_max = 3;

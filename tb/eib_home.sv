@@ -869,8 +869,18 @@ module eib_home
           if (tx_state == 2) lost = 0;
         end
       end
-      default: begin
+      5: begin
         if (rpl_rx_linkactiveack !== 1'b1) begin
+          rx_state = 1;
+          home_rx_bounces++;
+        end
+      end
+      default: begin
+        if (home_rx_bounce) begin
+          home_rx_bounce = 0;
+          rx_state = 5;
+          trace(9, "home: inbound replay link lowered");
+        end else if (rpl_rx_linkactiveack !== 1'b1) begin
           link_lost();
 
           // Keep the request high through most falls
@@ -883,7 +893,10 @@ module eib_home
         end
       end
     endcase
-    next_rx_req = (rx_state != 0);
+    next_rx_req = (rx_state != 0 && rx_state != 5);
+
+    // Credits that come while the EIB takes the link down are discarded with the others
+    if (rx_state == 5) return;
     if (rpl_rx_rspcrd === 1'b1) begin
       if (rx_state != 2) error("response credit while the inbound replay link is down");
       else if (rsp_credits >= RPL_RX_RSP_MAX) error($sformatf("more than %0d response credits", RPL_RX_RSP_MAX));

@@ -2769,6 +2769,71 @@ module tb;
       home_mask_next = 0;
     endtask
 
+    // Inbound replay link taken down and up again
+    // The fabric of a port holds back its SNP credits, so that the port holds a number of
+    // snoops that it cannot pass on. The EIB then lowers rpl_rx_linkactivereq and raises it
+    // again. The port may get snoop credits only for its free places, and every other port
+    // gets its 4.
+    task snoops_over_relink(int port, int held);
+      int bounces;
+      int waited;
+      fab_snp_hold[port] = 1;
+      for (int k = 0; k < TX_CREDITS_OUT + held; k++) directed_snoop(port, snoop_only_line(port, 20 + k), SNP_SHARED);
+      waited = 0;
+      while ((home_snoop_addr.size() > 0 || u_home.out_snp[port].size() > 0 || u_home.snp_credits[port] != RPL_RX_SNP_MAX - held) &&
+             waited < 800) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(40);
+      if (home_snoop_addr.size() > 0 || u_home.out_snp[port].size() > 0 || u_home.snp_credits[port] != RPL_RX_SNP_MAX - held) begin
+        fail($sformatf("port %0d: %0d snoops still to send and %0d snoop credits at the home, expected all %0d sent and %0d credits",
+                       port, home_snoop_addr.size() + u_home.out_snp[port].size(), u_home.snp_credits[port],
+                       TX_CREDITS_OUT + held, RPL_RX_SNP_MAX - held));
+        report_and_finish();
+      end
+
+      // Take the inbound link down and up again
+      bounces = home_rx_bounces;
+      home_rx_bounce = 1;
+      waited = 0;
+      while ((home_rx_bounces == bounces || u_home.rx_state != 2) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_home.rx_state != 2) begin
+        fail("the inbound replay link is not up again 400 cycles after the EIB lowered its request");
+        report_and_finish();
+      end
+      cycles(200);
+      $display("port %0d holding %0d snoops: %0d snoop credits after the reactivation, %0d response credits, other ports %0d %0d %0d %0d %0d %0d %0d %0d",
+               port, held, u_home.snp_credits[port], u_home.rsp_credits, u_home.snp_credits[0], u_home.snp_credits[1], u_home.snp_credits[2],
+               u_home.snp_credits[3], u_home.snp_credits[4], u_home.snp_credits[5], u_home.snp_credits[6], u_home.snp_credits[7]);
+      if (u_home.snp_credits[port] > RPL_RX_SNP_MAX - held)
+        fail($sformatf("port %0d got %0d snoop credits at the reactivation of the inbound replay link while it held %0d snoops",
+                       port, u_home.snp_credits[port], held));
+      for (int p = 0; p < PORTS; p++)
+        if (p != port && u_home.snp_credits[p] != RPL_RX_SNP_MAX)
+          fail($sformatf("port %0d got %0d snoop credits at the reactivation of the inbound replay link, not %0d", p, u_home.snp_credits[p], RPL_RX_SNP_MAX));
+      if (u_home.rsp_credits != RPL_RX_RSP_MAX)
+        fail($sformatf("%0d response credits after the reactivation of the inbound replay link, not %0d", u_home.rsp_credits, RPL_RX_RSP_MAX));
+
+      // Snoops beyond the free places wait for credits, and every snoop is answered once
+      for (int k = 0; k < RPL_RX_SNP_MAX; k++) directed_snoop(port, snoop_only_line(port, 40 + k), SNP_SHARED);
+      cycles(100);
+      fab_snp_hold[port] = 0;
+      wait_directed(2000, "after the reactivation of the inbound replay link");
+      quiesce(4000);
+    endtask
+
+    task test_snoop_relink();
+      $display("inbound replay link taken down while ports hold snoops");
+      snoops_over_relink(3, RPL_RX_SNP_MAX);
+      snoops_over_relink(6, 2);
+      snoops_over_relink(1, 0);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -2792,6 +2857,7 @@ module tb;
       "reply_hold": runner.test_reply_hold();
       "port_disable": runner.test_port_disable();
       "partial_drain": runner.test_partial_drain();
+      "snoop_relink": runner.test_snoop_relink();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
