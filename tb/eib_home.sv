@@ -677,6 +677,17 @@ module eib_home
     id = mask_for;
     mask_for = -1;
     home_partial_mask_cycle[port] = cycle;
+
+    // Time the byte enables from their write data
+    if (home_partial_data_cycle[port] >= 0) begin
+      int gap;
+      gap = int'(cycle - home_partial_data_cycle[port]);
+      if (gap > partial_gap_worst) partial_gap_worst = gap;
+      if (gap == 4) partial_next++;
+      else partial_late++;
+      if (home_mask_next && gap != 4)
+        error($sformatf("byte enables left %0d cycles after their write data, not in the next quarter_clk cycle: %s", gap, txn_text(id)));
+    end
     if (data_valid) error("byte enables with rpl_tx_data_valid");
     if (int'(mask.srcid) != txns[id].srcid || int'(mask.line) != txns[id].home_line || port != txns[id].port || !mask.rsp_class || mask.rsvd != 0)
       error($sformatf("byte-enable word srcid 0x%02h line %0d port %0d for %s", mask.srcid, mask.line, port, txn_text(id)));
@@ -737,12 +748,12 @@ module eib_home
       if (held_rsp == 0) error("response message without a response credit");
       else held_rsp--;
       if (home_hold_rsp_credits) owed_rsp++;
-      else due_rsp.push_back(cycle + 1);
+      else due_rsp.push_back(home_quick_credits ? cycle : cycle + 1);
     end else begin
       if (held_req == 0) error("request message without a request credit");
       else held_req--;
       if (home_hold_req_credits || (home_hold_while_snoop && directed_left > 0)) owed_req++;
-      else due_req.push_back(cycle + 1);
+      else due_req.push_back(home_quick_credits ? cycle : cycle + 1);
     end
     if (header.kind != HK_WRMASK && !reset_message && raw.rsvd != 0) error("replay header with nonzero reserved bits");
     if (mask_for >= 0 && header.kind != HK_WRMASK) begin
@@ -828,6 +839,21 @@ module eib_home
     end
   endtask
 
+  // Return a credit at the edge that took its message, if none went out at this edge
+  function automatic void quick_credits();
+    if (tx_state != 2) return;
+    if (!next_req_credit && due_req.size() > 0 && due_req[0] <= cycle) begin
+      void'(due_req.pop_front());
+      next_req_credit = 1;
+      held_req++;
+    end
+    if (!next_rsp_credit && due_rsp.size() > 0 && due_rsp[0] <= cycle) begin
+      void'(due_rsp.pop_front());
+      next_rsp_credit = 1;
+      held_rsp++;
+    end
+  endfunction
+
   // Inbound link and the adapter's credits
   task automatic rx_link();
     case (rx_state)
@@ -843,8 +869,18 @@ module eib_home
           if (tx_state == 2) lost = 0;
         end
       end
-      default: begin
+      5: begin
         if (rpl_rx_linkactiveack !== 1'b1) begin
+          rx_state = 1;
+          home_rx_bounces++;
+        end
+      end
+      default: begin
+        if (home_rx_bounce) begin
+          home_rx_bounce = 0;
+          rx_state = 5;
+          trace(9, "home: inbound replay link lowered");
+        end else if (rpl_rx_linkactiveack !== 1'b1) begin
           link_lost();
 
           // Keep the request high through most falls
@@ -857,7 +893,10 @@ module eib_home
         end
       end
     endcase
-    next_rx_req = (rx_state != 0);
+    next_rx_req = (rx_state != 0 && rx_state != 5);
+
+    // Credits that come while the EIB takes the link down are discarded with the others
+    if (rx_state == 5) return;
     if (rpl_rx_rspcrd === 1'b1) begin
       if (rx_state != 2) error("response credit while the inbound replay link is down");
       else if (rsp_credits >= RPL_RX_RSP_MAX) error($sformatf("more than %0d response credits", RPL_RX_RSP_MAX));
@@ -1032,6 +1071,7 @@ module eib_home
       rx_link();
       if (rpl_tx_valid === 1'b1) take_message();
       else if (rpl_tx_data_valid === 1'b1) error("rpl_tx_data_valid without rpl_tx_valid");
+      if (home_quick_credits) quick_credits();
       schedule();
       send_next();
       rpl_tx_linkactiveack <= next_tx_ack;

@@ -424,6 +424,7 @@ module tb;
     if ($test$plusargs("test=reset_min")) watchdog_ns = 80000;
     if ($test$plusargs("test=registers")) watchdog_ns = 60000;
     if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
+    if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -1492,7 +1493,65 @@ module tb;
       if (first_cycle_steps == 0) fail("no snoop reached the queue of port 0 in the cycle in which its outbound link fell");
     endtask
 
-    // Sustained load, then a mixed phase
+    // Keep every port's requesters offering full writes, each on a line of its own
+    task offer_full_writes(ref int next_line[PORTS]);
+      for (int p = 0; p < PORTS; p++) begin
+        if (cmd_queue[p].size() < 2) begin
+          void'(push(p, srcid_of(p, 2 + next_line[p] % 6), REQ_WRITENOSNPFULL, port_line(p, 3000 + next_line[p] % 4096)));
+          next_line[p]++;
+        end
+      end
+    endtask
+
+    // Count the lines that leave on the replay link over a window of full write load. The load
+    // goes on for 8 more cycles, so that the home has recorded every departure of the window.
+    task full_write_window(int length, ref int next_line[PORTS], output int lines);
+      longint from;
+      from = now_cycle();
+      for (int c = 0; c < length + 8; c++) begin
+        offer_full_writes(next_line);
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      lines = 0;
+      foreach (drain_depart[k]) if (drain_depart[k] >= from && drain_depart[k] < from + length) lines++;
+    endtask
+
+    // Full writes on every port as fast as the REQ credits allow, with the data sent at once and
+    // the home answering at once. The EIB returns each credit at the edge that takes its message
+    // in the first window and one edge later in the second. A window is a multiple of 4 cycles,
+    // so a drain without a gap gives exactly 4.00 cycles per line.
+    task full_rate_drain(int warm_up, int window);
+      int next_line[PORTS];
+      int lines[2];
+      real figure[2];
+      int unused;
+      foreach (next_line[p]) next_line[p] = 0;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 1000;
+      home_delay_min = 0;
+      home_delay_max = 0;
+      drain_figure = 0.0;
+      for (int pass = 0; pass < 2; pass++) begin
+        home_quick_credits = (pass == 0);
+        full_write_window(warm_up, next_line, unused);
+        full_write_window(window, next_line, lines[pass]);
+        figure[pass] = (lines[pass] > 0) ? real'(window) / real'(lines[pass]) : real'(window);
+        $display("full write load, EIB credits %s: %0d lines in %0d cycles, %0.3f cycles per line",
+                 (pass == 0) ? "at the edge of the message" : "one edge later", lines[pass], window, figure[pass]);
+        if (figure[pass] > drain_figure) begin
+          drain_figure = figure[pass];
+          drain_lines = lines[pass];
+        end
+      end
+      home_quick_credits = 0;
+      quiesce(20000);
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 48;
+      home_delay_min = 1;
+      home_delay_max = 3;
+      if (drain_figure > DRAIN_LIMIT) fail($sformatf("drain takes %0.3f cycles per line under full write load, the limit is %0.1f", drain_figure, DRAIN_LIMIT));
+    endtask
+
+    // Sustained load, a mixed phase, then full writes at full rate
     task test_workload();
       int per_port;
       per_port = 48;
@@ -1512,6 +1571,9 @@ module tb;
       for (int p = 0; p < PORTS; p++) fab_coherent[p] = 0;
       quiesce(20000);
       check_read_returns();
+
+      $display("phase 3: full writes at full rate on every port");
+      full_rate_drain(400, 1200);
       final_checks(1);
     endtask
 
@@ -2485,8 +2547,8 @@ module tb;
     localparam int STOP_TO_LINK = 16;
 
     // Partial writes of one port at the full rate of the drain, with a disable that comes one
-    // cycle later in each step and moves on to another port. The drain locks onto a partial
-    // write from its data to its byte enables, so some stops must fall inside that lock.
+    // cycle later in each step and moves on to another port. Some stops must fall between a
+    // partial write's data and its byte enables, which the drain still sends.
     task partial_write_disables(int count);
       int port;
       int hits;
@@ -2522,12 +2584,11 @@ module tb;
         join
         wait_port_reset(port, resets_before);
 
-        // Place the stop on the replay link by the fall that the fabric saw. A drain miss can
-        // delay a pair, which then leaves back to back, so such a pair is not counted.
+        // Place the stop on the replay link by the fall that the fabric saw
         stop = disable_fall_cycle[port] + STOP_TO_LINK;
         data_at = home_partial_data_cycle[port];
         mask_at = home_partial_mask_cycle[port];
-        if (data_at >= 0 && data_at < stop && mask_at >= stop && mask_at - data_at > 4) hits++;
+        if (data_at >= 0 && data_at < stop && mask_at >= stop) hits++;
         $display("partial disable %0d of port %0d: last partial write data at %0d and byte enables at %0d, counted from the stop",
                  k, port, data_at - stop, mask_at - stop);
         enable_port(port);
@@ -3016,6 +3077,152 @@ module tb;
       final_checks(1);
     endtask
 
+    // Partial writes beside full writes
+    // Port 0 sends a partial write and every other port a full write in the same cycle, every
+    // 8 cycles, and the home grants at once. Each byte-enable word must leave in the quarter_clk
+    // cycle after its write data.
+    task partial_beside_full(int count);
+      home_delay_min = 0;
+      home_delay_max = 0;
+      for (int i = 0; i < count; i++) begin
+        void'(push(0, 8'h05, REQ_WRITENOSNPPTL, port_line(0, 1500 + i)));
+        for (int p = 1; p < PORTS; p++) void'(push(p, srcid_of(p, 2 + i % 6), REQ_WRITENOSNPFULL, port_line(p, 1500 + i)));
+        cycles(8);
+        if (errors > 0) report_and_finish();
+      end
+      quiesce(8000);
+      home_delay_min = 1;
+      home_delay_max = 3;
+      $display("%0d partial writes with byte enables in the next quarter_clk cycle, %0d later (worst %0d cycles)",
+               partial_next, partial_late, partial_gap_worst);
+    endtask
+
+    // Disables of one port while its partial writes stream beside full writes and random
+    // traffic of the other ports. The disable comes one cycle later in each step.
+    task partial_disables(int port, int count);
+      int hits;
+      int next_line;
+      int falls_before;
+      int resets_before;
+      longint stop;
+      longint data_at;
+      longint mask_at;
+      hits = 0;
+      next_line = 0;
+      for (int k = 0; k < count; k++) begin
+        falls_before = disable_falls[port];
+        resets_before = home_port_resets[port];
+        start_background(port);
+        fork
+          begin
+            cycles(200 + k);
+            disable_port(port, 0);
+          end
+          for (int step = 0; disable_falls[port] == falls_before; step++) begin
+            if (step % 16 == 0) begin
+              void'(push(port, srcid_of(port, 2 + next_line % 6), REQ_WRITEUNIQUEPTL, port_line(port, 1600 + next_line % 1024)));
+              next_line++;
+            end
+            for (int p = 0; p < PORTS; p++)
+              if (p != port && $urandom % 128 == 0)
+                void'(push(p, srcid_of(p, 2 + next_line % 6), REQ_WRITENOSNPFULL, port_line(p, 1600 + ($urandom % 1024))));
+            @(posedge core_clk);
+            if (errors > 0) report_and_finish();
+          end
+        join
+        wait_port_reset(port, resets_before);
+
+        // Place the stop on the replay link as port_disable does
+        stop = disable_fall_cycle[port] + STOP_TO_LINK;
+        data_at = home_partial_data_cycle[port];
+        mask_at = home_partial_mask_cycle[port];
+        if (data_at >= 0 && data_at < stop && mask_at >= stop) hits++;
+        $display("disable %0d of port %0d: last partial write data at %0d and byte enables at %0d, counted from the stop",
+                 k, port, data_at - stop, mask_at - stop);
+        enable_port(port);
+        stop_background();
+        quiesce(8000);
+      end
+      $display("%0d of %0d disables stopped port %0d between a partial write's data and its byte enables", hits, count, port);
+    endtask
+
+    // Partial writes next to full writes, then disables among partial writes
+    task test_partial_drain();
+      home_mask_next = 1;
+      $display("partial writes of port 0 beside full writes of every other port");
+      partial_beside_full(40);
+      $display("disables of port 7 among its partial writes");
+      partial_disables(7, 16);
+      count_credits();
+      final_checks(1);
+      home_mask_next = 0;
+    endtask
+
+    // Inbound replay link taken down and up again
+    // The fabric of a port holds back its SNP credits, so that the port holds a number of
+    // snoops that it cannot pass on. The EIB then lowers rpl_rx_linkactivereq and raises it
+    // again. The port may get snoop credits only for its free places, and every other port
+    // gets its 4.
+    task snoops_over_relink(int port, int held);
+      int bounces;
+      int waited;
+      fab_snp_hold[port] = 1;
+      for (int k = 0; k < TX_CREDITS_OUT + held; k++) directed_snoop(port, snoop_only_line(port, 20 + k), SNP_SHARED);
+      waited = 0;
+      while ((home_snoop_addr.size() > 0 || u_home.out_snp[port].size() > 0 || u_home.snp_credits[port] != RPL_RX_SNP_MAX - held) &&
+             waited < 800) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(40);
+      if (home_snoop_addr.size() > 0 || u_home.out_snp[port].size() > 0 || u_home.snp_credits[port] != RPL_RX_SNP_MAX - held) begin
+        fail($sformatf("port %0d: %0d snoops still to send and %0d snoop credits at the home, expected all %0d sent and %0d credits",
+                       port, home_snoop_addr.size() + u_home.out_snp[port].size(), u_home.snp_credits[port],
+                       TX_CREDITS_OUT + held, RPL_RX_SNP_MAX - held));
+        report_and_finish();
+      end
+
+      // Take the inbound link down and up again
+      bounces = home_rx_bounces;
+      home_rx_bounce = 1;
+      waited = 0;
+      while ((home_rx_bounces == bounces || u_home.rx_state != 2) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (u_home.rx_state != 2) begin
+        fail("the inbound replay link is not up again 400 cycles after the EIB lowered its request");
+        report_and_finish();
+      end
+      cycles(200);
+      $display("port %0d holding %0d snoops: %0d snoop credits after the reactivation, %0d response credits, other ports %0d %0d %0d %0d %0d %0d %0d %0d",
+               port, held, u_home.snp_credits[port], u_home.rsp_credits, u_home.snp_credits[0], u_home.snp_credits[1], u_home.snp_credits[2],
+               u_home.snp_credits[3], u_home.snp_credits[4], u_home.snp_credits[5], u_home.snp_credits[6], u_home.snp_credits[7]);
+      if (u_home.snp_credits[port] > RPL_RX_SNP_MAX - held)
+        fail($sformatf("port %0d got %0d snoop credits at the reactivation of the inbound replay link while it held %0d snoops",
+                       port, u_home.snp_credits[port], held));
+      for (int p = 0; p < PORTS; p++)
+        if (p != port && u_home.snp_credits[p] != RPL_RX_SNP_MAX)
+          fail($sformatf("port %0d got %0d snoop credits at the reactivation of the inbound replay link, not %0d", p, u_home.snp_credits[p], RPL_RX_SNP_MAX));
+      if (u_home.rsp_credits != RPL_RX_RSP_MAX)
+        fail($sformatf("%0d response credits after the reactivation of the inbound replay link, not %0d", u_home.rsp_credits, RPL_RX_RSP_MAX));
+
+      // Snoops beyond the free places wait for credits, and every snoop is answered once
+      for (int k = 0; k < RPL_RX_SNP_MAX; k++) directed_snoop(port, snoop_only_line(port, 40 + k), SNP_SHARED);
+      cycles(100);
+      fab_snp_hold[port] = 0;
+      wait_directed(2000, "after the reactivation of the inbound replay link");
+      quiesce(4000);
+    endtask
+
+    task test_snoop_relink();
+      $display("inbound replay link taken down while ports hold snoops");
+      snoops_over_relink(3, RPL_RX_SNP_MAX);
+      snoops_over_relink(6, 2);
+      snoops_over_relink(1, 0);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -3043,6 +3250,8 @@ module tb;
       "csr_held_reset": runner.test_csr_held_reset();
       "retry_credit": runner.test_retry_credit();
       "entry_reuse": runner.test_entry_reuse();
+      "partial_drain": runner.test_partial_drain();
+      "snoop_relink": runner.test_snoop_relink();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
