@@ -438,6 +438,9 @@ module tb;
   // Test steps and runs
   class test_runner;
 
+    // Drain figures of one, two and three ports alone, negative until measured
+    real group_figure[3] = '{-1.0, -1.0, -1.0};
+
     // Shared steps
     task cycles(int count);
       repeat (count) @(posedge core_clk);
@@ -673,6 +676,9 @@ module tb;
       $display("FIGURE credit_return_cycles %0d", credit_worst);
       $display("FIGURE pcrdgrant_cycles %0d", pcrd_worst);
       if (ran("workload") || ran("port_disable")) $display("FIGURE drain_cycles_per_line %0.2f", drain_figure);
+      if (group_figure[0] >= 0.0) $display("FIGURE drain_one_port_cycles_per_line %0.2f", group_figure[0]);
+      if (group_figure[1] >= 0.0) $display("FIGURE drain_two_ports_cycles_per_line %0.2f", group_figure[1]);
+      if (group_figure[2] >= 0.0) $display("FIGURE drain_three_ports_cycles_per_line %0.2f", group_figure[2]);
       if (ran("reply_hold")) $display("FIGURE comp_wait_cycles %0d", comp_wait_worst);
       $display("%0d transactions, %0d credit samples, %0d grant samples, %0d errors", txn_count, credit_samples, pcrd_samples, errors);
       if (errors == 0) $display("BENCH PASS");
@@ -1493,9 +1499,9 @@ module tb;
       if (first_cycle_steps == 0) fail("no snoop reached the queue of port 0 in the cycle in which its outbound link fell");
     endtask
 
-    // Keep every port's requesters offering full writes, each on a line of its own
-    task offer_full_writes(ref int next_line[PORTS]);
-      for (int p = 0; p < PORTS; p++) begin
+    // Keep the requesters of the first ports offering full writes, each on a line of its own
+    task offer_full_writes(ref int next_line[PORTS], input int ports = PORTS);
+      for (int p = 0; p < ports; p++) begin
         if (cmd_queue[p].size() < 2) begin
           void'(push(p, srcid_of(p, 2 + next_line[p] % 6), REQ_WRITENOSNPFULL, port_line(p, 3000 + next_line[p] % 4096)));
           next_line[p]++;
@@ -1505,11 +1511,11 @@ module tb;
 
     // Count the lines that leave on the replay link over a window of full write load. The load
     // goes on for 8 more cycles, so that the home has recorded every departure of the window.
-    task full_write_window(int length, ref int next_line[PORTS], output int lines);
+    task full_write_window(int length, ref int next_line[PORTS], output int lines, input int ports = PORTS);
       longint from;
       from = now_cycle();
       for (int c = 0; c < length + 8; c++) begin
-        offer_full_writes(next_line);
+        offer_full_writes(next_line, ports);
         @(posedge core_clk);
         if (errors > 0) report_and_finish();
       end
@@ -1551,6 +1557,73 @@ module tb;
       if (drain_figure > DRAIN_LIMIT) fail($sformatf("drain takes %0.3f cycles per line under full write load, the limit is %0.1f", drain_figure, DRAIN_LIMIT));
     endtask
 
+    // Full writes at full rate on port 0 alone, then on ports 0 and 1, then on ports 0 to 2, with
+    // the home answering at once and the EIB returning each credit at the edge that takes its
+    // message. Each warm-up starts from the backlog of the group before. A window counts only if
+    // a line had waited 48 cycles at every departure in it, so that it times the drain and not the
+    // offered load.
+    task alone_drain(int warm_up, int window);
+      int next_line[PORTS];
+      longint start;
+      longint from;
+      int lines;
+      int unused;
+      foreach (next_line[p]) next_line[p] = 0;
+      for (int p = 0; p < 3; p++) fab_max_outstanding[p] = 1000;
+      home_delay_min = 0;
+      home_delay_max = 0;
+      home_quick_credits = 1;
+      start = now_cycle();
+
+      for (int ports = 1; ports <= 3; ports++) begin
+        int ready_index;
+        int waiting_least;
+        longint first;
+        longint last;
+        longint ready[$];
+        longint departures[$];
+
+        // Warm up, then count the window
+        $display("full writes on %0d of %0d ports from cycle %0d", ports, PORTS, now_cycle());
+        full_write_window(warm_up, next_line, unused, ports);
+        from = now_cycle();
+        full_write_window(window, next_line, lines, ports);
+
+        // Find the fewest lines waiting behind a departure of the window
+        ready = drain_ready.find(x) with (x >= start);
+        ready.sort();
+        departures = drain_depart.find(x) with (x >= start);
+        ready_index = 0;
+        waiting_least = -1;
+        first = -1;
+        last = -1;
+        foreach (departures[k]) begin
+          while (ready_index < ready.size() && ready[ready_index] + 48 <= departures[k]) ready_index++;
+          if (departures[k] >= from && departures[k] < from + window) begin
+            if (first < 0) first = departures[k];
+            last = departures[k];
+            if (waiting_least < 0 || ready_index - k - 1 < waiting_least) waiting_least = ready_index - k - 1;
+          end
+        end
+
+        // Time the lines from the first departure of the window to its last
+        $display("full writes on %0d of %0d ports: %0d lines in %0d cycles, %0.2f cycles per line, at least %0d more lines waiting at each departure",
+                 ports, PORTS, lines, window, (lines > 1) ? real'(last - first) / real'(lines - 1) : 0.0, waiting_least);
+        if (lines < 16 || waiting_least < 1)
+          fail($sformatf("no steady drain window with full writes on %0d ports (%0d lines, at least %0d more waiting)", ports, lines, waiting_least));
+        else
+          group_figure[ports - 1] = real'(last - first) / real'(lines - 1);
+        if (errors > 0) report_and_finish();
+      end
+
+      home_quick_credits = 0;
+      quiesce(20000);
+      $display("full writes on ports alone finished by cycle %0d", now_cycle());
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 48;
+      home_delay_min = 1;
+      home_delay_max = 3;
+    endtask
+
     // Sustained load, a mixed phase, then full writes at full rate
     task test_workload();
       int per_port;
@@ -1574,6 +1647,10 @@ module tb;
 
       $display("phase 3: full writes at full rate on every port");
       full_rate_drain(400, 1200);
+
+      // A port's full writes share its SRAM pair with the drain reads of its lines
+      $display("phase 4: full writes at full rate on one, two and three ports alone");
+      alone_drain(200, 400);
       final_checks(1);
     endtask
 
