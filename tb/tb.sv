@@ -1610,7 +1610,7 @@ module tb;
         $display("full writes on %0d of %0d ports: %0d lines in %0d cycles, %0.2f cycles per line, at least %0d more lines waiting at each departure",
                  ports, PORTS, lines, window, (lines > 1) ? real'(last - first) / real'(lines - 1) : 0.0, waiting_least);
         if (lines < 16 || waiting_least < 1)
-          fail($sformatf("no steady drain window with full writes on %0d ports (%0d lines, at least %0d more waiting)", ports, lines, waiting_least));
+          fail($sformatf("no steady drain window with full writes on %0d of %0d ports (%0d lines, at least %0d more waiting)", ports, PORTS, lines, waiting_least));
         else
           group_figure[ports - 1] = real'(last - first) / real'(lines - 1);
         if (errors > 0) report_and_finish();
