@@ -722,7 +722,7 @@ Reset of the adapter alone
 
 - ``half_clk`` and ``quarter_clk`` finish their current high phase, stay low for at least 4 ``core_clk`` cycles, and then run again from a rising edge aligned to ``core_clk``. ``eib_clk`` never has a high or low phase shorter than 2.5 ns.
 - Every CHI port and both replay link directions are taken down as described above. Every credit held on either side is void. The CHI outputs are low at most 5 ``core_clk`` cycles after the first cycle in which the reset is sampled. The replay link outputs follow the stopped ``quarter_clk`` and are low at most 16 ``core_clk`` cycles after it, so the EIB must not judge them earlier.
-- The register port starts no access. An acknowledge that was already on its way to ``reg_clk`` can still appear up to 3 ``reg_clk`` cycles after the reset is first sampled.
+- The register port starts no access. An acknowledge that was already on its way to ``reg_clk`` can still appear up to 4 ``reg_clk`` cycles after the reset is first sampled. ``csr_ack`` never falls while ``csr_req`` is high, and an access that has been acknowledged is not performed again.
 
 After ``core_rst_n`` rises, the top's reset controller releases the ``quarter_clk`` domain first, then the ``half_clk`` domain one ``quarter_clk`` cycle later, then the ``core_clk`` domain one ``quarter_clk`` cycle after that. Each partition adds two stages in each domain. The adapter raises its link requests and acknowledges at most 64 ``core_clk`` cycles after ``core_rst_n`` rises.
 

@@ -37,6 +37,7 @@ module csa_regport (
   } access_state_t;
 
   logic          host_req;
+  logic          ack_synced;
   logic          host_write;
   logic [7:0]    host_addr;
   logic [31:0]   host_wdata;
@@ -51,17 +52,29 @@ module csa_regport (
   logic [31:0]   read_data;
   logic [31:0]   scratch;
 
-  // Register the request on reg_clk
-  // The command follows the host until the request is taken, then holds for the
-  // quarter_clk side, which reads it only after the synchronized request.
+  // Forward one request per access to quarter_clk
+  // The request falls as soon as its acknowledge returns, and csr_ack is held here until
+  // both the host and the quarter_clk side have dropped theirs. A core_rst_n pulse then
+  // neither repeats an acknowledged access nor lowers csr_ack under a held request.
   always_ff @(posedge reg_clk) begin
     if (!csr_rst_n) begin
       host_req <= 1'b0;
-    end else begin
-      host_req <= csr_req;
+      csr_ack <= 1'b0;
+    end else if (host_req) begin
+      if (ack_synced) begin
+        host_req <= 1'b0;
+        csr_ack <= 1'b1;
+      end
+    end else if (csr_ack) begin
+      if (!csr_req && !ack_synced) begin
+        csr_ack <= 1'b0;
+      end
+    end else if (csr_req && !ack_synced) begin
+      host_req <= 1'b1;
     end
   end
 
+  // Hold the command while the request is forwarded
   always_ff @(posedge reg_clk) begin
     if (!host_req) begin
       host_write <= csr_write;
@@ -169,15 +182,13 @@ module csa_regport (
   end
 
   // Bring the acknowledge back into reg_clk
-  // Drive csr_ack straight from the synchronizer's last stage. An acknowledge raised just
-  // before a core reset then reaches the host at the latest in the reset's second reg_clk cycle.
   csa_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (reg_clk),
     .rst_n (csr_rst_n),
     .d     (ack_level),
-    .q     (csr_ack)
+    .q     (ack_synced)
   );
 
   // Capture the read data
