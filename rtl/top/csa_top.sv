@@ -245,6 +245,7 @@ module csa_top
   logic                 clk_core;
   logic                 clk_half;
   logic                 clk_quarter;
+  logic                 clk_reg;
   logic                 rst_half_n;
   logic                 rst_quarter_n;
   logic                 late_half;
@@ -1567,8 +1568,17 @@ module csa_top
   );
 
   // Register port
+  // In test mode scan_clk replaces reg_clk, as the root mux replaces core_clk, so that
+  // the register port's reg_clk registers shift from the same root as the rest.
+  csa_clk_mux u_reg_mux (
+    .clk0    (reg_clk),
+    .clk1    (scan_clk),
+    .sel     (test_mode),
+    .clk_out (clk_reg)
+  );
+
   csa_regport u_regport (
-    .reg_clk           (reg_clk),
+    .reg_clk           (clk_reg),
     .csr_rst_n         (csr_rst_n),
     .csr_req           (csr_req),
     .csr_write         (csr_write),
