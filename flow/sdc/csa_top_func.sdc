@@ -45,8 +45,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 # Test control
-# Hold test_mode low, so that the root mux passes core_clk and the bypass muxes pass
-# the dividers.
+# Hold test_mode low, so that the root mux passes core_clk, the bypass muxes pass
+# the dividers and the reg_clk mux passes reg_clk.
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low, so that every scan flip-flop takes its functional data.
 set_case_analysis 0 [get_ports scan_en]
@@ -105,9 +105,9 @@ set_false_path -hold -from [get_clocks quarter_clk] -to [get_clocks reg_clk]
 
 # Scan ports
 # In this mode the scan ports carry nothing that is read: scan_clk stops at the root
-# mux and scan_in at the scan flip-flops, and scan_out shows the last register of each
-# chain. They are held to a fifth of the core_clk period so that no path is left
-# without a bound.
+# and reg_clk muxes and scan_in at the scan flip-flops, and scan_out shows the last
+# register of each chain. They are held to a fifth of the core_clk period so that no
+# path is left without a bound.
 set scan_inputs [get_ports {scan_clk scan_in*}]
 set_input_delay {*}$core -max 250 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

@@ -2,9 +2,9 @@
 
 # scan_clk
 # The root mux puts scan_clk in place of core_clk and the bypass muxes pass it on, so
-# it reaches every register behind the clock generator. The tester drives reg_clk with
-# the same clock, so that the register port's reg_clk side shifts with the rest.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk reg_clk}]
+# it reaches every register behind the clock generator. The reg_clk mux puts it in
+# place of reg_clk at the register port, so every register shifts from this one port.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # eib_clk forwards scan_clk through the bypass muxes in this mode, so it is a clock
 # to the EIB and not data: it is declared as scan_clk's generated clock and gets no
@@ -32,8 +32,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
 
 # Test control
-# Hold test_mode high, so that the root mux passes scan_clk and the bypass muxes pass
-# the root clock, which takes the dividers out of the clock paths.
+# Hold test_mode high, so that the root and reg_clk muxes pass scan_clk and the bypass
+# muxes pass the root clock, which takes the dividers out of the clock paths.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, so that every scan flip-flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
@@ -55,9 +55,9 @@ set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
 # Other ports
-# Only the chains matter in this mode. The other ports, core_clk among them, are held
-# to the same budgets, so that no path is left without a bound.
-set other_in [get_ports {chi* rpl_* csr_* core_rst_n core_clk} -filter "direction == input"]
+# Only the chains matter in this mode. The other ports, core_clk and reg_clk among them,
+# are held to the same budgets, so that no path is left without a bound.
+set other_in [get_ports {chi* rpl_* csr_* core_rst_n core_clk reg_clk} -filter "direction == input"]
 set other_out [get_ports {chi* rpl_* csr_*} -filter "direction == output"]
 set_input_delay {*}$scan -max 2000 $other_in
 set_input_delay {*}$scan -min 0 $other_in
