@@ -19,12 +19,13 @@ module scan_tb;
   wire  [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
-  // The root and bypass muxes put scan_clk on every clock net, and the tester
-  // drives reg_clk with the same clock, as the shift-mode constraints assume.
+  // The root, bypass and reg_clk muxes put scan_clk on every clock net. reg_clk
+  // is held low, so a chain through the register port shifts only if scan_clk
+  // reaches its reg_clk registers.
   csa_top dut (
     .core_clk   (1'b0),
     .scan_clk   (scan_clk),
-    .reg_clk    (scan_clk),
+    .reg_clk    (1'b0),
     .core_rst_n (1'b0),
     .csr_rst_n  (1'b0),
     .test_mode  (test_mode),
