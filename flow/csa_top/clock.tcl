@@ -50,18 +50,19 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "clock: root clock driven by a BUFx12f at (%.1f, %.1f) for %d loads" $root_x $root_y $loads]
 
-# Build a tree for each clock from the outputs of the clock generator's muxes.
-# Named alone, the root would get one tree through the muxes that puts the
-# dividers at its leaves, half a nanosecond after core_clk leaves the root.
-# Each partition's clock pins count with the insertion delay of its own trees,
-# which its views give.
+# Build a tree for each clock from the outputs of the clock generator's muxes
+# and of the reg_clk mux. Named alone, the root would get one tree through the
+# muxes that puts the dividers at its leaves, half a nanosecond after core_clk
+# leaves the root. Each partition's clock pins count with the insertion delay
+# of its own trees, which its views give.
 set_thread_count 8
 
 # The top's trees run up to 500 um from the notch corner, so they take SLVT
 # buffers, which cut the insertion delay and with it the 5% OCV that every
 # crossing between the separate trees pays.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_nets {u_clkgen.u_core_mux.clk_out u_clkgen.u_half_mux.clk_out u_clkgen.u_quarter_mux.clk_out reg_clk}
+set reg_net [[[[ord::get_db_block] findInst u_reg_mux.u_mux] findITerm Y] getNet]
+set clock_nets [list u_clkgen.u_core_mux.clk_out u_clkgen.u_half_mux.clk_out u_clkgen.u_quarter_mux.clk_out [$reg_net getName]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL -max_skew 40 -clk_nets $clock_nets
 
 # Time the ports against the built tree
@@ -148,12 +149,30 @@ foreach partition [concat $long_arm $short_arm] {
   pad_partition_pins $partition BUFx2_ASAP7_75t_SL
 }
 
-# Read the mean arrival of a clock's rising edge at the registers whose clock
-# pins match a pattern, at the slow corner
-proc register_arrival {clock pattern} {
+# Sort the register port's clock pins by their clock
+proc clock_pins {clock pattern} {
+  set pins {}
+  foreach pin [get_pins $pattern] {
+    sta::redirect_string_begin
+    report_arrival -scene ss -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {[regexp "\\($clock \\^\\) r" $text]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no register of $clock has a clock pin like $pattern"
+  }
+  return $pins
+}
+set reg_pins [clock_pins reg_clk u_regport*/CLK]
+set quarter_pins [clock_pins quarter_clk u_regport*/CLK]
+
+# Read the mean arrival of a clock's rising edge at some clock pins, at the slow corner
+proc register_arrival {clock pins} {
   set total 0.0
   set count 0
-  foreach pin [get_pins $pattern] {
+  foreach pin $pins {
     sta::redirect_string_begin
     report_arrival -scene ss -digits 3 $pin
     set text [sta::redirect_string_end]
@@ -162,30 +181,31 @@ proc register_arrival {clock pattern} {
       incr count
     }
   }
-  if {$count == 0} {
-    error "no register of $clock has a clock pin like $pattern"
+  if {$count != [llength $pins]} {
+    error "$clock reaches $count of [llength $pins] clock pins"
   }
   return [expr {$total / $count}]
 }
 
-# Pad the reg_clk root to the register port's quarter_clk registers
-# The tester drives reg_clk and scan_clk from one clock in shift mode, and
-# the chains link the register port's reg_clk and quarter_clk registers. Its
-# short tree would else clock the reg_clk side over 400 ps early there.
-set target [register_arrival quarter_clk u_regport*/CLK]
-set latency [register_arrival reg_clk u_regport*/CLK]
+# Pad the reg_clk tree's root to the register port's quarter_clk registers
+# The short reg_clk tree would else clock its registers about 300 ps ahead of
+# their chain neighbours on the other trees, and the scan links between them
+# are timed in functional mode too. Each pad goes in between the mux and the last.
+set target [register_arrival quarter_clk $quarter_pins]
+set latency [register_arrival reg_clk $reg_pins]
 set start $latency
 set step 30.0
 set pads 0
 while {$target - $latency >= $step / 2.0 && $pads < 24} {
-  set_dont_touch [insert_buffer -net reg_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name reg_clk_pad]
+  set reg_net [[[[ord::get_db_block] findInst u_reg_mux.u_mux] findITerm Y] getNet]
+  set_dont_touch [insert_buffer -net [$reg_net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name reg_clk_pad]
   estimate_parasitics -placement
   incr pads
-  set latency [register_arrival reg_clk u_regport*/CLK]
+  set latency [register_arrival reg_clk $reg_pins]
   set step [expr {max(($latency - $start) / $pads, 1.0)}]
 }
-puts [format "clock: reg_clk padded by %d buffers to %.1f ps at the register port, quarter_clk at %.1f ps" \
-        $pads $latency $target]
+puts [format "clock: reg_clk padded by %d buffers from %.1f to %.1f ps at the register port, quarter_clk at %.1f ps" \
+        $pads $start $latency $target]
 detailed_placement
 estimate_parasitics -placement
 report_trees
@@ -203,9 +223,33 @@ estimate_parasitics -placement
 report_scenes
 report_stage 4_cts
 
+# Trim the reg_clk mux's scan_clk leg in shift mode
+# The root pads match the trees as reg_clk enters at its own pin, far from the
+# mux. In shift mode scan_clk enters beside the mux, and the quarter_clk tree
+# passes its bypass mux instead of the divider, so the two trees meet apart at
+# the register port. The pads on this leg act in shift mode only.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+set target [register_arrival scan_clk $quarter_pins]
+set latency [register_arrival scan_clk $reg_pins]
+set start $latency
+set step 30.0
+set pads 0
+while {$target - $latency >= $step / 2.0 && $pads < 24} {
+  set_dont_touch [insert_buffer -load_pins u_reg_mux.u_mux/B1 -buffer_cell BUFx4_ASAP7_75t_R -buffer_name reg_scan_pad]
+  estimate_parasitics -placement
+  incr pads
+  set latency [register_arrival scan_clk $reg_pins]
+  set step [expr {max(($latency - $start) / $pads, 1.0)}]
+}
+puts [format "clock: scan_clk leg of the reg_clk mux padded by %d buffers from %.1f to %.1f ps at the register port, quarter_clk registers at %.1f ps" \
+        $pads $start $latency $target]
+detailed_placement
+
 # Repair hold in shift mode
-# The tester clocks reg_clk and scan_clk together, so the chains' links
-# between the register port's reg_clk and quarter_clk registers cross two
-# trees, whose buffers scale apart between the corners.
+# The chains' links between the register port's reg_clk and quarter_clk
+# registers cross two trees from the one scan_clk port, whose buffers scale
+# apart between the corners.
 repair_shift_hold 8
 save_stage 4_cts
