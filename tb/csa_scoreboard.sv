@@ -612,6 +612,23 @@ package csa_scoreboard;
     end
   endfunction
 
+  // Whether the tag of attempt t names the use of attempt h's entry that follows h: that use
+  // took the tagged generation and was accepted before t arrived, so t cannot hold h back.
+  function automatic bit names_later_use(int port, int h, int t);
+    int id;
+    id = attempts[port][h].id;
+    foreach (attempts[port][n]) begin
+      int next;
+      if (n == h || n == t || attempts[port][n].retried || !attempts[port][n].departed) continue;
+      next = attempts[port][n].id;
+      if (attempts[port][n].epoch == attempts[port][h].epoch &&
+          txns[next].hdr_entry == txns[id].hdr_entry && txns[next].hdr_gen == txns[attempts[port][t].id].hdr_tag_gen &&
+          attempts[port][n].cycle > attempts[port][h].cycle && attempts[port][n].cycle <= attempts[port][t].cycle)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   // Cycles in which departures free their entries, in order. An entry whose header leaves while
   // an open request's tag names its other generation is held back until that request's header
   // leaves, and its grant is not timed. A request counts as open from a little after its flit.
@@ -635,7 +652,8 @@ package csa_scoreboard;
         other = attempts[port][t].id;
         if (t != h && attempts[port][t].epoch == attempts[port][h].epoch &&
             txns[other].hdr_tag_entry == txns[id].hdr_entry && txns[other].hdr_tag_gen != txns[id].hdr_gen &&
-            attempts[port][t].cycle < txns[id].depart_at + 8 && txns[other].depart_at > txns[id].depart_at && txns[other].depart_at > held_until)
+            attempts[port][t].cycle < txns[id].depart_at + 8 && txns[other].depart_at > txns[id].depart_at && txns[other].depart_at > held_until &&
+            !names_later_use(port, h, t))
           held_until = txns[other].depart_at;
       end
       keys.push_back((held_until < 0) ? 2 * txns[id].depart_at : 2 * held_until + 1);
