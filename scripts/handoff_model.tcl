@@ -11,10 +11,8 @@ set rows {}
 set title "Timing model of $level in mode $mode at $corner"
 
 # Give every port of a clock a clock of its own
-# The shift constraints put scan_clk on the scan_clk and reg_clk ports. The
-# writer names such a clock by its first port alone and then takes reg_clk for a
-# data input, whose slew it sets to its limit on late paths, so every csr_* hold
-# and late output arc came out 80 ps (SS) above flat timing.
+# The writer names a clock on several ports by its first port alone and takes
+# the others for data inputs, whose slew it sets to its limit on late paths.
 split_shared_clocks modelled
 
 # Load both netlists and every partition copy's parasitics
