@@ -84,7 +84,9 @@ foreach cell [get_fanin -to $notch_inputs -only_cells] {
 puts "place: $held cells of the drain arbiter and header queues held beside the header SRAMs"
 
 # Place once for wire length, to give the chains their order
-set density 0.60
+# A density of 0.55 keeps the routing demand beside the SRAM pairs' controllers,
+# which hold the held partition writes, within what detailed routing can fill.
+set density 0.55
 global_placement -density $density -skip_io
 
 # Free them for the timing-driven placement
