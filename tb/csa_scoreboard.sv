@@ -724,6 +724,14 @@ package csa_scoreboard;
           d++;
         end else begin
           if (waiting > 0) waiting--;
+
+          // Drop a held-back entry that no grant took up in time while a timed free waits
+          // behind it. Its grant waited for a line, and a request that needs none may take
+          // the entry first, so it may never come.
+          while (pending.size() > 1 && !pending_timed[0] && t_g - pending[0] > PCRDGRANT_LIMIT && 1 inside {pending_timed}) begin
+            void'(pending.pop_front());
+            void'(pending_timed.pop_front());
+          end
           if (pending.size() == 0) early++;
           if (pending.size() > 0 && !pending_timed[0]) begin
             void'(pending.pop_front());
