@@ -89,17 +89,17 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +next=entry_reuse",
       "+test=snoop_race",
-      "+test=retry_storm",
-      "+test=snoop_data",
+      "+test=retry_storm +next=retry_relink",
+      "+test=snoop_data +next=partial_drain",
       "+test=header_wrap +next=reply_hold",
-      "+test=reset_core",
+      "+test=reset_core +next=csr_held_reset",
       "+test=reset_csr +next=port_disable",
       "+test=reset_min",
-      "+test=interleave",
-      "+test=read_starve",
-      "+test=registers"
+      "+test=interleave +next=dat_credit_one",
+      "+test=read_starve +next=snoop_relink",
+      "+test=registers +next=retry_credit"
     ],
     "timescale": "1ns/1ps"
   },
