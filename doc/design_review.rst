@@ -228,16 +228,16 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - No fix. A second held entry per macro would cost another 4,208 registers and new proofs of the return-beat and head-read bounds. The specification lists the case among the causes of a drain miss.
      - workload run, whose full-write phase offers full writes on every port
-     - open: the miss remains for a burst that spans two of a port's drain turns
+     - open: the miss remains for a burst that spans two of a port's drain turns, which the bench does not offer. With full writes on every port the workload run drains one line every 4.00 core cycles (run F13)
    * - D2
      - Only one port has work, so it is granted in consecutive ``quarter_clk`` cycles. A write half held on the macro of its next line's first half takes that macro, and the drain read misses. The old order missed in the same case.
      - low
      - No fix. The specification lists the case among the causes of a drain miss and gives the drain rate of one port alone.
      - workload run
-     - open: one port alone does not reach the drain rate
+     - open: one port alone drains one line every 7.92 core cycles with full writes (run F13)
    * - D3
      - The held registers add 4,208 registers and a third input to every macro's address and data mux, about 8,400 cells, and more with a load enable, since the kit has no enable flip-flop.
      - medium
      - The held data loads every cycle and only its valid bit marks it, so no enable mux is added. The top's cell count and utilization are measured again.
      - synthesis and layout of the top
-     - open until the next full run
+     - closed: the top routes with no router marker at a placement density of 0.55 and starts at 46.8% utilization (runs F11 and F13)
