@@ -3350,10 +3350,12 @@ module tb;
       wait_departed(id_a, 400);
       if (txns[id_w].data_started) fail("W's data went ahead of A's, so B did not wait behind W");
       cycles(16);
-      id_c = push(port, srcid_of(port, 3), REQ_READNOSNP, port_line(port, 980));
+
+      // Take lines above the fill's, which ends at line 962 + TXN_DEPTH - 4
+      id_c = push(port, srcid_of(port, 3), REQ_READNOSNP, port_line(port, 962 + TXN_DEPTH));
       wait_departed(id_c, 400);
       cycles(16);
-      id_l = push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 981));
+      id_l = push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 963 + TXN_DEPTH));
       wait_issued(id_l, 200);
       cycles(100);
       if (txns[id_b].departed) fail("B left before W's data was released");
