@@ -90,7 +90,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering +next=entry_reuse",
-      "+test=snoop_race",
+      "+test=snoop_race +next=read_hold",
       "+test=retry_storm +next=retry_relink",
       "+test=snoop_data +next=partial_drain",
       "+test=header_wrap +next=reply_hold",

@@ -189,6 +189,16 @@ module tb;
   // wait at the head of the pair's queue (15 half_clk cycles) over the idle path
   localparam int LONE_READ_BOUND = READ_RETURN_IDLE + 2 * 15;
 
+  // Such a read is read at its pair 26 cycles after the home sends it when nothing waits ahead
+  // of it, and from the cycle in which it has waited 4 half_clk cycles the partition opens no
+  // data transfer until the pair has served it. A DBIDResp chosen just before that cycle can
+  // still reach the fabric up to 5 cycles later (the RSP register and three flits of other
+  // classes), and the served read's data reaches the fabric 5 cycles after the pair's read.
+  localparam int READ_AT_PAIR = 4 + 4 + 8 + 2 + 4 + 4;
+  localparam int HOLD_FORCE_CYCLES = READ_AT_PAIR + 2 * 4;
+  localparam int OPEN_LATE_CYCLES = 5;
+  localparam int READ_TO_FABRIC = 2 + 3;
+
   real    core_period;
   real    reg_half;
   string  test;
@@ -375,6 +385,24 @@ module tb;
     if (chi0_txlinkactivereq === 1'b0 && tx_request_last === 1'b1) tx_fall_cycle = now_cycle();
     tx_request_last = chi0_txlinkactivereq;
   end
+
+  // Data transfers opened by each port
+  function automatic bit rsp_opens(logic valid, rsp_flit_t flit);
+    return valid === 1'b1 && (flit.opcode == RSP_DBIDRESP || flit.opcode == RSP_COMPDBIDRESP);
+  endfunction
+
+  function automatic bit chi_opens(int port);
+    case (port)
+      0: return rsp_opens(chi0_txrspflitv, chi0_txrspflit);
+      1: return rsp_opens(chi1_txrspflitv, chi1_txrspflit);
+      2: return rsp_opens(chi2_txrspflitv, chi2_txrspflit);
+      3: return rsp_opens(chi3_txrspflitv, chi3_txrspflit);
+      4: return rsp_opens(chi4_txrspflitv, chi4_txrspflit);
+      5: return rsp_opens(chi5_txrspflitv, chi5_txrspflit);
+      6: return rsp_opens(chi6_txrspflitv, chi6_txrspflit);
+      default: return rsp_opens(chi7_txrspflitv, chi7_txrspflit);
+    endcase
+  endfunction
 
   // Write data flits taken by each port
   function automatic bit chi_dat_in(int port);
@@ -2310,6 +2338,90 @@ module tb;
                        port, latency, LONE_READ_BOUND));
     endtask
 
+    // A lone read kept out of its pair by held partition writes, on the ports whose pairs have
+    // no spine delay (0 and 5). The home keeps the read's CompData and, once the port has spent
+    // its request credits, the credits too, so that two written full writes wait to drain. The
+    // port then takes as many full writes as it has entries, with their data held. The home
+    // sends the CompData, and 14 cycles later the requester sends the write data at the full
+    // DAT rate and the home returns the request credits. The two lines then drain while the
+    // data streams in, so drain reads turn partition writes away and the held writes keep the
+    // read out. Every DBIDResp or CompDBIDResp that the fabric sees between the hold taking
+    // force and the read being served fails the run, as does a read that never waits.
+    task test_read_hold();
+      int ports[2] = '{0, 5};
+      int waited_most;
+      waited_most = 0;
+      foreach (ports[k]) begin
+        int waited;
+        $display("a lone read on port %0d behind held partition writes", ports[k]);
+        read_behind_held_writes(ports[k], waited);
+        if (waited > waited_most) waited_most = waited;
+      end
+      if (waited_most < 2 * 4)
+        fail($sformatf("no read waited 4 half_clk cycles at its pair (at most %0d core cycles over the idle path)", waited_most));
+      final_checks(1);
+    endtask
+
+    task read_behind_held_writes(int port, output int waited);
+      int read;
+      int drained[$];
+      longint opens[$];
+      longint sent;
+      longint served;
+      int latency;
+
+      // Send the read and keep its CompData at the home
+      quiesce(8000);
+      home_hold_compdata[port] = 1;
+      read = push(port, srcid_of(port, 1), REQ_READNOSNP, port_line(port, 320));
+      wait_departed(read, 2000);
+
+      // Spend the port's request credits and leave two written lines waiting for more
+      home_hold_req_credits = 1;
+      for (int i = 0; i < RPL_REQ_GIVE + 2; i++)
+        drained.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_WRITENOSNPFULL, port_line(port, 330 + i)));
+      foreach (drained[k]) wait_issued(drained[k], 2000);
+      cycles(200);
+
+      // Fill the entries with held writes, release the CompData, then the data and the credits
+      fab_dat_quota[port] = 0;
+      fab_dat_phase[port] = -1;
+      for (int c = 0; c < 500; c++) begin
+        if (cmd_queue[port].size() < 4) void'(push(port, srcid_of(port, 2 + c % 6), REQ_WRITENOSNPFULL, port_line(port, 350 + c % 40)));
+        if (c == 150) home_compdata_release[port] = 1;
+        if (txns[read].answer_at != 0 && now_cycle() == txns[read].answer_at + 14) begin
+          fab_dat_quota[port] = -1;
+          home_hold_req_credits = 0;
+        end
+        if (txns[read].answer_at != 0 && !txns[read].fabric_done && chi_opens(port)) opens.push_back(now_cycle());
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      home_hold_compdata[port] = 0;
+      home_hold_req_credits = 0;
+      fab_dat_quota[port] = -1;
+      quiesce(20000);
+
+      // Judge the read and the transfers opened while it waited
+      waited = 0;
+      if (txns[read].answer_at == 0 || !txns[read].fabric_done) begin
+        fail($sformatf("port %0d: the read behind held writes was not answered: %s", port, txn_text(read)));
+        return;
+      end
+      sent = txns[read].answer_at;
+      latency = int'(txns[read].done_cycle - sent);
+      served = txns[read].done_cycle - READ_TO_FABRIC;
+      waited = latency - READ_RETURN_IDLE;
+      $display("port %0d: read data %0d cycles after the home sent it, %0d transfers opened before that", port, latency, opens.size());
+      foreach (opens[k])
+        if (opens[k] >= sent + HOLD_FORCE_CYCLES + OPEN_LATE_CYCLES && opens[k] <= served)
+          fail($sformatf("port %0d opened a data transfer %0d cycles after the home sent the CompData of a read that was served %0d cycles after it, while the hold was in force",
+                         port, opens[k] - sent, served - sent));
+      if (latency > LONE_READ_BOUND)
+        fail($sformatf("port %0d: read data reached the requester %0d cycles after the home sent it behind held writes, the bound of a lone read is %0d",
+                       port, latency, LONE_READ_BOUND));
+    endtask
+
     // Copy-back grants held behind an aged read while the home streams Comps to port 0. In each
     // round the home keeps port 0's Comps and grants until it has queued a CompDBIDGrant and then
     // the Comps of eight full writes. Port 0 then streams full writes whose data the requester
@@ -3580,6 +3692,7 @@ module tb;
       "partial_drain": runner.test_partial_drain();
       "snoop_relink": runner.test_snoop_relink();
       "compdata_backlog": runner.test_compdata_backlog();
+      "read_hold": runner.test_read_hold();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
