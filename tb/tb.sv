@@ -2284,8 +2284,8 @@ module tb;
     // many full writes as it has entries, with their data held. The home then sends the
     // read's CompData, and 16 cycles later, once both beats are in the pair, the requesters
     // send the write data at one flit every other cycle. That keeps a partition write at the
-    // port's pair in every half_clk cycle until the entries run dry, and only the hold lets
-    // the read in before then.
+    // port's pair in every half_clk cycle until the entries run dry, and the read must still
+    // meet the lone read's bound.
     task lone_reads_in_write_stream();
       int worst;
       worst = 0;
