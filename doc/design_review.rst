@@ -228,13 +228,13 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - No fix. A second held entry per macro would cost another 4,208 registers and new proofs of the return-beat and head-read bounds. The specification lists the case among the causes of a drain miss.
      - workload run, whose full-write phase offers full writes on every port
-     - open: the miss remains for a burst that spans two of a port's drain turns, which the bench does not offer. With full writes on every port the workload run drains one line every 4.00 core cycles (run F13)
+     - open: the miss remains for a burst that spans two of a port's drain turns. With full writes on every port the workload run drains one line every 4.00 core cycles (run F13). With 4 header bus credits one port alone offers such bursts, and its remaining drain misses were all of this kind (run B16)
    * - D2
      - Only one port has work, so it is granted in consecutive ``quarter_clk`` cycles. A write half held on the macro of its next line's first half takes that macro, and the drain read misses. The old order missed in the same case.
      - low
      - No fix. The specification lists the case among the causes of a drain miss and gives the drain rate of one port alone.
      - workload run
-     - open: the miss remains. One port alone drains one line every 7.92 core cycles with full writes (run F13), but that rate is set by the port's two header bus credits, not by this miss: in run B12 the port was granted in every ``quarter_clk`` cycle in which the arbiter held one of its headers, and its 6 rewinds cost no grant
+     - open: the miss remains. One port alone drains one line every 7.92 core cycles with full writes (run F13), but that rate is set by the port's two header bus credits, not by this miss: in run B12 the port was granted in every ``quarter_clk`` cycle in which the arbiter held one of its headers, and its 6 rewinds cost no grant. With 4 credits the miss cost grants, and a drain that reads macro 0 and then macro 1 in every slot removed it in trials that were not adopted (run B16)
    * - D3
      - The held registers add 4,208 registers and a third input to every macro's address and data mux, about 8,400 cells, and more with a load enable, since the kit has no enable flip-flop.
      - medium
