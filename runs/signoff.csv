@@ -27,16 +27,16 @@ csa_top,bench_drain_one_port_cycles_per_line,7.92
 csa_top,bench_drain_three_ports_cycles_per_line,4
 csa_top,bench_drain_two_ports_cycles_per_line,4
 csa_top,bench_pcrdgrant_cycles,6
-csa_top,cell_area_um2,14446.1
-csa_top,core_area_um2,171593
-csa_top,die_area_um2,173409
-csa_top,excepted_endpoints,200
+csa_top,cell_area_um2,14912.6
+csa_top,core_area_um2,170283
+csa_top,die_area_um2,172093
+csa_top,excepted_endpoints,296
 csa_top,exceptions,8
-csa_top,hold_slack_ns,0.012544
+csa_top,hold_slack_ns,0.001572
 csa_top,max_delays_ns,5
 csa_top,period_ns,1.25
-csa_top,power_mw,194.343
-csa_top,setup_slack_ns,0.180662
-csa_top,synth_cells,64043
-csa_top,timed_endpoints,101988
-csa_top,wire_length_um,2.23646e+06
+csa_top,power_mw,194.68
+csa_top,setup_slack_ns,0.183338
+csa_top,synth_cells,64103
+csa_top,timed_endpoints,101968
+csa_top,wire_length_um,2.38911e+06
