@@ -114,7 +114,7 @@ module csa_port
   logic                retry;
   logic [6:0]          retry_srcid;
   logic [7:0]          retry_txnid;
-  logic                reserve;
+  logic [1:0]          reserve;
   logic                req_credit_earned;
   logic                req_credit_held;
   logic                dbid_valid;
@@ -132,7 +132,7 @@ module csa_port
   logic [6:0]          retry_head_srcid;
   logic [7:0]          retry_head_txnid;
   logic                retry_take;
-  logic                pcrd_waiting;
+  logic [1:0]          pcrd_waiting;
   logic                grant_valid;
   logic [6:0]          grant_srcid;
   logic                grant_take;

@@ -16,7 +16,7 @@ module csa_port_request
   // Resources held elsewhere
   input  logic [6:0]         request_lines,
   input  logic [LINE_W-1:0]  free_line,
-  input  logic               pcrd_waiting,
+  input  logic [1:0]         pcrd_waiting,
   input  logic               retry_room,
 
   // Drained request headers
@@ -32,7 +32,7 @@ module csa_port_request
   output logic               retry,
   output logic [6:0]         retry_srcid,
   output logic [7:0]         retry_txnid,
-  output logic               reserve,
+  output logic [1:0]         reserve,
   output logic               credit_earned,
   output logic               credit_held,
 
@@ -104,6 +104,8 @@ module csa_port_request
   logic                 release_held;
   logic [INDEX_W-1:0]   dbid_index;
   logic                 accept;
+  logic                 reserve_first;
+  logic                 reserve_second;
   logic                 entry_room;
   logic                 line_room;
   logic                 use_reserved;
@@ -183,10 +185,16 @@ module csa_port_request
     end
   end
 
-  // Reserve an entry and a line for the oldest retried requester
-  assign reserve = pcrd_waiting
-                 & ({1'b0, used} + {1'b0, reserved} < (USE_W + 1)'(TXN_DEPTH))
-                 & ({1'b0, request_lines} + 8'(reserved) < 8'(LINE_LIMIT));
+  // Reserve an entry and a line for each of the two oldest retried requesters
+  // A departure that also releases a held-back entry frees two entries in one
+  // cycle, and both go to waiting records before a new request can take one.
+  assign reserve_first = (pcrd_waiting != 2'd0)
+                       & ({1'b0, used} + {1'b0, reserved} < (USE_W + 1)'(TXN_DEPTH))
+                       & ({1'b0, request_lines} + 8'(reserved) < 8'(LINE_LIMIT));
+  assign reserve_second = reserve_first & pcrd_waiting[1]
+                        & ({1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(1) < (USE_W + 1)'(TXN_DEPTH))
+                        & ({1'b0, request_lines} + 8'(reserved) + 8'(1) < 8'(LINE_LIMIT));
+  assign reserve = {1'b0, reserve_first} + {1'b0, reserve_second};
 
   // Accept into the table or retry
   assign entry_room = {1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(reserve) < (USE_W + 1)'(TXN_DEPTH);

@@ -19,8 +19,8 @@ module csa_port_retry
   input  logic       retry_take,
 
   // Entries reserved for recorded requesters
-  input  logic       reserve,
-  output logic       pcrd_waiting,
+  input  logic [1:0] reserve,
+  output logic [1:0] pcrd_waiting,
 
   // PCrdGrant flits
   output logic       grant_valid,
@@ -99,7 +99,8 @@ module csa_port_retry
     end
   end
 
-  assign pcrd_waiting = queue_count > owed;
+  // Count the records still without an entry, up to the two that one cycle can serve
+  assign pcrd_waiting = (queue_count > owed + QUEUE_W'(1)) ? 2'd2 : 2'(queue_count > owed);
   assign grant_valid = owed != '0;
 
 endmodule
