@@ -389,7 +389,7 @@ Link credit bounds
 - The credit of an inbound RSP or DAT flit is returned at most 4 cycles after the cycle in which the flit arrives, whatever the state of the port.
 - The credit of an inbound REQ flit is returned at most 4 cycles after the flit arrives, or in the cycle after the credit before it if that is later, as long as the ``RetryAck`` store has room in the cycle in which the flit arrives.
 - For a flit that arrives before the 8th initial credit, the bound counts from the cycle after that credit, and the credits then owed leave one per cycle.
-- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` rises with it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted. An entry that is held back, because an open request's tag names it with the generation that its next use would take, gives no grant when its header leaves. It is free again when the header of that request leaves.
+- ``PCrdGrant`` is sent at most 6 cycles after the header of the entry that it reuses leaves on the replay link (the rising edge of ``eib_clk`` at which ``rpl_tx_valid`` rises with it), provided that the port holds an RSP link credit and a buffer line is free for the retried request. A grant reserves both an entry and a line, so the retried request is always accepted. An entry that is held back, because an open request's tag names it with the generation that its next use would take, gives no grant when its header leaves. It is free again when the header of that request leaves, and the bound of its ``PCrdGrant`` then counts from that departure, so one departure can give two grants.
 
 Credits are not tagged. The k-th credit that the adapter returns on a channel after its first 8 belongs to the k-th flit that it received on that channel.
 
