@@ -63,7 +63,9 @@ module csa_port_response
   logic       can_send;
   logic       reply_grant;
   logic       reply_ready;
+  logic       dbid_waiting;
   logic       dbid_ready;
+  logic [1:0] dbid_gap;
   logic       completion_ready;
   logic       force_completion;
   logic       pick_grant;
@@ -76,7 +78,12 @@ module csa_port_response
   assign can_send = tx_up & (rsp_credits != '0);
   assign reply_grant = reply_kind != REPLY_COMP;
   assign reply_ready = reply_valid & (!reply_grant | slot_free);
-  assign dbid_ready = dbid_valid & slot_free;
+  // Space full-write DBIDResps 4 cycles apart
+  // Data sent at once then reaches the SRAM pair at most one line per
+  // quarter_clk cycle, so a burst of full writes never keeps a held write on
+  // the macro of the port's next drain read, which would miss.
+  assign dbid_waiting = dbid_valid & slot_free;
+  assign dbid_ready = dbid_waiting & (dbid_gap == 2'd0);
   assign completion_ready = reply_ready | dbid_ready;
 
   // PCrdGrant first, then RetryAck, with every fourth flit kept for the rest
@@ -95,14 +102,23 @@ module csa_port_response
     if (!run) begin
       passed_over <= '0;
       prefer_dbid <= 1'b0;
+      dbid_gap <= 2'd0;
     end else begin
-      if (!completion_ready || pick_completion) begin
+      // Count a DBIDResp in its gap as waiting
+      // The gap ends within 3 cycles of the last completion, so the count of
+      // passed-over flits reaches 3 only once the DBIDResp can go.
+      if (!(reply_ready || dbid_waiting) || pick_completion) begin
         passed_over <= '0;
       end else if (pick_grant || pick_retry) begin
         passed_over <= passed_over + 2'd1;
       end
       if (pick_completion) begin
         prefer_dbid <= !dbid_take;
+      end
+      if (dbid_take) begin
+        dbid_gap <= 2'd3;
+      end else if (dbid_gap != 2'd0) begin
+        dbid_gap <= dbid_gap - 2'd1;
       end
     end
   end
@@ -158,5 +174,22 @@ module csa_port_response
   always_ff @(posedge core_clk) begin
     chi_txrspflit <= flit;
   end
+
+  // Check from the first reset on, since the state before it is random
+`ifndef SYNTHESIS
+  bit reset_seen;
+
+  csa_reset_seen #(
+    .EDGES(15)
+  ) u_reset_seen (
+    .clk  (core_clk),
+    .rst_n(run),
+    .seen (reset_seen)
+  );
+
+  // Check that a waiting completion is never passed over a fourth time
+  passed_over_limit: assert property (@(posedge core_clk) disable iff (!reset_seen || run !== 1'b1)
+    (reply_ready | dbid_waiting) & (passed_over == 2'd3) |-> !(pick_grant | pick_retry));
+`endif
 
 endmodule
