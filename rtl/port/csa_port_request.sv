@@ -106,6 +106,7 @@ module csa_port_request
   logic                 accept;
   logic                 reserve_first;
   logic                 reserve_second;
+  logic                 records_left;
   logic                 entry_room;
   logic                 line_room;
   logic                 use_reserved;
@@ -196,10 +197,15 @@ module csa_port_request
                         & ({1'b0, request_lines} + 8'(reserved) + 8'(1) < 8'(LINE_LIMIT));
   assign reserve = {1'b0, reserve_first} + {1'b0, reserve_second};
 
+  // Retry a new request while a record is left without an entry
+  // A record can miss its reservation for want of a line, and a request that
+  // needs no line must not take the entry ahead of it.
+  assign records_left = pcrd_waiting > reserve;
+
   // Accept into the table or retry
   assign entry_room = {1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(reserve) < (USE_W + 1)'(TXN_DEPTH);
   assign line_room = {1'b0, request_lines} + 8'(reserved) + 8'(reserve) < 8'(LINE_LIMIT);
-  assign normal_ok = entry_room & (line_room | !needs_line);
+  assign normal_ok = entry_room & (line_room | !needs_line) & !(arrival_allowretry & records_left);
   assign use_reserved = !arrival_allowretry & (reserved != '0);
   assign accept = arrival_valid & (use_reserved | normal_ok);
   assign retry = arrival_valid & !accept & arrival_allowretry;

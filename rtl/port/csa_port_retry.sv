@@ -99,8 +99,20 @@ module csa_port_retry
     end
   end
 
-  // Count the records still without an entry, up to the two that one cycle can serve
-  assign pcrd_waiting = (queue_count > owed + QUEUE_W'(1)) ? 2'd2 : 2'(queue_count > owed);
-  assign grant_valid = owed != '0;
+  // Count the records still without an entry, up to one more than a cycle can serve
+  always_comb begin
+    if (queue_count > owed + QUEUE_W'(2)) begin
+      pcrd_waiting = 2'd3;
+    end else if (queue_count > owed + QUEUE_W'(1)) begin
+      pcrd_waiting = 2'd2;
+    end else begin
+      pcrd_waiting = 2'(queue_count > owed);
+    end
+  end
+
+  // Offer a grant in the cycle of its reservation
+  // A departure that frees two entries sends two grants in a row, and the
+  // second must still leave within 6 cycles behind a forced completion.
+  assign grant_valid = (owed != '0) | (reserve != 2'd0);
 
 endmodule
