@@ -414,7 +414,7 @@ Writes
 Full writes that are not copy-backs (WriteNoSnpFull, WriteUniqueFull) take one message to the home:
 
 1. The request is accepted into an entry and a buffer line is reserved. Its header goes to its ordering queue.
-2. The adapter sends ``DBIDResp`` with DBID equal to the line number. The port holds at most 4 open data transfers (writes given a DBID and snoops issued whose data or response has not yet arrived). A ``DBIDResp`` that would exceed this waits. Two such ``DBIDResp`` flits leave at least 4 cycles apart. A ``DBIDResp``, a ``CompDBIDResp`` or the issue of a snoop can also be delayed by the port's buffer traffic, and a ``Comp`` queued behind a delayed ``CompDBIDResp`` or ``DBIDResp`` is delayed with it.
+2. The adapter sends ``DBIDResp`` with DBID equal to the line number. The port holds at most 4 open data transfers (writes given a DBID and snoops issued whose data or response has not yet arrived). A ``DBIDResp`` that would exceed this waits. The ``DBIDResp`` flits of these writes leave at least 4 cycles apart. Grants that the home gives (``DBIDResp`` and ``CompDBIDResp`` of the writes below) are not spaced. A ``DBIDResp``, a ``CompDBIDResp`` or the issue of a snoop can also be delayed by the port's buffer traffic, and a ``Comp`` queued behind a delayed ``CompDBIDResp`` or ``DBIDResp`` is delayed with it.
 3. The requester sends two DAT flits with TxnID equal to the DBID. Each half is written into the buffer as it arrives.
 4. The header leaves on the replay link with its line once both halves are in, and not before. The entry and the line are then freed.
 5. The home sends ``Comp``, which the adapter forwards as for a dataless request.
