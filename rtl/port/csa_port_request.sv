@@ -104,6 +104,10 @@ module csa_port_request
   logic                 release_held;
   logic [INDEX_W-1:0]   dbid_index;
   logic                 accept;
+  logic [USE_W:0]       entry_sum;
+  logic [7:0]           line_sum;
+  logic [2:0]           entries_free;
+  logic [2:0]           lines_free;
   logic                 reserve_first;
   logic                 reserve_second;
   logic                 records_left;
@@ -186,15 +190,22 @@ module csa_port_request
     end
   end
 
+  // Find whether one, two or three more entries and lines are free
+  assign entry_sum = {1'b0, used} + {1'b0, reserved};
+  assign line_sum = {1'b0, request_lines} + 8'(reserved);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      entries_free[k] = entry_sum < (USE_W + 1)'(TXN_DEPTH - k);
+      lines_free[k] = line_sum < 8'(LINE_LIMIT - k);
+    end
+  end
+
   // Reserve an entry and a line for each of the two oldest retried requesters
   // A departure that also releases a held-back entry frees two entries in one
   // cycle, and both go to waiting records before a new request can take one.
-  assign reserve_first = (pcrd_waiting != 2'd0)
-                       & ({1'b0, used} + {1'b0, reserved} < (USE_W + 1)'(TXN_DEPTH))
-                       & ({1'b0, request_lines} + 8'(reserved) < 8'(LINE_LIMIT));
-  assign reserve_second = reserve_first & pcrd_waiting[1]
-                        & ({1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(1) < (USE_W + 1)'(TXN_DEPTH))
-                        & ({1'b0, request_lines} + 8'(reserved) + 8'(1) < 8'(LINE_LIMIT));
+  assign reserve_first = (pcrd_waiting != 2'd0) & entries_free[0] & lines_free[0];
+  assign reserve_second = reserve_first & pcrd_waiting[1] & entries_free[1] & lines_free[1];
   assign reserve = {1'b0, reserve_first} + {1'b0, reserve_second};
 
   // Retry a new request while a record is left without an entry
@@ -203,8 +214,8 @@ module csa_port_request
   assign records_left = pcrd_waiting > reserve;
 
   // Accept into the table or retry
-  assign entry_room = {1'b0, used} + {1'b0, reserved} + (USE_W + 1)'(reserve) < (USE_W + 1)'(TXN_DEPTH);
-  assign line_room = {1'b0, request_lines} + 8'(reserved) + 8'(reserve) < 8'(LINE_LIMIT);
+  assign entry_room = entries_free[reserve];
+  assign line_room = lines_free[reserve];
   assign normal_ok = entry_room & (line_room | !needs_line) & !(arrival_allowretry & records_left);
   assign use_reserved = !arrival_allowretry & (reserved != '0);
   assign accept = arrival_valid & (use_reserved | normal_ok);

@@ -42,6 +42,7 @@ module csa_port_retry
   logic [QUEUE_W-1:0] queue_count;
   logic [QUEUE_W-1:0] owed;
   logic               retry_sent;
+  logic [QUEUE_W-1:0] unreserved;
 
   // Keep RetryAck records in arrival order
   csa_port_fifo #(
@@ -100,15 +101,9 @@ module csa_port_retry
   end
 
   // Count the records still without an entry, up to one more than a cycle can serve
-  always_comb begin
-    if (queue_count > owed + QUEUE_W'(2)) begin
-      pcrd_waiting = 2'd3;
-    end else if (queue_count > owed + QUEUE_W'(1)) begin
-      pcrd_waiting = 2'd2;
-    end else begin
-      pcrd_waiting = 2'(queue_count > owed);
-    end
-  end
+  // The queue holds every record that owed counts, so the difference never wraps.
+  assign unreserved = queue_count - owed;
+  assign pcrd_waiting = (unreserved > QUEUE_W'(2)) ? 2'd3 : unreserved[1:0];
 
   // Offer a grant in the cycle of its reservation
   // A departure that frees two entries sends two grants in a row, and the
