@@ -48,7 +48,7 @@ The partition is a rectangle with no macros. Its width is fixed by the long arm 
      - 2 rows on every side
      - 0.54
    * - core height
-     - cell area after the scan swap at 58%, over the core width, rounded up to 0.54
+     - cell area after the scan swap at 58%, over the core width, rounded to the nearest multiple of 0.54
      - 98.82
    * - height
      - core height plus both margins

@@ -9,7 +9,9 @@ read_sdc $::env(SDC)
 set_dont_use $dont_use_cells
 
 # Size the core for 58% once every flop has become a scan flop. The width
-# is fixed by the row of five partitions at the top, so the height follows.
+# is fixed by the row of five partitions at the top, so the height follows,
+# rounded to the nearest whole row. Rounding up let a few more cells add a
+# row to every partition and to the top's outline, whose routing then failed.
 set utilization 0.58
 set width 89.856
 set margin 0.54
@@ -27,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {$width - 2 * $margin}]
 set core_height [expr {($cell_area + $scan_growth) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
+set core_height [expr {round($core_height / 0.54) * 0.54}]
 set height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, partition %.3f x %.3f um" \
         $cell_area $scan_growth $width $height]
