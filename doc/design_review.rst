@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, and rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,27 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - The held data loads every cycle and only its valid bit marks it, so no enable mux is added. The top's cell count and utilization are measured again.
      - synthesis and layout of the top
      - closed: the top routes with no router marker at a placement density of 0.55 and starts at 46.8% utilization (runs F11 and F13)
+   * - G1
+     - Requesters answer their DBIDResps after different delays, so data of DBIDResps sent 4 cycles apart reaches the pair as four lines in four consecutive ``half_clk`` cycles. If the first lands in the port's drain slot, the held write still holds the macro at the port's next drain read, which misses.
+     - high
+     - No fix in this change. The spacing removes the misses of data sent at once, which the drain figure of two or more ports rests on. Removing the rest needs a second held entry per macro (row D1) or a drain slot that the pair may skip. The specification lists the case among the causes of a drain miss.
+     - pair_drain run, with data sent at once
+     - open: misses remain for data that reaches the pair faster than the DBIDResps leave
+   * - G2
+     - The 60-line limit binds, so a waiting record gets no reservation. A request with AllowRetry 1 that needs no line then takes the free entry ahead of the record, which waits for the next departure once a line returns.
+     - medium
+     - A new request with AllowRetry 1 is retried while the count of records without an entry, kept up to 3, exceeds the reservations of the cycle.
+     - held_release run
+     - closed in the RTL (commit 99031c5)
+   * - G3
+     - A departure that frees two entries sends two PCrdGrants in a row. With a forced completion ahead of them, the second left 7 cycles after the departure.
+     - medium
+     - A grant is offered in the cycle in which its entry is reserved, one cycle earlier than before. The second of two grants then leaves at most 6 cycles after the departure, 5 without a forced completion.
+     - held_release run, and the PCrdGrant bound that the scoreboard checks in every run
+     - closed in the RTL (commit 99031c5)
+   * - G4
+     - One port alone drains one line every 8 core cycles, because its 2 header bus credits allow it one header every 8 core cycles. The requirement gives one line every four core cycles for the top.
+     - medium
+     - No fix in this change. More header bus credits take one port to about 6.3 core cycles per line (run B16), and the rest is limited by the REQ credits that the port holds while its RetryAck store is full.
+     - workload run, which prints the figure of one port alone
+     - open, in the pending list
