@@ -24,21 +24,30 @@ proc halfway_point {net} {
   }
   set places [lmap load $loads {pin_place $load}]
 
-  # Count an output port as a load at its pin
+  set driver_places [lmap driver $drivers {pin_place $driver}]
+
+  # Count an output port as a load, and an input port as the driver, at its pin
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lassign [$bterm getFirstPinLocation] found x y
-      if {!$found} {
-        error "no place for the port [$bterm getName]"
-      }
-      lappend places [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set io [$bterm getIoType]
+    if {$io ne "OUTPUT" && $io ne "INPUT"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      error "no place for the port [$bterm getName]"
+    }
+    set place [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$io eq "OUTPUT"} {
+      lappend places $place
+    } else {
+      lappend driver_places $place
     }
   }
-  if {[llength $drivers] != 1 || ![llength $places]} {
-    error "net [$net getName] has [llength $drivers] drivers and [llength $places] loads"
+  if {[llength $driver_places] != 1 || ![llength $places]} {
+    error "net [$net getName] has [llength $driver_places] drivers and [llength $places] loads"
   }
 
-  lassign [pin_place [lindex $drivers 0]] driver_x driver_y
+  lassign [lindex $driver_places 0] driver_x driver_y
   set x 0.0
   set y 0.0
   foreach place $places {
