@@ -2342,11 +2342,15 @@ module tb;
     // no spine delay (0 and 5). The home keeps the read's CompData and, once the port has spent
     // its request credits, the credits too, so that two written full writes wait to drain. The
     // port then takes as many full writes as it has entries, with their data held. The home
-    // sends the CompData, and 14 cycles later the requester sends the write data at the full
-    // DAT rate and the home returns the request credits. The two lines then drain while the
-    // data streams in, so drain reads turn partition writes away and the held writes keep the
-    // read out. Every DBIDResp or CompDBIDResp that the fabric sees between the hold taking
-    // force and the read being served fails the run, as does a read that never waits.
+    // sends the CompData, 12 cycles later the requester sends the write data at the full DAT
+    // rate, and 2 cycles after that the home returns the request credits. The two lines then
+    // drain while the data streams in, so drain reads turn partition writes away and the held
+    // writes keep the read out. Every DBIDResp or CompDBIDResp that the fabric sees between
+    // the hold taking force and the read being served fails the run, as does a read that
+    // never waits.
+    // Release the data before the credits, because the port spaces the DBIDResps of full
+    // writes 4 cycles apart. With the data released 10, 11, 14 or 15 cycles after the
+    // CompData, the spaced lines miss the drain reads and the read waits too little.
     task test_read_hold();
       int ports[2] = '{0, 5};
       int waited_most;
@@ -2389,10 +2393,8 @@ module tb;
       for (int c = 0; c < 500; c++) begin
         if (cmd_queue[port].size() < 4) void'(push(port, srcid_of(port, 2 + c % 6), REQ_WRITENOSNPFULL, port_line(port, 350 + c % 40)));
         if (c == 150) home_compdata_release[port] = 1;
-        if (txns[read].answer_at != 0 && now_cycle() == txns[read].answer_at + 14) begin
-          fab_dat_quota[port] = -1;
-          home_hold_req_credits = 0;
-        end
+        if (txns[read].answer_at != 0 && now_cycle() == txns[read].answer_at + 12) fab_dat_quota[port] = -1;
+        if (txns[read].answer_at != 0 && now_cycle() == txns[read].answer_at + 14) home_hold_req_credits = 0;
         if (txns[read].answer_at != 0 && !txns[read].fabric_done && chi_opens(port)) opens.push_back(now_cycle());
         @(posedge core_clk);
         if (errors > 0) report_and_finish();
