@@ -453,6 +453,7 @@ module tb;
     if ($test$plusargs("test=registers")) watchdog_ns = 60000;
     if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
     if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
+    if ($test$plusargs("test=pair_drain") || $test$plusargs("next=pair_drain")) watchdog_ns = 150000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -3662,6 +3663,143 @@ module tb;
       final_checks(1);
     endtask
 
+    // Offer full writes on a group of ports, each on a line of its own
+    task offer_group_writes(int group[$], ref int next_line[PORTS]);
+      foreach (group[k]) begin
+        int p;
+        p = group[k];
+        if (cmd_queue[p].size() < 2) begin
+          void'(push(p, srcid_of(p, 2 + next_line[p] % 6), REQ_WRITENOSNPFULL, port_line(p, 3000 + next_line[p] % 4096)));
+          next_line[p]++;
+        end
+      end
+    endtask
+
+    // Warm up a group of ports under full writes, then count the lines that leave on the replay
+    // link in the window. A line counts when its departure cycle (the eib_clk edge at which the
+    // home takes it, less 4) lies in the window. The window is a multiple of 4 cycles, so a drain
+    // without a gap gives exactly window / 4 lines and 4.00 cycles per line.
+    task group_drain(int group[$], int warm_up, int window, ref int next_line[PORTS], output int lines);
+      longint from;
+      for (int c = 0; c < warm_up; c++) begin
+        offer_group_writes(group, next_line);
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+
+      // Offer 8 cycles past the window, so that the home has recorded its last departures
+      from = now_cycle();
+      for (int c = 0; c < window + 8; c++) begin
+        offer_group_writes(group, next_line);
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      lines = 0;
+      foreach (drain_depart[k]) if (drain_depart[k] >= from && drain_depart[k] < from + window) lines++;
+      quiesce(20000);
+    endtask
+
+    function string group_text(int group[$]);
+      string text;
+      text = "";
+      foreach (group[k]) text = {text, (k == 0) ? "" : " and ", $sformatf("%0d", group[k])};
+      return text;
+    endfunction
+
+    typedef int port_group_t[$];
+
+    // Pick a pair or a triple of distinct ports from a seed
+    function void random_group(inout int unsigned seed, input int size, ref port_group_t group);
+      group.delete();
+      while (group.size() < size) begin
+        int p;
+        seed = seed * 32'd1664525 + 32'd1013904223;
+        p = int'(seed >> 24) % PORTS;
+        if (group.find_first_index(x) with (x == p) .size() == 0) group.push_back(p);
+      end
+    endfunction
+
+    // Full writes on pairs and triples of ports alone, with the data sent at once, the home
+    // answering at once and the EIB returning each credit at the edge that takes its message.
+    // Each group must drain one line every 4 cycles. The pairs of ports 3 and 4 see the drain
+    // reads 3 half_clk cycles after the notch sends them, the longest spine delay, so the fixed
+    // groups hold one or both of them.
+    localparam int PORTS_ALONE[2] = '{0, 4};
+
+    task test_pair_drain();
+      port_group_t groups[$];
+      int group[$];
+      int next_line[PORTS];
+      int unsigned seed;
+      int warm_up;
+      int window;
+      int lines;
+      real figure;
+      real worst;
+      string slow[$];
+      bit short_form;
+
+      // Fixed groups, then two pairs and a triple from the seed. The short form keeps the two
+      // fixed pairs alone, because the scoreboard's final credit checks grow with the square of
+      // the retried requests.
+      groups.push_back('{4, 6});
+      groups.push_back('{3, 4});
+      short_form = $test$plusargs("drain_short");
+      if (short_form) begin
+        $display("short form: fixed pairs only, no one-port figure");
+      end else begin
+        groups.push_back('{1, 3, 6});
+        if (!$value$plusargs("drain_seed=%d", seed)) seed = $urandom;
+        $display("random groups from drain_seed %0d", seed);
+        for (int k = 0; k < 3; k++) begin
+          random_group(seed, (k < 2) ? 2 : 3, group);
+          groups.push_back(group);
+        end
+      end
+
+      warm_up = 1000;
+      window = 4000;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 1000;
+      home_delay_min = 0;
+      home_delay_max = 0;
+      home_quick_credits = 1;
+      foreach (next_line[p]) next_line[p] = 0;
+      worst = 0.0;
+
+      // Judge every group of two or three ports
+      foreach (groups[g]) begin
+        $display("full writes on ports %s from cycle %0d", group_text(groups[g]), now_cycle());
+        group_drain(groups[g], warm_up, window, next_line, lines);
+        figure = (lines > 0) ? real'(window) / real'(lines) : real'(window);
+        $display("ports %s: %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure);
+        if (figure > DRAIN_LIMIT) slow.push_back($sformatf("ports %s drain %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure));
+        if (figure > worst) worst = figure;
+      end
+      $display("FIGURE drain_group_cycles_per_line %0.2f", worst);
+
+      // Print the open one-port figure without judging it
+      if (!short_form) begin
+        foreach (PORTS_ALONE[k]) begin
+          group.delete();
+          group.push_back(PORTS_ALONE[k]);
+          $display("full writes on port %0d alone from cycle %0d", group[0], now_cycle());
+          group_drain(group, warm_up, window, next_line, lines);
+          figure = (lines > 0) ? real'(window) / real'(lines) : real'(window);
+          $display("open one-port figure, port %0d alone: %0d lines in %0d cycles, %0.2f cycles per line (not judged)",
+                   group[0], lines, window, figure);
+        end
+      end
+
+      home_quick_credits = 0;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 48;
+      home_delay_min = 1;
+      home_delay_max = 3;
+      final_checks(1);
+
+      // Judge the groups once every figure is printed
+      foreach (slow[k]) fail($sformatf("%s, the limit is %0.1f", slow[k], DRAIN_LIMIT));
+    endtask
+
   endclass
 
   test_runner runner;
@@ -3693,6 +3831,7 @@ module tb;
       "snoop_relink": runner.test_snoop_relink();
       "compdata_backlog": runner.test_compdata_backlog();
       "read_hold": runner.test_read_hold();
+      "pair_drain": runner.test_pair_drain();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
