@@ -88,7 +88,7 @@
     "instance": "dut.u_port0",
     "seconds": 25,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +next=pair_drain +drain_short",
       "+test=ordering +next=entry_reuse",
       "+test=snoop_race +next=read_hold",
       "+test=retry_storm +next=retry_relink",
