@@ -637,8 +637,8 @@ package csa_scoreboard;
 
   // Cycles in which departures free their entries, in order, with the epoch of each. An entry
   // whose header leaves while an open request's tag names its other generation is held back
-  // until that request's header leaves, and its grant is not timed. A request counts as open
-  // from a little after its flit.
+  // until that request's header leaves, and is freed by that departure. A request counts as
+  // open from a little after its flit.
   function automatic void entry_frees(int port, ref longint free_at[$], ref bit timed[$], ref int epoch[$]);
     longint keys[$];
     int tag_holders[$];
@@ -704,12 +704,20 @@ package csa_scoreboard;
     return 0;
   endfunction
 
+  // Whether every request line was held throughout a span of cycles
+  function automatic bit lines_full(longint from_cycle, longint to_cycle, ref longint line_from[$], ref longint line_to[$]);
+    for (longint t = to_cycle; t >= from_cycle; t--)
+      if (lines_held(t, line_from, line_to) < REQUEST_LINES) return 0;
+    return 1;
+  endfunction
+
   // Pair every PCrdGrant with the entry reserved for it. The port records retried requesters in
   // arrival order and reserves each free entry for the oldest record in turn, so the k-th grant
   // after a reset of the port goes to the k-th record. The entries are replayed from the request
   // headers: a departure frees its entry, a tag can hold it back until a later departure, a new
   // request takes a free one, and a record takes one at once if one is free. A grant is timed
-  // from the departure that freed its entry if its requester was already waiting then.
+  // from the departure that freed its entry, also one that released a held-back entry, if its
+  // requester was already waiting then.
   function automatic void finish_pcrd();
     pcrd_worst = 0;
     pcrd_samples = 0;
@@ -800,12 +808,13 @@ package csa_scoreboard;
             end
           end
 
-          // A departure frees an entry for the oldest waiting record
+          // A departure frees an entry for the oldest waiting record. A held-back entry
+          // counts as freed by the departure that releases it, and its grant is timed from there.
           EV_FREE: begin
             if (!free_used[index] && free_epoch[index] == epoch) begin
               if (waiting.size() > 0) begin
                 owed_free.push_back(at);
-                owed_timed.push_back(free_timed[index] && waiting_at[0] <= at);
+                owed_timed.push_back(waiting_at[0] <= at);
                 owed_held.push_back(!free_timed[index]);
                 owed_srcid.push_back(waiting.pop_front());
                 void'(waiting_at.pop_front());
@@ -816,16 +825,28 @@ package csa_scoreboard;
             free_used[index] = 1;
           end
 
-          // A new request takes a free entry. With none free, it took the entry last reserved,
-          // which the port had not reserved for want of a line, and that requester waits again.
+          // A new request takes a free entry. While a record has no entry or waits for its
+          // grant, a new request must be retried, even when the record waits for a line and
+          // the request needs none.
           EV_ACCEPT: begin
             if (attempts[p][index].epoch == epoch) begin
-              if (pool == 0 && owed_free.size() == 0) take_held_back(p, at, epoch, free_at, free_timed, free_epoch, free_used, pool);
+              if (pool == 0 && owed_free.size() == 0 && waiting.size() == 0)
+                take_held_back(p, at, epoch, free_at, free_timed, free_epoch, free_used, pool);
               if (pool > 0) begin
+                foreach (owed_free[k])
+                  if (lines_full(owed_free[k], at + LINE_SLACK, line_from, line_to)) begin
+                    fail($sformatf("port %0d accepted a new request at cycle %0d while the retried requester 0x%02h waited for a line: %s",
+                                   p, at, owed_srcid[k], txn_text(attempts[p][index].id)));
+                    break;
+                  end
                 pool--;
+              end else if (waiting.size() > 0) begin
+                fail($sformatf("port %0d accepted a new request at cycle %0d while the retried requester 0x%02h had no entry: %s",
+                               p, at, waiting[0], txn_text(attempts[p][index].id)));
+                pcrd_taken++;
               end else if (owed_free.size() > 0) begin
-                if (owed_timed[$] && !pcrd_excused(p, owed_free[$], at, line_from, line_to))
-                  fail($sformatf("port %0d gave the entry freed at cycle %0d to a new request at %0d while a retried requester waited", p, owed_free[$], at));
+                fail($sformatf("port %0d gave the entry freed at cycle %0d for requester 0x%02h to a new request at %0d: %s",
+                               p, owed_free[$], owed_srcid[$], at, txn_text(attempts[p][index].id)));
                 pcrd_taken++;
                 waiting.push_front(owed_srcid.pop_back());
                 waiting_at.push_front(owed_free.pop_back());
@@ -861,10 +882,8 @@ package csa_scoreboard;
             target = owed_srcid.pop_front();
             if (grant_srcid[p][index] != target)
               fail($sformatf("port %0d PCrdGrant at cycle %0d to SrcID 0x%02h, the oldest waiting requester is 0x%02h", p, at, grant_srcid[p][index], target));
-            if (owed_held.pop_front()) begin
-              pcrd_held++;
-              void'(owed_timed.pop_front());
-            end else if (!owed_timed.pop_front()) begin
+            if (owed_held.pop_front()) pcrd_held++;
+            if (!owed_timed.pop_front()) begin
               pcrd_after_free++;
             end else if (at - t_free > PCRDGRANT_LIMIT && pcrd_excused(p, t_free, at, line_from, line_to)) begin
               pcrd_starved++;
