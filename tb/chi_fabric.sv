@@ -845,6 +845,7 @@ module chi_fabric
     flit = raw;
     drop_stale();
     trace(PORT, $sformatf("RSP in opcode %0d tgtid 0x%02h txnid 0x%02h dbid %0d", flit.opcode, flit.tgtid, flit.txnid, flit.dbid));
+    if (rsp_log_on[PORT]) rsp_log[PORT].push_back(((cycle - 1) << 8) | longint'(flit.opcode));
     if (int'(flit.srcid) != node_id()) error($sformatf("RSP opcode %0d with SrcID 0x%02h, node ID is 0x%02h", flit.opcode, flit.srcid, node_id()));
     if (flit.rsvd != 0 || flit.qos != 0 || flit.tracetag != 0) error("RSP flit with nonzero unused fields");
     case (flit.opcode)

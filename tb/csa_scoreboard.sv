@@ -78,6 +78,10 @@ package csa_scoreboard;
   longint req_credit_cycle[PORTS][$];
   int     req_latency[PORTS][$];
 
+  // Outbound RSP flits of a port that a test logs, as cycle and opcode
+  bit     rsp_log_on[PORTS];
+  longint rsp_log[PORTS][$];
+
   // PCrdGrant figures
   longint grant_cycle[PORTS][$];
   int     grant_srcid[PORTS][$];

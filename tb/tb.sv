@@ -3662,6 +3662,166 @@ module tb;
       final_checks(1);
     endtask
 
+    // Retried attempt of a request, or -1
+    function int retried_attempt(int id);
+      for (int k = 0; k < attempts[txns[id].port].size(); k++)
+        if (attempts[txns[id].port][k].id == id && attempts[txns[id].port][k].retried) return k;
+      return -1;
+    endfunction
+
+    task wait_retried(int id, int limit);
+      for (int waited = 0; waited < limit && !was_retried(id); waited++) @(posedge core_clk);
+      if (!was_retried(id)) fail($sformatf("request not retried within %0d cycles: %s", limit, txn_text(id)));
+    endtask
+
+    // Opcode of the RSP flit that a logged port sent in a cycle, or -1
+    function int rsp_opcode_at(int port, longint at);
+      foreach (rsp_log[port][k]) if ((rsp_log[port][k] >> 8) == at) return int'(rsp_log[port][k] & 255);
+      return -1;
+    endfunction
+
+    // Departure that frees two entries with two records waiting. A (a read) and B (a full write
+    // whose data is held) open line X, so B's tag names A's entry. C takes that entry with the
+    // other generation and leaves ahead of B, which holds the entry back. Full writes fill the
+    // table, two requesters are retried, and B's data is released while a third requester sends
+    // a read every cycle. B's departure must reserve both entries for the two records. With
+    // a second delay of 0 or more, the data of the first filling write follows B's after that
+    // many cycles, which readies the DBIDResp of a waiting filling write. The RetryAcks of the
+    // stream pass it over, and at some delay it is forced out just ahead of the two grants.
+    task held_release_case(int port, int second_delay, output bit forced);
+      int id_a;
+      int id_b;
+      int id_c;
+      int fill[$];
+      int retried[2];
+      int stream[$];
+      logic [47:0] x;
+      longint depart;
+      longint grant;
+      bit next_cycle;
+      x = port_line(port, 1200);
+      quiesce(4000);
+      fab_max_outstanding[port] = 1000;
+      rsp_log[port].delete();
+      rsp_log_on[port] = 1;
+
+      // Open A and B on line X
+      fab_dat_quota[port] = 0;
+      id_a = push(port, srcid_of(port, 0), REQ_READNOSNP, x);
+      wait_issued(id_a, 100);
+      id_b = push(port, srcid_of(port, 1), REQ_WRITENOSNPFULL, x);
+      wait_departed(id_a, 400);
+      cycles(16);
+
+      // Give A's entry to C and let C leave
+      id_c = push(port, srcid_of(port, 2), REQ_READNOSNP, port_line(port, 1201));
+      wait_departed(id_c, 400);
+      cycles(16);
+
+      // Fill the table with full writes whose data queues behind B's
+      for (int i = 0; i < TXN_DEPTH - 2; i++)
+        fill.push_back(push(port, srcid_of(port, 3 + i % 4), REQ_WRITENOSNPFULL, port_line(port, 1210 + i)));
+      foreach (fill[k]) wait_issued(fill[k], 400);
+      cycles(40);
+      foreach (fill[k]) if (was_retried(fill[k])) fail($sformatf("filling write retried: %s", txn_text(fill[k])));
+
+      // Retry two requesters
+      retried[0] = push(port, srcid_of(port, 8), REQ_READNOSNP, port_line(port, 1230));
+      cycles(4);
+      retried[1] = push(port, srcid_of(port, 9), REQ_READNOSNP, port_line(port, 1231));
+      foreach (retried[k]) wait_retried(retried[k], 200);
+      cycles(16);
+
+      // Release B's data and send a new read every cycle until a few cycles after B leaves
+      fab_dat_quota[port] = 1;
+      for (int c = 0; c < 400 && (c < 12 || !txns[id_b].departed || now_cycle() < txns[id_b].depart_at + 12); c++) begin
+        if (c == second_delay) fab_dat_quota[port] = 1;
+        stream.push_back(push(port, srcid_of(port, 10), REQ_READNOSNP, port_line(port, 1240 + c)));
+        @(posedge core_clk);
+        if (errors > 0) report_and_finish();
+      end
+      wait_departed(id_b, 400);
+      cycles(60);
+      fab_dat_quota[port] = -1;
+      quiesce(20000);
+      fab_max_outstanding[port] = 48;
+      rsp_log_on[port] = 0;
+
+      // Find a completion sent just ahead of the first grant after three other flits
+      grant = txns[retried[0]].grant_cycle;
+      forced = rsp_opcode_at(port, grant - 1) inside {RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP};
+      for (int k = 2; k <= 4; k++) if (rsp_opcode_at(port, grant - k) inside {-1, RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP}) forced = 0;
+
+      // Check that the case was reached. The testbench sees a departure some cycles after the
+      // partition frees its entries, so new reads must arrive in every cycle around it.
+      depart = txns[id_b].depart_at;
+      next_cycle = 1;
+      for (longint c = depart - 2; c <= depart + 4; c++) begin
+        bit sent;
+        sent = 0;
+        foreach (attempts[port][k])
+          foreach (stream[s])
+            if (attempts[port][k].id == stream[s] && !attempts[port][k].reissue && attempts[port][k].cycle == c) sent = 1;
+        if (!sent) next_cycle = 0;
+      end
+      $display("held release: A entry %0d gen %0d, B tag %0b %0d %0d, C entry %0d gen %0d left at %0d, B left at %0d, grants at %0d and %0d, %0d reads sent, second data after %0d cycles, forced completion %0b",
+               txns[id_a].hdr_entry, txns[id_a].hdr_gen, txns[id_b].hdr_tag_valid, txns[id_b].hdr_tag_entry, txns[id_b].hdr_tag_gen,
+               txns[id_c].hdr_entry, txns[id_c].hdr_gen, txns[id_c].depart_at, depart,
+               txns[retried[0]].grant_cycle, txns[retried[1]].grant_cycle, stream.size(), second_delay, forced);
+      if (!txns[id_b].hdr_tag_valid || txns[id_b].hdr_tag_entry != txns[id_a].hdr_entry || txns[id_b].hdr_tag_gen != txns[id_a].hdr_gen)
+        fail("held release not reached: B was not tagged with A's entry and generation");
+      if (txns[id_c].hdr_entry != txns[id_a].hdr_entry || txns[id_c].hdr_gen == txns[id_a].hdr_gen || txns[id_c].depart_at >= depart)
+        fail("held release not reached: C did not take A's entry with the other generation and leave ahead of B");
+      foreach (retried[k])
+        if (attempts[port][retried_attempt(retried[k])].cycle >= depart || txns[retried[k]].grant_cycle < depart)
+          fail($sformatf("held release not reached: requester 0x%02h did not wait for an entry when B left", txns[retried[k]].srcid));
+      if (!next_cycle) fail($sformatf("held release not reached: new reads did not arrive in every cycle from %0d to %0d", depart - 2, depart + 4));
+    endtask
+
+    // A record that waits for a line while entries are free. Reads whose CompData the home holds
+    // take all 60 request lines, a read is retried for want of a line, and a CleanShared that
+    // needs no line arrives while it waits. The CleanShared must be retried.
+    task line_bound_record(int port);
+      int reads[$];
+      int id_read;
+      int id_clean;
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1300 + i)));
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      cycles(20);
+
+      // Retry a read for want of a line, then send a request that needs none
+      id_read = push(port, srcid_of(port, 11), REQ_READNOSNP, port_line(port, 1370));
+      wait_retried(id_read, 100);
+      cycles(8);
+      id_clean = push(port, srcid_of(port, 12), REQ_CLEANSHARED, port_line(port, 1371));
+      wait_issued(id_clean, 100);
+      cycles(40);
+      $display("line bound: read retried at %0d, CleanShared sent at %0d retried %0b, grant to the read at %0d",
+               attempts[port][retried_attempt(id_read)].cycle, attempts[port][txns[id_clean].attempt].cycle,
+               was_retried(id_clean), txns[id_read].waiting_grant ? -1 : txns[id_read].grant_cycle);
+      if (!txns[id_read].waiting_grant)
+        fail("line bound record not reached: the retried read got its PCrdGrant before the CleanShared arrived");
+
+      // Free the lines
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      fab_max_outstanding[port] = 48;
+    endtask
+
+    task test_held_release();
+      bit forced;
+      held_release_case(0, -1, forced);
+
+      // Step the second write's data until its DBIDResp goes just ahead of the grants
+      for (int delay = 16; delay < 32 && !forced; delay++) held_release_case(0, delay, forced);
+      if (!forced) fail("held release not reached: no completion was forced out just ahead of the two grants");
+
+      line_bound_record(0);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -3693,6 +3853,7 @@ module tb;
       "snoop_relink": runner.test_snoop_relink();
       "compdata_backlog": runner.test_compdata_backlog();
       "read_hold": runner.test_read_hold();
+      "held_release": runner.test_held_release();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
