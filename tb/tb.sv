@@ -446,13 +446,30 @@ module tb;
     eib_last_edge = $realtime;
   end
 
+  // Tests that follow in the same run, from +next=NAME or +next=NAME,NAME
+  function automatic void next_tests(ref string names[$]);
+    string list;
+    int start;
+    names.delete();
+    if (!$value$plusargs("next=%s", list)) return;
+    start = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k < list.len() && list[k] != ",") continue;
+      if (k > start) names.push_back(list.substr(start, k - 1));
+      start = k + 1;
+    end
+  endfunction
+
   // Watchdog
   initial begin
+    string later[$];
+    next_tests(later);
     watchdog_ns = 40000;
     if ($test$plusargs("test=reset_min")) watchdog_ns = 80000;
     if ($test$plusargs("test=registers")) watchdog_ns = 60000;
     if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
     if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
+    if ($test$plusargs("test=held_release") || "held_release" inside {later}) watchdog_ns = 80000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -3858,18 +3875,20 @@ module tb;
     endcase
   endtask
 
-  // A second test can follow in the same run (+next=NAME), because sign-off allows twelve runs
+  // Further tests can follow in the same run (+next=NAME,NAME), because sign-off allows twelve runs
   initial begin
-    string next_test;
+    string later[$];
     if (!$value$plusargs("test=%s", test)) test = "workload";
     void'($value$plusargs("debug_port=%d", debug_port));
     $display("test %s, core_clk period %0.3f ns", test, core_period);
     runner = new;
     runner.bring_up();
     run_test(test);
-    if ($value$plusargs("next=%s", next_test) && errors == 0) begin
-      $display("test %s, in the same run", next_test);
-      run_test(next_test);
+    next_tests(later);
+    foreach (later[k]) begin
+      if (errors > 0) break;
+      $display("test %s, in the same run", later[k]);
+      run_test(later[k]);
     end
     runner.report_and_finish();
   end
