@@ -3705,7 +3705,8 @@ module tb;
     // a second delay of 0 or more, the data of the first filling write follows B's after that
     // many cycles, which readies the DBIDResp of a waiting filling write. The RetryAcks of the
     // stream pass it over, and at some delay it is forced out just ahead of the two grants.
-    task held_release_case(int port, int second_delay, output bit forced);
+    // The task gives the cycles from B's departure to the first grant.
+    task held_release_case(int port, int second_delay, output int lead, output bit forced);
       int id_a;
       int id_b;
       int id_c;
@@ -3766,6 +3767,7 @@ module tb;
 
       // Find a completion sent just ahead of the first grant after three other flits
       grant = txns[retried[0]].grant_cycle;
+      lead = int'(grant - txns[id_b].depart_at);
       forced = rsp_opcode_at(port, grant - 1) inside {RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP};
       for (int k = 2; k <= 4; k++) if (rsp_opcode_at(port, grant - k) inside {-1, RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP}) forced = 0;
 
@@ -3828,11 +3830,17 @@ module tb;
     endtask
 
     task test_held_release();
+      int first_lead;
+      int lead;
       bit forced;
-      held_release_case(0, -1, forced);
+      held_release_case(0, -1, first_lead, forced);
 
-      // Step the second write's data until its DBIDResp goes just ahead of the grants
-      for (int delay = 16; delay < 32 && !forced; delay++) held_release_case(0, delay, forced);
+      // Step the second write's data until its DBIDResp delays the first grant
+      forced = 0;
+      for (int delay = 16; delay < 32 && !forced; delay++) begin
+        held_release_case(0, delay, lead, forced);
+        forced = forced && lead > first_lead;
+      end
       if (!forced) fail("held release not reached: no completion was forced out just ahead of the two grants");
 
       line_bound_record(0);
