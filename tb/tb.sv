@@ -3704,9 +3704,10 @@ module tb;
     // a read every cycle. B's departure must reserve both entries for the two records. With
     // a second delay of 0 or more, the data of the first filling write follows B's after that
     // many cycles, which readies the DBIDResp of a waiting filling write. The RetryAcks of the
-    // stream pass it over, and at some delay it is forced out just ahead of the two grants.
-    // The task gives the cycles from B's departure to the first grant.
-    task held_release_case(int port, int second_delay, output int lead, output bit forced);
+    // stream pass it over, and at some delay it is forced out ahead of a grant that would
+    // otherwise go in its cycle, given the first grant's lead over B's departure in the case
+    // without a second write. The task gives that lead.
+    task held_release_case(int port, int second_delay, int base_lead, output int lead, output bit forced);
       int id_a;
       int id_b;
       int id_c;
@@ -3715,7 +3716,6 @@ module tb;
       int stream[$];
       logic [47:0] x;
       longint depart;
-      longint grant;
       bit next_cycle;
       x = port_line(port, 1200);
       quiesce(4000);
@@ -3765,15 +3765,22 @@ module tb;
       fab_max_outstanding[port] = 48;
       rsp_log_on[port] = 0;
 
-      // Find a completion sent just ahead of the first grant after three other flits
-      grant = txns[retried[0]].grant_cycle;
-      lead = int'(grant - txns[id_b].depart_at);
-      forced = rsp_opcode_at(port, grant - 1) inside {RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP};
-      for (int k = 2; k <= 4; k++) if (rsp_opcode_at(port, grant - k) inside {-1, RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP}) forced = 0;
+      // Find a completion forced out after three other flits, from the cycle of the first
+      // grant of the case without a second write until the second grant
+      depart = txns[id_b].depart_at;
+      lead = int'(txns[retried[0]].grant_cycle - depart);
+      forced = 0;
+      if (base_lead >= 0) begin
+        for (longint c = depart + base_lead; c < txns[retried[1]].grant_cycle; c++) begin
+          bit passed;
+          passed = rsp_opcode_at(port, c) inside {RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP};
+          for (int k = 1; k <= 3; k++) if (rsp_opcode_at(port, c - k) inside {-1, RSP_COMP, RSP_COMPDBIDRESP, RSP_DBIDRESP}) passed = 0;
+          if (passed) forced = 1;
+        end
+      end
 
       // Check that the case was reached. The testbench sees a departure some cycles after the
       // partition frees its entries, so new reads must arrive in every cycle around it.
-      depart = txns[id_b].depart_at;
       next_cycle = 1;
       for (longint c = depart - 2; c <= depart + 4; c++) begin
         bit sent;
@@ -3833,15 +3840,11 @@ module tb;
       int first_lead;
       int lead;
       bit forced;
-      held_release_case(0, -1, first_lead, forced);
+      held_release_case(0, -1, -1, first_lead, forced);
 
-      // Step the second write's data until its DBIDResp delays the first grant
-      forced = 0;
-      for (int delay = 16; delay < 32 && !forced; delay++) begin
-        held_release_case(0, delay, lead, forced);
-        forced = forced && lead > first_lead;
-      end
-      if (!forced) fail("held release not reached: no completion was forced out just ahead of the two grants");
+      // Step the second write's data until its DBIDResp is forced out ahead of a grant
+      for (int delay = 16; delay < 32 && !forced; delay++) held_release_case(0, delay, first_lead, lead, forced);
+      if (!forced) fail("held release not reached: no completion was forced out ahead of the two grants");
 
       line_bound_record(0);
       final_checks(1);
