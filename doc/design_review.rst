@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Row W1 is a fault that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Rows W1 and W8 are faults that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -181,6 +181,12 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - A disable is a reset of the partition and of the top's state for the port, run by a sequencer per port. The home gets a port reset message, abandons the port's transactions and answers with port reset done, and the port starts as after ``core_rst_n`` when it is enabled again.
      - bench run port_disable: a disable in each cycle of a ``quarter_clk`` period in mid-traffic, a re-enable under full traffic with an access in its first cycle, and ten disables in a row with every credit counted at the end
      - closed: port_disable passes at RTL (run B8) and in gate-level simulation at both levels (run F9), and the registers run drops no snoop after the fall
+   * - W8
+     - The inbound replay link has 2 response credits, and a credit spent at a ``quarter_clk`` edge comes back at the fourth edge after it. The home can therefore send one message every 2 ``quarter_clk`` cycles, one every 8 ``core_clk`` cycles, and every write needs a Comp on that link. Requesters that keep a bounded number of writes outstanding settle at one line every 8 ``core_clk`` cycles, against the drain rate of one line every 4.
+     - high
+     - No fix in this release. More inbound response credits (4 cover the loop) or a shorter credit loop would carry a message in every ``quarter_clk`` cycle. The reply queue bound of 5 places and the bound on written CompData lines both rest on the two credits, so either change needs them derived again and a review of its own.
+     - pair_drain with each requester held to 48 outstanding writes
+     - open: 8.00 core cycles per line for pairs, 7.74 for triples with 48 outstanding writes (run B19); the runs of the bench lift the cap, so the home's Comps queue without bound
    * - P1
      - The partition's enable input lowered ``txlinkactivereq`` at edge 5 after the register write, while the reset that clears ``flitv`` and ``lcrdv`` took effect only at edge 8, so flits and credits went out after the link signals fell.
      - high
@@ -252,13 +258,13 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - medium
      - A new request with AllowRetry 1 is retried while the count of records without an entry, kept up to 3, exceeds the reservations of the cycle.
      - held_release run
-     - closed in the RTL (commit 99031c5)
+     - closed: held_release passes on commit 987dabb and fails on 5f05daa, whose partition lets the CleanShared take the entry (run B20)
    * - G3
      - A departure that frees two entries sends two PCrdGrants in a row. With a forced completion ahead of them, the second left 7 cycles after the departure.
      - medium
      - A grant is offered in the cycle in which its entry is reserved, one cycle earlier than before. The second of two grants then leaves at most 6 cycles after the departure, 5 without a forced completion.
      - held_release run, and the PCrdGrant bound that the scoreboard checks in every run
-     - closed in the RTL (commit 99031c5)
+     - closed: with the forced completion the grants leave 5 and 6 cycles after the departure on commit 987dabb, and 7 cycles after it on 5f05daa (run B20)
    * - G4
      - One port alone drains one line every 8 core cycles, because its 2 header bus credits allow it one header every 8 core cycles. The requirement gives one line every four core cycles for the top.
      - medium
