@@ -96,8 +96,8 @@ Top
      - 3 steps, room for the port buffers
      - 5.184
    * - edge strip, top
-     - 10 rows
-     - 5.4
+     - 12 rows, room for the short arm's CHI buffers and hold chains
+     - 6.48
    * - edge strip, bottom
      - at least 20 rows, widened until the long arm's inner edges stand 2.16 um into the 8.64 um track step
      - 14.58
@@ -115,7 +115,7 @@ Top
      - 133.38
    * - die height
      - 2 strips, 2 partitions, spine
-     - 353.16
+     - 354.24
    * - notch width
      - die width less the short arm, its channels and 2 strips
      - 193.536
@@ -148,9 +148,9 @@ The two ``fakeram_256x128`` header SRAMs (16.72 x 84) cannot be turned, because 
 
 .. math::
 
-   y_{notch} = 353.16 - 82.5 = 270.66 \geq 14.58 + 99.9 + 15.12 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 264.72
+   y_{notch} = 354.24 - 82.5 = 271.74 \geq 14.58 + 99.9 + 15.12 + 46.8 + 2.16 + 84 + 1.08 + 1.08 = 264.72
 
-The 8.1 um above the header SRAMs give the shared logic under the notch room that a deeper notch would take away.
+The 9.18 um above the header SRAMs give the shared logic under the notch room that a deeper notch would take away.
 
 Keep-outs
 ~~~~~~~~~

@@ -14,7 +14,10 @@ set port_master [[ord::get_db] findMaster csa_port]
 set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set strip 5.184
-set strip_y 5.4
+# The short arm's CHI pins face the top edge, and its strip holds their port
+# buffers and the ECO's hold chains. With 10 rows, the ECO's routes at
+# u_port7 detoured over the partition, and its CHI inputs missed setup.
+set strip_y 6.48
 set channel 6.912
 set margin 1.08
 set data_width 33.25
