@@ -752,7 +752,10 @@ package csa_scoreboard;
 
       // Collect the events as sortable keys of cycle, kind and index. A request that neither left
       // nor was retried took an entry, unless it came so shortly before a reset of the port that
-      // the reset may have dropped it.
+      // the reset may have dropped it. A retried requester joins the P-credit queue only when its
+      // RetryAck is taken for sending, so its record counts from the cycle before the RetryAck
+      // and a request arriving in that cycle is decided with it. Before then a new request may
+      // take a freed entry.
       foreach (abandon_cycles[p][x]) events.push_back((abandon_cycles[p][x] << 24) | (longint'(EV_ABANDON) << 20) | longint'(x));
       foreach (grant_cycle[p][g]) events.push_back((grant_cycle[p][g] << 24) | (longint'(EV_GRANT) << 20) | longint'(g));
       foreach (attempts[p][k]) begin
@@ -760,7 +763,7 @@ package csa_scoreboard;
         dropped = 0;
         foreach (abandon_cycles[p][x])
           if (abandon_cycles[p][x] >= attempts[p][k].cycle && abandon_cycles[p][x] - attempts[p][k].cycle <= RESET_DROP_CYCLES) dropped = 1;
-        if (attempts[p][k].retried) events.push_back((attempts[p][k].cycle << 24) | (longint'(EV_RECORD) << 20) | longint'(k));
+        if (attempts[p][k].retried) events.push_back((attempts[p][k].retry_cycle << 24) | (longint'(EV_RECORD) << 20) | longint'(k));
         else if (!attempts[p][k].reissue && (attempts[p][k].departed || !dropped))
           events.push_back((attempts[p][k].cycle << 24) | (longint'(EV_ACCEPT) << 20) | longint'(k));
       end
