@@ -3976,6 +3976,52 @@ module tb;
       fab_max_outstanding[port] = 48;
     endtask
 
+    // Two records that wait for lines, and one line freed. Reads whose CompData the home holds
+    // take all 60 request lines and two more reads are retried. The home then lets one read
+    // complete. The freed line may go to the older record only, so exactly one PCrdGrant must
+    // follow and the younger record must wait until another line is freed.
+    task one_line_two_records(int port);
+      int reads[$];
+      int late[2];
+      int grants_before;
+      longint line_back;
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1400 + i)));
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      cycles(20);
+
+      // Retry two reads for want of a line
+      late[0] = push(port, srcid_of(port, 11), REQ_READNOSNP, port_line(port, 1470));
+      wait_retried(late[0], 100);
+      cycles(8);
+      late[1] = push(port, srcid_of(port, 12), REQ_READNOSNP, port_line(port, 1471));
+      wait_retried(late[1], 100);
+      cycles(40);
+      grants_before = grant_cycle[port].size();
+      if (grants_before != 0 && grant_cycle[port][$] > attempts[port][retried_attempt(late[0])].cycle)
+        fail("one line, two records not reached: a PCrdGrant was sent before a line was freed");
+
+      // Free one line
+      home_compdata_release[port] = 1;
+      for (int waited = 0; waited < 400 && txns[reads[0]].line_free == 0; waited++) @(posedge core_clk);
+      if (txns[reads[0]].line_free == 0) fail("one line, two records not reached: the released read did not free its line");
+      line_back = txns[reads[0]].line_free;
+      cycles(80);
+      $display("one line, two records on port %0d: line freed at %0d, %0d grants since, first read granted %0b, second read granted %0b",
+               port, line_back, grant_cycle[port].size() - grants_before, !txns[late[0]].waiting_grant, !txns[late[1]].waiting_grant);
+      if (txns[late[0]].waiting_grant)
+        fail($sformatf("port %0d gave no PCrdGrant to the older record after a line was freed", port));
+      if (!txns[late[1]].waiting_grant)
+        fail($sformatf("port %0d granted two records for one freed line with %0d request lines held", port, REQUEST_LINES - 1));
+
+      // Free the lines
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      foreach (late[k]) if (!txns[late[k]].fabric_done) fail($sformatf("a retried read did not complete: %s", txn_text(late[k])));
+      fab_max_outstanding[port] = 48;
+    endtask
+
     task test_held_release();
       int first_lead;
       int lead;
@@ -3987,6 +4033,8 @@ module tb;
       if (!forced) fail("held release not reached: no completion was forced out ahead of the two grants");
 
       line_bound_record(0);
+      one_line_two_records(0);
+      one_line_two_records(2);
       final_checks(1);
     endtask
 
