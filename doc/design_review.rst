@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Rows W1 and W8 are faults that the testbench found later. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Rows W1 and W8 are faults that the testbench found later, and row W9 one found by reading the code. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +187,12 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - No fix in this release. More inbound response credits (4 cover the loop) or a shorter credit loop would carry a message in every ``quarter_clk`` cycle. The reply queue bound of 5 places and the bound on written CompData lines both rest on the two credits, so either change needs them derived again and a review of its own.
      - pair_drain with each requester held to 48 outstanding writes
      - open: 8.00 core cycles per line for pairs, 7.74 for triples with 48 outstanding writes (run B19); the runs of the bench lift the cap, so the home's Comps queue without bound
+   * - W9
+     - Nothing found in the RTL keeps a port's snoop lines to 4. A snoop's credit returns when the snoop is issued, while a SnpRespData line stays held until it drains, so with the home's response credits held back more than 4 lines may hold snoop data. The request check counts only request lines against 60, and the snoop check asks for one free line, so a request could then be accepted with no line free.
+     - high, unconfirmed
+     - None yet. A bound on the lines that snoops hold, or a request check against the free count, would close it once a run shows the case.
+     - a run on port 4 that holds the home's response credits while more than 4 snoops answer with data and held reads fill the request lines, checking that no two open transfers name the same line
+     - open: found by reading the code while seeking a test for mutant csa_top 4 (run B22); no run has reached the case
    * - P1
      - The partition's enable input lowered ``txlinkactivereq`` at edge 5 after the register write, while the reset that clears ``flitv`` and ``lcrdv`` took effect only at edge 8, so flits and credits went out after the link signals fell.
      - high
