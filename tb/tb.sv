@@ -1161,6 +1161,15 @@ module tb;
       for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
     endtask
 
+    // Fill every request line with reads whose CompData the home holds back, from line base on
+    task hold_request_lines(int port, int base, ref int reads[$]);
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, base + i)));
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      cycles(20);
+    endtask
+
     // A retried request that needs a line while every line but the snoop reserve is held by reads
     // whose CompData the home holds back. Its PCrdGrant must wait for a line, and its resent
     // request must be accepted.
@@ -1170,11 +1179,7 @@ module tb;
       int others[$];
       longint line_back;
       int grants_before;
-      home_hold_compdata[port] = 1;
-      fab_max_outstanding[port] = 1000;
-      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 400 + i)));
-      foreach (reads[k]) wait_departed(reads[k], 2000);
-      cycles(20);
+      hold_request_lines(port, 400, reads);
       late = push(port, srcid_of(port, 0), REQ_READNOSNP, port_line(port, 470));
       wait_issued(late, 100);
       cycles(20);
@@ -3951,11 +3956,7 @@ module tb;
       int reads[$];
       int id_read;
       int id_clean;
-      home_hold_compdata[port] = 1;
-      fab_max_outstanding[port] = 1000;
-      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1300 + i)));
-      foreach (reads[k]) wait_departed(reads[k], 2000);
-      cycles(20);
+      hold_request_lines(port, 1300, reads);
 
       // Retry a read for want of a line, then send a request that needs none
       id_read = push(port, srcid_of(port, 11), REQ_READNOSNP, port_line(port, 1370));
@@ -3985,11 +3986,7 @@ module tb;
       int late[2];
       int grants_before;
       longint line_back;
-      home_hold_compdata[port] = 1;
-      fab_max_outstanding[port] = 1000;
-      for (int i = 0; i < REQUEST_LINES; i++) reads.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1400 + i)));
-      foreach (reads[k]) wait_departed(reads[k], 2000);
-      cycles(20);
+      hold_request_lines(port, 1400, reads);
 
       // Retry two reads for want of a line
       late[0] = push(port, srcid_of(port, 11), REQ_READNOSNP, port_line(port, 1470));
