@@ -46,15 +46,23 @@ dict for {clock limit} $limits {
   set earliest_middle 1e9
   set latest_middle -1e9
   set total 0.0
+  set earliest_pin {}
+  set latest_pin {}
   dict for {pin arrival} $registers {
     set latest [expr {max($latest, [lindex $arrival 1])}]
-    set earliest_middle [expr {min($earliest_middle, [middle $arrival])}]
-    set latest_middle [expr {max($latest_middle, [middle $arrival])}]
+    if {[middle $arrival] < $earliest_middle} {
+      set earliest_middle [middle $arrival]
+      set earliest_pin $pin
+    }
+    if {[middle $arrival] > $latest_middle} {
+      set latest_middle [middle $arrival]
+      set latest_pin $pin
+    }
     set total [expr {$total + [middle $arrival]}]
   }
   set count [dict size $registers]
-  timing_note [format "%s: %d registers, arrivals %.1f to %.1f ps, mean %.1f ps" \
-                 $clock $count $earliest_middle $latest_middle [expr {$total / $count}]]
+  timing_note [format "%s: %d registers, arrivals %.1f to %.1f ps, mean %.1f ps, earliest %s, latest %s" \
+                 $clock $count $earliest_middle $latest_middle [expr {$total / $count}] $earliest_pin $latest_pin]
   judge "insertion delay" $clock $latest {*}$limit
   judge "skew within the domain" $clock [expr {$latest_middle - $earliest_middle}] 100 60
 
