@@ -20,6 +20,79 @@ proc cell_states {} {
   }
   return $states
 }
+
+# Clock nets whose routes run more than a limit in um beyond their pins' box
+proc clock_detours {limit} {
+  set detours {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    set length [expr {[[$net getWire] getLength] / 1000.0}]
+    if {$length - $box > $limit} {
+      lappend detours [list $net $box $length]
+    }
+  }
+  return $detours
+}
+
+# Route again the clock nets that detailed routing took far round
+# A net with many pins runs some tens of um beyond its box on a Steiner tree,
+# so only a net more than 100 um beyond it counts as taken round.
+# In run F17 the router took the quarter_clk leaf nets of u_port0 and u_port2,
+# each 28 um along the crowded channel above the partitions to one pad, 209
+# and 231 um round over the SRAM row. That put those partitions about 45 ps
+# behind the others, and quarter_clk's skew at 102.1 ps in flat timing. A net
+# with one load goes back without its double-spacing rule, so that it fits
+# the channel's free tracks. Its load is joined again, so that global routing
+# gives it a new guide. The wires are extracted again before the pads.
+set detours [clock_detours 100]
+if {[llength $detours]} {
+  global_route -start_incremental
+  foreach detour $detours {
+    lassign $detour net box length
+    if {[llength [$net getITerms]] == 2} {
+      $net setNonDefaultRule NULL
+    }
+    puts [format "eco: clock net %s routed %.1f um for a %.1f um box, routed again" [$net getName] $length $box]
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $kept
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $layout_dir/5_eco_detour_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach detour $detours {
+    set net [lindex $detour 0]
+    puts [format "eco: clock net %s now routed %.1f um" [$net getName] [expr {[[$net getWire] getLength] / 1000.0}]]
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/5_eco_detour.spef
+  read_spef $layout_dir/5_eco_detour.spef
+}
+puts "eco: [llength [clock_detours 100]] clock nets routed more than 100 um round"
 set before [cell_states]
 
 # Pad each partition's earlier clock pins to its latest on the extracted wires
@@ -147,6 +220,17 @@ if {[catch {repair_timing -hold -hold_margin 14 -max_buffer_percent 6} message]}
 set_mode shift
 read_sdc $::env(SHIFT_SDC)
 set test_inputs 1
+
+# Hold the outputs to a later reference in shift mode, for this repair alone
+# The port budgets count from the register nearest the mean clock arrival.
+# Here the partitions are views, so the mean is the top's own registers'.
+# Flat timing counts the partitions' registers too, whose clocks arrive
+# later: at FF, rpl_tx_data[318] had 39.8 ps of hold here (trial T15) and
+# -0.7 ps in flat timing (run F17). A negative minimum output delay moves
+# the outputs' hold check later by as much, so that the margin below holds
+# in flat timing as well.
+set shift_outputs [get_ports {chi* rpl_* csr_* scan_out*} -filter "direction == output"]
+set_output_delay {*}[at_mean_arrival scan_clk] -min -45 $shift_outputs
 report_worst_slack -min
 repair_timing -hold -hold_margin 6
 report_worst_slack -min
@@ -210,5 +294,6 @@ set before [cell_states]
 if {[buffer_slow_nets] > 0} {
   route_changed $before
 }
+puts "eco: [llength [clock_detours 100]] clock nets routed more than 100 um round after the ECO"
 report_stage 5_eco
 save_stage 5_eco
