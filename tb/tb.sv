@@ -1161,6 +1161,17 @@ module tb;
       for (int p = 0; p < PORTS; p++) fab_max_outstanding[p] = 48;
     endtask
 
+    // Wait for the first of the held reads to free its line, and give its cycle
+    // The home completes the reads in the order they reached it, which need not be the order
+    // they were sent in, so any of them can be the one that the home lets go.
+    task wait_first_line_back(ref int reads[$], input int limit, output longint line_back);
+      line_back = 0;
+      for (int waited = 0; waited < limit && line_back == 0; waited++) begin
+        @(posedge core_clk);
+        foreach (reads[k]) if (txns[reads[k]].line_free != 0) line_back = txns[reads[k]].line_free;
+      end
+    endtask
+
     // Fill every request line with reads whose CompData the home holds back, from line base on
     task hold_request_lines(int port, int base, ref int reads[$]);
       home_hold_compdata[port] = 1;
@@ -1193,15 +1204,8 @@ module tb;
 
       // Let one read complete, which frees one line
       home_compdata_release[port] = 1;
-      begin
-        int waited;
-        waited = 0;
-        while (txns[reads[0]].line_free == 0 && waited < 400) begin
-          @(posedge core_clk);
-          waited++;
-        end
-      end
-      line_back = txns[reads[0]].line_free;
+      wait_first_line_back(reads, 400, line_back);
+      if (line_back == 0) fail("grant_needs_line not reached: no released read freed its line");
       cycles(60);
       foreach (grant_cycle[port][g])
         if (grant_cycle[port][g] > txns[late].issue_cycle && grant_cycle[port][g] < line_back)
@@ -4001,9 +4005,8 @@ module tb;
 
       // Free one line
       home_compdata_release[port] = 1;
-      for (int waited = 0; waited < 400 && txns[reads[0]].line_free == 0; waited++) @(posedge core_clk);
-      if (txns[reads[0]].line_free == 0) fail("one line, two records not reached: the released read did not free its line");
-      line_back = txns[reads[0]].line_free;
+      wait_first_line_back(reads, 400, line_back);
+      if (line_back == 0) fail("one line, two records not reached: no released read freed its line");
       cycles(80);
       $display("one line, two records on port %0d: line freed at %0d, %0d grants since, first read granted %0b, second read granted %0b",
                port, line_back, grant_cycle[port].size() - grants_before, !txns[late[0]].waiting_grant, !txns[late[1]].waiting_grant);
