@@ -465,6 +465,7 @@ module chi_fabric
     if (!reissue_flit) begin
       txns[id].issued = 1;
       txns[id].issue_cycle = cycle;
+      line_user(PORT, id);
       live_count[PORT]++;
       txns[id].epoch = port_epoch[PORT];
       key_to_id[make_key(PORT, txns[id].srcid, txns[id].txnid)] = id;
@@ -992,6 +993,7 @@ module chi_fabric
       holder = line_held_by(PORT, int'(flit.txnid[5:0]), cycle - 1, -1);
       if (holder >= 0) error($sformatf("snoop names line %0d, which %s holds", flit.txnid[5:0], txn_text(holder)));
     end
+    snoop_line_taken(PORT, int'(flit.txnid[5:0]), tag, cycle - 1);
     line_busy[flit.txnid[5:0]] = 1;
     open_transfers++;
     if (open_transfers > OPEN_DATA) error($sformatf("%0d open data transfers, the limit is %0d", open_transfers, OPEN_DATA));
@@ -1117,6 +1119,7 @@ module chi_fabric
       else if (flit.opcode == RSP_SNPRESP) begin
         open_transfers--;
         line_busy[flit.txnid[5:0]] = 0;
+        snoop_line_freed(PORT, int'(flit.txnid[5:0]), cycle);
 
         // Follow the answer with a data half that names the answered snoop
         if (fab_stray_dat[PORT]) begin

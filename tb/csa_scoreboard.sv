@@ -364,9 +364,113 @@ package csa_scoreboard;
   // Buffer lines named by request headers, for the check that no two transfers share a line
   int line_holder[PORTS][LINES];
 
+  // Buffer lines held by snoops, from the SNP flit until the requester sends SnpResp or the
+  // SnpRespData leaves on the replay link. A free cycle of 0 means still held.
+  longint snoop_from[PORTS][LINES][$];
+  longint snoop_to[PORTS][LINES][$];
+  int     snoop_epoch[PORTS][LINES][$];
+  int     snoop_place[256];
+  int     snoop_lines_worst[PORTS];
+
+  // Requests of each port that need a line, kept until long after their line is free
+  int     line_users[PORTS][$];
+
   function automatic void clear_line_holders();
-    for (int p = 0; p < PORTS; p++)
-      for (int l = 0; l < LINES; l++) line_holder[p][l] = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LINES; l++) begin
+        line_holder[p][l] = -1;
+        snoop_from[p][l].delete();
+        snoop_to[p][l].delete();
+        snoop_epoch[p][l].delete();
+      end
+      line_users[p].delete();
+      snoop_lines_worst[p] = 0;
+    end
+    for (int t = 0; t < 256; t++) snoop_place[t] = -1;
+  endfunction
+
+  function automatic void line_user(int port, int id);
+    if (needs_line(id)) line_users[port].push_back(id);
+  endfunction
+
+  // Requests of a port that hold a line at a cycle, one of them left out
+  function automatic int request_lines_at(int port, longint at, int self);
+    int count;
+    count = 0;
+    for (int k = line_users[port].size() - 1; k >= 0; k--) begin
+      int id;
+      longint from_cycle;
+      longint to_cycle;
+      id = line_users[port][k];
+      if (txns[id].line_free != 0 && txns[id].line_free + 4000 < now_cycle()) begin
+        line_users[port].delete(k);
+        continue;
+      end
+      if (id == self || txns[id].attempt < 0 || attempts[port][txns[id].attempt].retried) continue;
+      from_cycle = attempts[port][txns[id].attempt].reissue ? txns[id].grant_cycle : attempts[port][txns[id].attempt].cycle;
+      to_cycle = (txns[id].line_free == 0) ? 64'h7FFF_FFFF_FFFF_FFFF : txns[id].line_free;
+      if (from_cycle <= at && to_cycle > at + LINE_SLACK) count++;
+    end
+    return count;
+  endfunction
+
+  // Snoops of a port that hold a line at a cycle
+  function automatic int snoop_lines_at(int port, longint at);
+    int count;
+    count = 0;
+    for (int l = 0; l < LINES; l++)
+      foreach (snoop_from[port][l][k])
+        if (snoop_epoch[port][l][k] == port_epoch[port] && snoop_from[port][l][k] <= at &&
+            (snoop_to[port][l][k] == 0 || snoop_to[port][l][k] > at + LINE_SLACK)) count++;
+    return count;
+  endfunction
+
+  // A line handed out must have been free: fewer than 64 others held at that cycle
+  function automatic void line_count_check(int port, int line, longint at, int self, string what);
+    int requests;
+    int snoops_held;
+    requests = request_lines_at(port, at, self);
+    snoops_held = snoop_lines_at(port, at);
+    if (requests + snoops_held >= LINES)
+      fail($sformatf("port %0d line %0d given to %s at cycle %0d with no line free (%0d held by requests, %0d by snoops)",
+                     port, line, what, at, requests, snoops_held));
+  endfunction
+
+  // A snoop names its line: no request or other snoop of the port may hold it
+  function automatic void snoop_line_taken(int port, int line, int tag, longint at);
+    int held;
+    foreach (snoop_from[port][line][k])
+      if (snoop_epoch[port][line][k] == port_epoch[port] && snoop_to[port][line][k] == 0)
+        fail($sformatf("port %0d line %0d given to the snoop of 0x%012h while the snoop issued at cycle %0d still held it",
+                       port, line, snoops[tag].addr, snoop_from[port][line][k]));
+    line_count_check(port, line, at, -1, $sformatf("the snoop of 0x%012h", snoops[tag].addr));
+    snoop_from[port][line].push_back(at);
+    snoop_to[port][line].push_back(0);
+    snoop_epoch[port][line].push_back(port_epoch[port]);
+    snoop_place[tag] = port * LINES * 4096 + line * 4096 + snoop_from[port][line].size() - 1;
+    held = snoop_lines_at(port, at);
+    if (held > snoop_lines_worst[port]) snoop_lines_worst[port] = held;
+  endfunction
+
+  // A snoop's line is free again, found by its home tag or, for SnpResp, by its line
+  function automatic void snoop_tag_freed(int tag, longint at);
+    int port;
+    int line;
+    int k;
+    if (snoop_place[tag] < 0) return;
+    port = snoop_place[tag] / (LINES * 4096);
+    line = (snoop_place[tag] / 4096) % LINES;
+    k = snoop_place[tag] % 4096;
+    if (snoop_to[port][line][k] == 0) snoop_to[port][line][k] = at;
+    snoop_place[tag] = -1;
+  endfunction
+
+  function automatic void snoop_line_freed(int port, int line, longint at);
+    foreach (snoop_from[port][line][k])
+      if (snoop_to[port][line][k] == 0) begin
+        snoop_to[port][line][k] = at;
+        return;
+      end
   endfunction
 
   // Whether an earlier request of the port still held a line at a given cycle. A line
@@ -387,6 +491,12 @@ package csa_scoreboard;
     holder = line_held_by(port, line, accepted, id);
     if (holder >= 0)
       fail($sformatf("port %0d line %0d given to %s while %s still held it", port, line, txn_text(id), txn_text(holder)));
+    foreach (snoop_from[port][line][k])
+      if (snoop_epoch[port][line][k] == port_epoch[port] && (snoop_to[port][line][k] == 0 || snoop_to[port][line][k] > accepted + LINE_SLACK))
+        fail($sformatf("port %0d line %0d given to %s at cycle %0d while the snoop issued at cycle %0d held it until %0s",
+                       port, line, txn_text(id), accepted, snoop_from[port][line][k],
+                       (snoop_to[port][line][k] == 0) ? "now" : $sformatf("cycle %0d", snoop_to[port][line][k])));
+    line_count_check(port, line, accepted, id, txn_text(id));
     line_holder[port][line] = id;
   endfunction
 

@@ -441,6 +441,7 @@ module eib_home
     int id;
     line_addr = snoops[tag].addr[47:6];
     snoops[tag].active = 0;
+    snoop_tag_freed(tag, cycle);
     id = busy.exists(line_addr) ? busy[line_addr] : -2;
     if (id == -1) begin
       busy.delete(line_addr);
@@ -625,6 +626,7 @@ module eib_home
         if (data_valid !== (header.kind == HK_SNPRESPDATA)) error($sformatf("rpl_tx_data_valid %0b with header kind %0d", data_valid, header.kind));
         if ((header.kind == HK_SNPRESPDATA) != snoops[tag].has_data) error($sformatf("snoop answer kind %0d, the requester sent data %0b", header.kind, snoops[tag].has_data));
         if (header.kind == HK_SNPRESPDATA) drain_depart.push_back(cycle - 4);
+        snoop_tag_freed(tag, cycle - 4);
         snoop_done(tag, header.kind == HK_SNPRESPDATA, data, header.poison, header.resp);
       end
       HK_WRDATA: begin
