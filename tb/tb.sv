@@ -4035,6 +4035,133 @@ module tb;
       final_checks(1);
     endtask
 
+    // Give a requester of the port dirty unique copies of lines, so that snoops of them come back
+    // with data
+    task own_dirty_lines(int port, int base, int count, ref logic [47:0] lines[$]);
+      lines.delete();
+      for (int k = 0; k < count; k++) begin
+        lines.push_back(coherent_line(base + k));
+        if (fabric_request(port, REQ_READUNIQUE, lines[k], k % 8) < 0) fail("coherent request refused");
+      end
+      quiesce(8000);
+      foreach (lines[k])
+        if (!fabric_dirty(port, lines[k])) fail($sformatf("port %0d does not own 0x%012h after ReadUnique", port, lines[k]));
+    endtask
+
+    // Snoops of the port that the home has queued or sent and the requester has not answered
+    function int snoops_unanswered(int port);
+      int count;
+      count = 0;
+      for (int t = 0; t < 256; t++) if (snoops[t].active && snoops[t].port == port && !snoops[t].responded) count++;
+      return count;
+    endfunction
+
+    // Snoop every line while the EIB holds its response credits. Once the adapter has spent the
+    // credits it holds, each SnpRespData stays in its line, and the snoops beyond must wait.
+    // The case is reached when the adapter holds no response credit and a snoop still waits.
+    task snoops_with_data_held(int port, ref logic [47:0] lines[$]);
+      int waited;
+      int held;
+      home_hold_rsp_credits = 1;
+      foreach (lines[k]) directed_snoop(port, lines[k], SNP_UNIQUE);
+      waited = 0;
+      while (home_snoop_addr.size() + snoops_unanswered(port) > lines.size() - RPL_RSP_GIVE - RPL_RX_SNP_MAX && waited < 1500) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      cycles(200);
+      held = snoop_lines_at(port, now_cycle());
+      $display("  port %0d: %0d snoops with data, %0d waiting, %0d lines held by snoops, %0d response credits at the adapter",
+               port, lines.size(), home_snoop_addr.size() + snoops_unanswered(port), held, u_home.held_rsp);
+      if (u_home.held_rsp != 0 || home_snoop_addr.size() + snoops_unanswered(port) == 0)
+        fail($sformatf("port %0d: case not reached, %0d response credits at the adapter and no snoop waiting", port, u_home.held_rsp));
+      if (held > RPL_RX_SNP_MAX) fail($sformatf("port %0d: snoops hold %0d lines, more than the %0d kept for them", port, held, RPL_RX_SNP_MAX));
+    endtask
+
+    // Snoop lines first, then reads whose CompData the home holds take all 60 request lines, and
+    // a 61st read must be retried. Every one of the 64 lines is then held, and the line checks of
+    // the scoreboard fail any line given twice or given with none free.
+    task snoop_lines_first(int port);
+      logic [47:0] dirty[$];
+      int reads[$];
+      int late;
+      own_dirty_lines(port, 1100 + 40 * port, RPL_RSP_GIVE + 2 * RPL_RX_SNP_MAX, dirty);
+      snoops_with_data_held(port, dirty);
+      hold_request_lines(port, 1200, reads);
+      late = push(port, srcid_of(port, 0), REQ_READNOSNP, port_line(port, 1270));
+      wait_issued(late, 100);
+      cycles(40);
+      $display("  port %0d: %0d reads left, %0d request and %0d snoop lines held", port, reads.size(),
+               request_lines_at(port, now_cycle(), -1), snoop_lines_at(port, now_cycle()));
+      if (!was_retried(late)) fail($sformatf("port %0d accepted a read with %0d request lines held: %s", port, REQUEST_LINES, txn_text(late)));
+
+      // Let the snoop data and then the reads finish
+      home_hold_rsp_credits = 0;
+      wait_directed(2000, $sformatf("on port %0d after the response credits came back", port));
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      foreach (reads[k]) if (!txns[reads[k]].fabric_done) fail($sformatf("a held read did not complete: %s", txn_text(reads[k])));
+      if (!txns[late].fabric_done) fail($sformatf("the retried read did not complete: %s", txn_text(late)));
+      fab_max_outstanding[port] = 48;
+    endtask
+
+    // Snoops with request lines free below them. Reads take lines 0 to 59 and the first 23 of
+    // them complete, so a snoop would take line 22 if snoops already held lines 60 to 63.
+    task snoop_lines_below(int port);
+      logic [47:0] dirty[$];
+      int low[$];
+      int high[$];
+      int lowest;
+      lowest = LINES;
+      own_dirty_lines(port, 1400 + 40 * port, RPL_RSP_GIVE + 2 * RPL_RX_SNP_MAX, dirty);
+      home_hold_compdata[port] = 1;
+      fab_max_outstanding[port] = 1000;
+
+      // Send the reads in two groups, so that the home queues the CompData of the first group ahead
+      for (int i = 0; i < 23; i++) low.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1500 + i)));
+      foreach (low[k]) wait_departed(low[k], 2000);
+      cycles(200);
+      for (int i = 0; i < REQUEST_LINES - 23; i++) high.push_back(push(port, srcid_of(port, 2 + i % 6), REQ_READNOSNP, port_line(port, 1530 + i)));
+      foreach (high[k]) wait_departed(high[k], 2000);
+      cycles(20);
+
+      // Let the first group complete
+      home_compdata_release[port] = low.size();
+      foreach (low[k])
+        for (int waited = 0; !txns[low[k]].fabric_done && waited < 2000; waited++) @(posedge core_clk);
+      foreach (low[k]) if (txns[low[k]].home_line < lowest) lowest = txns[low[k]].home_line;
+      $display("  port %0d: %0d reads completed, the lowest on line %0d, and %0d request lines held", port, low.size(), lowest,
+               request_lines_at(port, now_cycle(), -1));
+
+      snoops_with_data_held(port, dirty);
+      lowest = LINES;
+      for (int l = 0; l < LINES; l++)
+        foreach (snoop_from[port][l][k]) if (snoop_epoch[port][l][k] == port_epoch[port] && snoop_to[port][l][k] == 0 && l < lowest) lowest = l;
+      $display("  port %0d: the lowest line that a snoop holds is %0d", port, lowest);
+      home_hold_rsp_credits = 0;
+      wait_directed(2000, $sformatf("on port %0d after the response credits came back", port));
+      home_hold_compdata[port] = 0;
+      quiesce(20000);
+      foreach (high[k]) if (!txns[high[k]].fabric_done) fail($sformatf("a held read did not complete: %s", txn_text(high[k])));
+      fab_max_outstanding[port] = 48;
+    endtask
+
+    // Snoop lines against request lines on ports 4 and 1. The top gives a port's snoop credit
+    // back only when the snoop's response leaves on the replay link, not when the port issues the
+    // snoop, so a port holds at most 4 snoops from the home's send to that departure, and snoops
+    // hold at most the 4 lines kept for them. With requests on the lowest lines, snoops then stay
+    // on lines 60 to 63, which the last case prints.
+    task test_snoop_lines();
+      $display("snoop lines ahead of the request lines on port 4");
+      snoop_lines_first(4);
+      $display("snoop lines ahead of the request lines on port 1");
+      snoop_lines_first(1);
+      $display("snoop lines below free request lines on port 4");
+      snoop_lines_below(4);
+      $display("most lines held by snoops at once: port 1 %0d, port 4 %0d", snoop_lines_worst[1], snoop_lines_worst[4]);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -4068,6 +4195,7 @@ module tb;
       "read_hold": runner.test_read_hold();
       "pair_drain": runner.test_pair_drain();
       "held_release": runner.test_held_release();
+      "snoop_lines": runner.test_snoop_lines();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
