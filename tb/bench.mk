@@ -10,6 +10,7 @@ BENCH_RUNS := workload ordering snoop_race retry_storm snoop_data header_wrap re
 BENCH_RUNS += partial_drain snoop_relink compdata_backlog read_hold
 BENCH_RUNS += pair_drain
 BENCH_RUNS += held_release
+BENCH_RUNS += snoop_lines
 BENCH_PERIOD := 1.25
 
 .PHONY: bench bench-build
