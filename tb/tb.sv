@@ -469,6 +469,7 @@ module tb;
     if ($test$plusargs("test=registers")) watchdog_ns = 60000;
     if ($test$plusargs("test=port_disable") || $test$plusargs("next=port_disable")) watchdog_ns = 120000;
     if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
+    if ($test$plusargs("test=snoop_lines") || "snoop_lines" inside {later}) watchdog_ns = 60000;
     if ($test$plusargs("test=held_release") || "held_release" inside {later}) watchdog_ns = 80000;
     if ("pair_drain" inside {later} || $test$plusargs("test=pair_drain")) watchdog_ns = 150000;
     #(watchdog_ns * 1ns);
@@ -4087,6 +4088,9 @@ module tb;
       int late;
       own_dirty_lines(port, 1100 + 40 * port, RPL_RSP_GIVE + 2 * RPL_RX_SNP_MAX, dirty);
       snoops_with_data_held(port, dirty);
+
+      // Drop a CompData release that an earlier run in the same simulation left over
+      home_compdata_release[port] = 0;
       hold_request_lines(port, 1200, reads);
       late = push(port, srcid_of(port, 0), REQ_READNOSNP, port_line(port, 1270));
       wait_issued(late, 100);
@@ -4115,6 +4119,7 @@ module tb;
       lowest = LINES;
       own_dirty_lines(port, 1400 + 40 * port, RPL_RSP_GIVE + 2 * RPL_RX_SNP_MAX, dirty);
       home_hold_compdata[port] = 1;
+      home_compdata_release[port] = 0;
       fab_max_outstanding[port] = 1000;
 
       // Send the reads in two groups, so that the home queues the CompData of the first group ahead
