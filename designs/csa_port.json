@@ -97,7 +97,7 @@
       "+test=reset_core +next=csr_held_reset",
       "+test=reset_csr +next=port_disable",
       "+test=reset_min +next=compdata_backlog",
-      "+test=interleave +next=dat_credit_one",
+      "+test=interleave +next=dat_credit_one,snoop_lines",
       "+test=read_starve +next=snoop_relink",
       "+test=registers +next=retry_credit"
     ],
