@@ -189,10 +189,10 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - open: 8.00 core cycles per line for pairs, 7.74 for triples with 48 outstanding writes (run B19); the runs of the bench lift the cap, so the home's Comps queue without bound
    * - W9
      - Nothing found in the RTL keeps a port's snoop lines to 4. A snoop's credit returns when the snoop is issued, while a SnpRespData line stays held until it drains, so with the home's response credits held back more than 4 lines may hold snoop data. The request check counts only request lines against 60, and the snoop check asks for one free line, so a request could then be accepted with no line free.
-     - high, unconfirmed
-     - None yet. A bound on the lines that snoops hold, or a request check against the free count, would close it once a run shows the case.
-     - a run on port 4 that holds the home's response credits while more than 4 snoops answer with data and held reads fill the request lines, checking that no two open transfers name the same line
-     - open: found by reading the code while seeking a test for mutant csa_top 4 (run B22); no run has reached the case
+     - high, not a fault
+     - None needed. The replay receiver returns a port's snoop credit when the snoop's response leaves on the outbound replay link, not when the port issues the snoop, so a port holds at most 4 snoops and their lines. The specification's data buffer section and the interface's replay link section now state the rule.
+     - snoop_lines: on ports 4 and 1, the home's response credits held while 16 snoops answer with data and held reads fill the request lines, with the scoreboard failing any line given twice or given with all 64 held
+     - closed by run B23: at most 4 snoop lines on either port, and the 61st read retried. The time between a response's departure and the release of its line at the partition has no stated bound, and in B23 the scoreboard found no line given twice
    * - P1
      - The partition's enable input lowered ``txlinkactivereq`` at edge 5 after the register write, while the reset that clears ``flitv`` and ``lcrdv`` took effect only at edge 8, so flits and credits went out after the link signals fell.
      - high
