@@ -29,16 +29,16 @@ csa_top,bench_drain_one_port_cycles_per_line,7.92
 csa_top,bench_drain_three_ports_cycles_per_line,4
 csa_top,bench_drain_two_ports_cycles_per_line,4
 csa_top,bench_pcrdgrant_cycles,5
-csa_top,cell_area_um2,15112.4
+csa_top,cell_area_um2,15528.2
 csa_top,core_area_um2,170807
 csa_top,die_area_um2,172620
 csa_top,excepted_endpoints,232
 csa_top,exceptions,8
-csa_top,hold_slack_ns,0.013812
+csa_top,hold_slack_ns,0.015496
 csa_top,max_delays_ns,5
 csa_top,period_ns,1.25
-csa_top,power_mw,195.209
-csa_top,setup_slack_ns,0.190696
+csa_top,power_mw,194.501
+csa_top,setup_slack_ns,0.212121
 csa_top,synth_cells,64103
 csa_top,timed_endpoints,101968
-csa_top,wire_length_um,2.40482e+06
+csa_top,wire_length_um,2.40953e+06
