@@ -510,7 +510,7 @@ The replay link runs at ``quarter_clk`` (200 MHz). ``eib_clk`` is that clock for
      - 1, 3
      - one snoop credit for the named port
 
-The activation handshakes follow the CHI rules above. The adapter raises ``rpl_tx_linkactivereq`` after reset and the EIB then gives its credits. The EIB gives at least 2 response credits. The EIB raises ``rpl_rx_linkactivereq`` and, once the adapter acknowledges it, the adapter gives the response credits that it does not keep for unread ``CompData`` lines or untaken replies (2 when it keeps none), and, for each enabled port, one snoop credit for every free place of the port's snoop queue (4 when the port holds no snoop), one per cycle. After that, a port's snoop credit is given back when the port's SnpResp or SnpRespData for the snoop leaves on the outbound replay link, so the EIB can have at most 4 snoops outstanding at a port.
+The activation handshakes follow the CHI rules above. The adapter raises ``rpl_tx_linkactivereq`` after reset and the EIB then gives its credits. The EIB gives at least 2 response credits. The EIB raises ``rpl_rx_linkactivereq`` and, once the adapter acknowledges it, the adapter gives the response credits that it does not keep for unread ``CompData`` lines or untaken replies (3 when it keeps none), and, for each enabled port, one snoop credit for every free place of the port's snoop queue (4 when the port holds no snoop), one per cycle. A message without a line gives its response credit back in the second cycle after the one in which it arrived, unless the adapter keeps the credit (see `Emulated home obligations`_), so the EIB can spend that credit again at the third ``eib_clk`` edge after the one at which it spent it. A ``CompData`` gives its credit back once its line is written. After that, a port's snoop credit is given back when the port's SnpResp or SnpRespData for the snoop leaves on the outbound replay link, so the EIB can have at most 4 snoops outstanding at a port.
 
 Outbound messages
 ~~~~~~~~~~~~~~~~~
@@ -661,7 +661,7 @@ Emulated home obligations
 - The home sends no snoop for a line to a requester between its ``CompData`` or ``Comp`` to that requester for the line and the forwarded ``CompAck``.
 - The home grants a copy-back only when it will send no snoop for that line to the requester before the write data arrives.
 - The home answers every request header exactly once (``CompData``, ``Comp`` or a grant, and ``Comp`` after the write data of a non-copy-back write).
-- The EIB returns request and response credits of the outbound replay link without waiting for a response credit of the inbound link. The adapter keeps a response credit while a port has more than 3 of the home's Comp, DBIDGrant and CompDBIDGrant waiting, or more than one ``CompData`` line whose read has not been served, and frees it only as the port drains them, which can need the outbound link.
+- The EIB returns request and response credits of the outbound replay link without waiting for a response credit of the inbound link. The adapter keeps a response credit while a port has more than 2 of the home's Comp, DBIDGrant and CompDBIDGrant waiting, or more than one ``CompData`` line whose read has not been served, and frees it only as the port drains them, which can need the outbound link.
 
 Register port
 -------------

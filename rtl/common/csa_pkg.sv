@@ -13,7 +13,6 @@ package csa_pkg;
   localparam int PCRD_DEPTH = 64;
   localparam int SNP_DEPTH = 4;
   localparam int REPLY_DEPTH = 5;
-  localparam int REPLY_FREE = 3;
   localparam int OPEN_DATA = 4;
   localparam int ORD_IDS = 16;
   localparam int HDR_WORDS = 64;

@@ -54,13 +54,15 @@ module csa_top_rplrx
 );
 
   // Response credits given to the EIB
-  localparam int RSP_CREDITS = 2;
+  // Three cover the credit loop of three quarter cycles, so the home can send
+  // a message in every quarter cycle.
+  localparam int RSP_CREDITS = 3;
 
   // CompData lines per port whose read may wait with their credit returned
-  localparam logic [1:0] READ_LINES = 2'd1;
+  localparam logic [2:0] READ_LINES = 3'd1;
 
   // Direct messages per port that may wait in its reply queue with their credit returned
-  localparam logic [2:0] REPLY_LINES = 3'(REPLY_FREE);
+  localparam logic [2:0] REPLY_LINES = 3'(REPLY_DEPTH - RSP_CREDITS);
 
   typedef struct packed {
     logic [2:0]  port;
@@ -81,10 +83,18 @@ module csa_top_rplrx
   logic          rx_stopped;
   logic          rx_dropped;
   compdata_t     rx_info;
+  logic          rx_capture;
   logic          held_valid;
   compdata_t     held_info;
+  logic          rx_line_valid;
+  compdata_t     rx_line_info;
+  logic          rx_line_left;
+  logic          spare_valid;
+  compdata_t     spare_info;
+  logic [511:0]  spare_data;
   logic          source_valid;
   compdata_t     source_info;
+  logic [511:0]  source_data;
   logic          writer_valid;
   logic          writer_beat;
   compdata_t     writer_info;
@@ -105,6 +115,7 @@ module csa_top_rplrx
   logic          activate;
   logic [1:0]    rsp_owed;
   logic [1:0]    rsp_returned;
+  logic [2:0]    rsp_pool;
   logic [7:0][2:0] snp_owed;
   logic [7:0][2:0] snp_held;
   logic [7:0][2:0] snp_held_next;
@@ -112,8 +123,8 @@ module csa_top_rplrx
   logic          snp_pick_valid;
   logic [2:0]    snp_pick_port;
   logic [7:0]    read_first;
-  logic [7:0][1:0] unread;
-  logic [7:0][1:0] unread_next;
+  logic [7:0][2:0] unread;
+  logic [7:0][2:0] unread_next;
   logic [1:0]    excess;
   logic [1:0]    excess_next;
   logic [7:0][1:0] taken_now;
@@ -142,9 +153,13 @@ module csa_top_rplrx
   end
 
   // Keep a line until the writer has taken it. Only CompData carries a line,
-  // and the two response credits never let a third one in while two wait.
+  // and each keeps its response credit until it is written, so besides the
+  // line at the writer at most two wait, one in the input register and one
+  // in the spare register.
+  assign rx_capture = rpl_rx_valid & rpl_rx_data_valid;
+
   always_ff @(posedge clk_quarter) begin
-    if (rpl_rx_valid && rpl_rx_data_valid) begin
+    if (rx_capture) begin
       rx_data <= rpl_rx_data;
     end
   end
@@ -173,28 +188,46 @@ module csa_top_rplrx
     if (held_valid) begin
       writer_busy[held_info.port] = 1'b1;
     end
+    if (spare_valid) begin
+      writer_busy[spare_info.port] = 1'b1;
+    end
   end
   assign rx_info.port = rx_hdr.port;
   assign rx_info.fields = rx_hdr[28:0];
 
-  // Queue CompData for the writer
-  assign source_valid = held_valid | rx_compdata;
-  assign source_info = held_valid ? held_info : rx_info;
+  // Queue CompData for the writer, the spare line first, since it is older
+  // than the line in the input register
+  assign rx_line_valid = held_valid | rx_compdata;
+  assign rx_line_info = held_valid ? held_info : rx_info;
+  assign source_valid = spare_valid | rx_line_valid;
+  assign source_info = spare_valid ? spare_info : rx_line_info;
+  assign source_data = spare_valid ? spare_data : rx_data;
   assign beat_done = |return_done;
   assign writer_finish = writer_valid & writer_beat & beat_done;
   assign writer_take = source_valid & (~writer_valid | writer_finish);
+  assign rx_line_left = rx_line_valid & ~(writer_take & ~spare_valid);
 
+  // Move a waiting line to the spare register when the next line arrives
   always_ff @(posedge clk_quarter) begin
     if (!rst_quarter_n) begin
       held_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      held_valid <= (held_valid & ~writer_take) | (rx_compdata & (held_valid | ~writer_take));
+      held_valid <= rx_line_left & ~rx_capture;
+      spare_valid <= (spare_valid & ~writer_take) | (rx_line_left & rx_capture);
     end
   end
 
   always_ff @(posedge clk_quarter) begin
     if (rx_compdata) begin
       held_info <= rx_info;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (rx_line_left && rx_capture) begin
+      spare_info <= rx_line_info;
+      spare_data <= rx_data;
     end
   end
 
@@ -216,8 +249,8 @@ module csa_top_rplrx
   always_ff @(posedge clk_quarter) begin
     if (writer_take) begin
       writer_info <= source_info;
-      return_data <= rx_data[255:0];
-      writer_high <= rx_data[511:256];
+      return_data <= source_data[255:0];
+      writer_high <= source_data[511:256];
     end else if (writer_valid && !writer_beat && beat_done) begin
       return_data <= writer_high;
     end
@@ -364,21 +397,21 @@ module csa_top_rplrx
 
   // Count written CompData lines whose read the pair has not served
   // A line beyond READ_LINES keeps its response credit until a read of its
-  // port is served, so that at most three lines of one port wait for reads.
+  // port is served, so that at most four lines of one port wait for reads.
   always_comb begin
     excess = 2'd0;
     excess_next = 2'd0;
     for (int p = 0; p < 8; p++) begin
-      unread_next[p] = unread[p] + 2'(writer_finish && writer_info.port == 3'(p))
-                     - 2'(read_first[p]) - 2'(read_done[p]);
+      unread_next[p] = unread[p] + 3'(writer_finish && writer_info.port == 3'(p))
+                     - 3'(read_first[p]) - 3'(read_done[p]);
       if (stopped[p]) begin
-        unread_next[p] = 2'd0;
+        unread_next[p] = 3'd0;
       end
       if (unread[p] > READ_LINES) begin
-        excess = excess + unread[p] - READ_LINES;
+        excess = excess + 2'(unread[p] - READ_LINES);
       end
       if (unread_next[p] > READ_LINES) begin
-        excess_next = excess_next + unread_next[p] - READ_LINES;
+        excess_next = excess_next + 2'(unread_next[p] - READ_LINES);
       end
     end
   end
@@ -411,12 +444,15 @@ module csa_top_rplrx
   end
 
   // Give the initial credits when the link comes up, then one back for
-  // every message handled. A snoop that its port still holds keeps its
-  // credit across a new activation, and the credit returns when the response leaves.
+  // every message handled. A credit returned in a cycle is given in the same
+  // cycle, so that the loop stays at three quarter cycles. A snoop that its port
+  // still holds keeps its credit across a new activation, and the credit
+  // returns when the response leaves.
   assign activate = req_seen & ~ack;
   assign rsp_back = 3'(rx_reply) + 3'(writer_finish) + 3'(rx_dropped) + 3'(excess) - 3'(excess_next)
                   + 3'(reply_excess) - 3'(reply_excess_next);
   assign rsp_returned = rsp_back[1:0];
+  assign rsp_pool = 3'(rsp_owed) + 3'(rsp_returned);
 
   always_comb begin
     snp_pick_valid = 1'b0;
@@ -442,8 +478,8 @@ module csa_top_rplrx
         snp_owed[p] <= credits_void[p] ? 3'd0 : 3'(RPL_SNP_CREDITS) - snp_held_next[p];
       end
     end else begin
-      rsp_give <= rsp_owed != 2'd0;
-      rsp_owed <= rsp_owed + rsp_returned - 2'(rsp_owed != 2'd0);
+      rsp_give <= rsp_pool != 3'd0;
+      rsp_owed <= 2'(rsp_pool - 3'(rsp_pool != 3'd0));
       snp_give <= snp_pick_valid;
       if (snp_pick_valid) begin
         snp_rotate <= snp_pick_port + 3'd1;
@@ -486,14 +522,16 @@ module csa_top_rplrx
   // Check that the response credits bound the waiting lines
   compdata_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
     !(rx_compdata && held_valid));
+  spare_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
+    !(rx_line_left && rx_capture && spare_valid && !writer_take));
 
-  // Check that no port has more than three unread lines, and no more
+  // Check that no port has more than four unread lines, and no more
   // untaken messages than its reply queue holds
   for (genvar p = 0; p < 8; p++) begin : g_unread
     snoop_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
       snp_held[p] <= 3'(RPL_SNP_CREDITS));
     unread_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
-      !(unread[p] == 2'd3 && writer_finish && writer_info.port == 3'(p)));
+      unread[p] <= 3'd4);
     untaken_overflow: assert property (@(posedge clk_quarter) disable iff (!reset_seen || rst_quarter_n !== 1'b1)
       untaken[p] <= 3'(REPLY_DEPTH));
   end
