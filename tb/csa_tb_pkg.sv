@@ -12,7 +12,7 @@ package csa_tb_pkg;
   localparam int TX_CREDITS_OUT = 8;
   localparam int RPL_REQ_GIVE = 8;
   localparam int RPL_RSP_GIVE = 8;
-  localparam int RPL_RX_RSP_MAX = 2;
+  localparam int RPL_RX_RSP_MAX = 3;
   localparam int RPL_RX_SNP_MAX = 4;
   localparam int CORE_RESET_MIN = 32;
   localparam int CSR_RESET_MIN = 4;

@@ -166,23 +166,24 @@ module tb;
   // Bound on a read's return path, in core_clk cycles from the eib_clk edge that launches its
   // CompData on the replay link to the fabric's sampling of the second DAT flit, step by step
   // as the specification's data buffer section counts it (idle + longest wait):
-  //    4       the top registers the replay link input
-  //    4 + 52  the replay receiver takes the line; a line ahead of it in the receiver is finished
-  //            at the latest 13 quarter_clk cycles later
-  //    8 + 48  two beats, one per quarter_clk cycle, each written at most 12 half_clk cycles late
-  //            (held back once at the notch, turned away once before the hold, then four partition
-  //            writes on its macro), and the notification launched after the second
-  //    2       the partition captures the notification
-  //    4       the partition queues CompData and issues the read at the next half_clk edge
-  //    4 + 96  the pair registers the read and reads; two reads of the port can be served first,
-  //            and each read waits at most 15 half_clk cycles, 48 half_clk cycles in all
-  //    2       the partition captures the words
-  //    3       two DAT flits from core_clk registers, and the fabric samples the second
+  //    4        the top registers the replay link input
+  //    4 + 108  the replay receiver takes the line; two lines can wait ahead of it, the first
+  //             finished at the latest 13 quarter_clk cycles later and the second 14 after that
+  //    8 + 48   two beats, one per quarter_clk cycle, each written at most 12 half_clk cycles late
+  //             (held back once at the notch, turned away once before the hold, then four partition
+  //             writes on its macro), and the notification launched after the second
+  //    2        the partition captures the notification
+  //    4        the partition queues CompData and issues the read at the next half_clk edge
+  //    4 + 128  the pair registers the read and reads; three reads of the port can be served
+  //             first, 1 + 4 x 16 - 1 = 64 half_clk cycles in all
+  //    2        the partition captures the words
+  //    3        two DAT flits from core_clk registers, and the fabric samples the second
   // The bound is far above the idle 31 cycles; the specification gives the reasons. The
   // departure of the read's header is not bounded: no document bounds the drain's share
   // between the queues of one port.
   localparam int READ_RETURN_IDLE = 4 + 4 + 8 + 2 + 4 + 4 + 2 + 3;
-  parameter int READ_RETURN_BOUND = READ_RETURN_IDLE + 52 + 48 + 96;
+  localparam int RECEIVER_WAIT = (13 + 14) * 4;
+  parameter int READ_RETURN_BOUND = READ_RETURN_IDLE + RECEIVER_WAIT + 48 + 128;
 
   // A read that is the only line in the replay receiver and the only read of its port, and
   // whose beats are written before any other access reaches its pair, keeps only its own
