@@ -510,7 +510,7 @@ The replay link runs at ``quarter_clk`` (200 MHz). ``eib_clk`` is that clock for
      - 1, 3
      - one snoop credit for the named port
 
-The activation handshakes follow the CHI rules above. The adapter raises ``rpl_tx_linkactivereq`` after reset and the EIB then gives its credits. The EIB gives at least 2 response credits. The EIB raises ``rpl_rx_linkactivereq`` and, once the adapter acknowledges it, the adapter gives the response credits that it does not keep for unread ``CompData`` lines or untaken replies (3 when it keeps none), and, for each enabled port, one snoop credit for every free place of the port's snoop queue (4 when the port holds no snoop), one per cycle. A message without a line gives its response credit back in the second cycle after the one in which it arrived, unless the adapter keeps the credit (see `Emulated home obligations`_), so the EIB can spend that credit again at the third ``eib_clk`` edge after the one at which it spent it. A ``CompData`` gives its credit back once its line is written. After that, a port's snoop credit is given back when the port's SnpResp or SnpRespData for the snoop leaves on the outbound replay link, so the EIB can have at most 4 snoops outstanding at a port.
+The activation handshakes follow the CHI rules above. The adapter raises ``rpl_tx_linkactivereq`` after reset and the EIB then gives its credits. The EIB gives at least 2 response credits. The EIB raises ``rpl_rx_linkactivereq`` and, once the adapter acknowledges it, the adapter gives the response credits that it does not keep for ``CompData`` lines that it has not yet written, unread ``CompData`` lines or untaken replies (3 when it keeps none), and, for each enabled port, one snoop credit for every free place of the port's snoop queue (4 when the port holds no snoop), one per cycle. A message without a line gives its response credit back in the second cycle after the one in which it arrived, unless the adapter keeps the credit (see `Emulated home obligations`_), so the EIB can spend that credit again at the third ``eib_clk`` edge after the one at which it spent it. A ``CompData`` gives its credit back once its line is written. After that, a port's snoop credit is given back when the port's SnpResp or SnpRespData for the snoop leaves on the outbound replay link, so the EIB can have at most 4 snoops outstanding at a port.
 
 Outbound messages
 ~~~~~~~~~~~~~~~~~

@@ -116,6 +116,7 @@ module csa_top_rplrx
   logic [1:0]    rsp_owed;
   logic [1:0]    rsp_returned;
   logic [2:0]    rsp_pool;
+  logic [2:0]    lines_held;
   logic [7:0][2:0] snp_owed;
   logic [7:0][2:0] snp_held;
   logic [7:0][2:0] snp_held_next;
@@ -454,6 +455,10 @@ module csa_top_rplrx
   assign rsp_returned = rsp_back[1:0];
   assign rsp_pool = 3'(rsp_owed) + 3'(rsp_returned);
 
+  // Keep the credits of lines still waiting for the writer across a new
+  // activation, since each returns its credit once it is written
+  assign lines_held = 3'(writer_valid) + 3'(held_valid) + 3'(spare_valid) + 3'(rx_compdata) - 3'(writer_finish);
+
   always_comb begin
     snp_pick_valid = 1'b0;
     snp_pick_port = snp_rotate;
@@ -473,7 +478,7 @@ module csa_top_rplrx
       rsp_give <= 1'b0;
       snp_give <= 1'b0;
     end else if (activate) begin
-      rsp_owed <= 2'(RSP_CREDITS) - excess_next - reply_excess_next;
+      rsp_owed <= 2'(3'(RSP_CREDITS) - 3'(excess_next) - 3'(reply_excess_next) - lines_held);
       for (int p = 0; p < 8; p++) begin
         snp_owed[p] <= credits_void[p] ? 3'd0 : 3'(RPL_SNP_CREDITS) - snp_held_next[p];
       end
