@@ -1,7 +1,7 @@
 Ballet-CSA design review
 ========================
 
-Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Rows W1 and W8 are faults that the testbench found later, and row W9 one found by reading the code. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, and rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
+Before design work began, reviewers who had no part in the plan, and who had only the requirements and the plan to work from, tried to break it. They worked concrete cases through it and reported each fault that they could show. Rows R1 to R12 are the faults of that review, and rows S1 to S5 those of a second reading of the revised plan. Rows W1 and W8 are faults that the testbench found later, and row W9 one found by reading the code. Rows C1 to C4 are the faults of the review of the reply queue bound that closes row W3, rows P1 to P7 those of the review of the port disable that closes row W7, rows D1 to D3 those of the review of the pair's held partition writes, which let a drain read go ahead of a new partition write, rows G1 to G4 those of the review of the spaced full-write DBIDResps and of the second entry that the table reserves in a cycle, and rows K1 and K2 those of the review of the inbound replay link's three response credits, which close row W8. Every fix is part of the specification. The last two columns name the test or run that must show each fault gone, and whether it has. A later change to the architecture is reviewed the same way and adds its rows here. The status column gives the result of bench run B2 (the RTL of commit 4a0ce2d with the testbench of commit 4564d6b), of ``make model``, and of placement run P2, each described in the runs document. Bench run B3 (the RTL of commit 10c1db0 with the testbench of commit 3e048ba) passes every bench row again, and the floorplan check passes on the placed top of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +184,9 @@ Before design work began, reviewers who had no part in the plan, and who had onl
    * - W8
      - The inbound replay link has 2 response credits, and a credit spent at a ``quarter_clk`` edge comes back at the fourth edge after it. The home can therefore send one message every 2 ``quarter_clk`` cycles, one every 8 ``core_clk`` cycles, and every write needs a Comp on that link. Requesters that keep a bounded number of writes outstanding settle at one line every 8 ``core_clk`` cycles, against the drain rate of one line every 4.
      - high
-     - No fix in this release. More inbound response credits (4 cover the loop) or a shorter credit loop would carry a message in every ``quarter_clk`` cycle. The reply queue bound of 5 places and the bound on written CompData lines both rest on the two credits, so either change needs them derived again and a review of its own.
-     - pair_drain with each requester held to 48 outstanding writes
-     - open: 8.00 core cycles per line for pairs, 7.74 for triples with 48 outstanding writes (run B19); the runs of the bench lift the cap, so the home's Comps queue without bound
+     - A credit returned in a cycle is given in the same cycle, which shortens the loop to three edges, and the link has 3 response credits. The replay receiver holds a second waiting line in a spare register. A port may have 2 untaken replies with their credits returned, so a reply queue still holds at most 5, and up to 4 unread CompData lines, which the CompData queue of 4 holds. The read return bound is 315 core cycles. Rows K1 and K2 are the faults of the review of this change.
+     - pair_drain with each requester held to 48 outstanding writes, and the inbound message rate with Comps for two ports in turn
+     - PENDING_W8
    * - W9
      - Nothing found in the RTL keeps a port's snoop lines to 4. A snoop's credit returns when the snoop is issued, while a SnpRespData line stays held until it drains, so with the home's response credits held back more than 4 lines may hold snoop data. The request check counts only request lines against 60, and the snoop check asks for one free line, so a request could then be accepted with no line free.
      - high, not a fault
@@ -274,6 +274,18 @@ Before design work began, reviewers who had no part in the plan, and who had onl
    * - G4
      - One port alone drains one line every 8 core cycles, because its 2 header bus credits allow it one header every 8 core cycles. The requirement gives one line every four core cycles for the top.
      - medium
-     - No fix in this change. More header bus credits take one port to about 6.3 core cycles per line (run B16), and the rest is limited by the REQ credits that the port holds while its RetryAck store is full.
+     - No fix in this change. More header bus credits take one port to about 6.3 core cycles per line (run B16), and the rest is limited by the REQ credits that the port holds while its RetryAck store is full. The outbound RSP order sets the same limit of 8 cycles once the port refuses requests, because RetryAcks go ahead of DBIDResp and Comp, which keep a share of one flit in four, and a retried line needs four RSP flits even without that rule.
      - workload run, which prints the figure of one port alone
      - open, in the pending list
+   * - K1
+     - The EIB sends 3 CompData lines in consecutive cycles while the pair turns beats away, so the writer, the spare register and the input register hold all 3 credits. The EIB then takes the inbound link down and up. The activation gives 3 credits, and each waiting line later returns its own, so 6 are in play, and lines sent on them are lost (seen on a scratch bench of the replay receiver alone). The 2-credit receiver lost a line in the same case.
+     - high
+     - The activation gives 3 less the lines that the receiver still holds, besides the credits kept for unread lines and untaken replies. The interface says so.
+     - PENDING_K1_COVER
+     - PENDING_K1
+   * - K2
+     - The specification said that the Comps keep up with the drain under bounded requesters, with no run to show it and no figure for the bound.
+     - low
+     - The bounded groups of pair_drain judge the drain with each requester held to 48 outstanding writes, which the fabric model takes as its default.
+     - pair_drain with each requester held to 48 outstanding writes
+     - PENDING_K2
