@@ -472,7 +472,7 @@ module tb;
     if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
     if ($test$plusargs("test=snoop_lines") || "snoop_lines" inside {later}) watchdog_ns = 60000;
     if ($test$plusargs("test=held_release") || "held_release" inside {later}) watchdog_ns = 80000;
-    if ("pair_drain" inside {later} || $test$plusargs("test=pair_drain")) watchdog_ns = 150000;
+    if ("pair_drain" inside {later} || "pair_drain_capped" inside {later} || $test$plusargs("test=pair_drain")) watchdog_ns = 150000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -3756,7 +3756,10 @@ module tb;
     // groups hold one or both of them.
     localparam int PORTS_ALONE[2] = '{0, 4};
 
-    task test_pair_drain();
+    // The capped form keeps every requester at its default of 48 outstanding transactions, so
+    // that each write's Comp must come back before the requester can send another. The other
+    // form lifts that cap.
+    task test_pair_drain(bit capped = 0);
       port_group_t groups[$];
       int group[$];
       int next_line[PORTS];
@@ -3768,13 +3771,16 @@ module tb;
       real worst;
       string slow[$];
       bit short_form;
+      string form;
 
       // Fixed groups, then two pairs and a triple from the seed. The short form keeps the two
       // fixed pairs alone, because the scoreboard's final credit checks grow with the square of
       // the retried requests.
       groups.push_back('{4, 6});
       groups.push_back('{3, 4});
-      short_form = $test$plusargs("drain_short");
+      short_form = !capped && $test$plusargs("drain_short");
+      if (capped) $display("capped form: every requester keeps at most 48 writes outstanding");
+      else $display("cap-lifted form: requesters keep up to 1000 writes outstanding");
       if (short_form) begin
         $display("short form: fixed pairs only, no one-port figure");
       end else begin
@@ -3787,9 +3793,10 @@ module tb;
         end
       end
 
+      form = capped ? "capped at 48" : "cap lifted";
       warm_up = 1000;
       window = 4000;
-      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 1000;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = capped ? 48 : 1000;
       home_delay_min = 0;
       home_delay_max = 0;
       home_quick_credits = 1;
@@ -3801,14 +3808,16 @@ module tb;
         $display("full writes on ports %s from cycle %0d", group_text(groups[g]), now_cycle());
         group_drain(groups[g], warm_up, window, next_line, lines);
         figure = (lines > 0) ? real'(window) / real'(lines) : real'(window);
-        $display("ports %s: %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure);
-        if (figure > DRAIN_LIMIT) slow.push_back($sformatf("ports %s drain %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure));
+        $display("ports %s: %0d lines in %0d cycles, %0.2f cycles per line (%s)", group_text(groups[g]), lines, window, figure, form);
+        if (figure > DRAIN_LIMIT)
+          slow.push_back($sformatf("ports %s drain %0d lines in %0d cycles, %0.2f cycles per line (%s)", group_text(groups[g]), lines, window, figure, form));
         if (figure > worst) worst = figure;
       end
-      $display("FIGURE drain_group_cycles_per_line %0.2f", worst);
+      if (capped) $display("FIGURE drain_group_capped_cycles_per_line %0.2f", worst);
+      else $display("FIGURE drain_group_cycles_per_line %0.2f", worst);
 
       // Print the open one-port figure without judging it
-      if (!short_form) begin
+      if (!short_form && !capped) begin
         foreach (PORTS_ALONE[k]) begin
           group.delete();
           group.push_back(PORTS_ALONE[k]);
@@ -4203,6 +4212,7 @@ module tb;
       "compdata_backlog": runner.test_compdata_backlog();
       "read_hold": runner.test_read_hold();
       "pair_drain": runner.test_pair_drain();
+      "pair_drain_capped": runner.test_pair_drain(1);
       "held_release": runner.test_held_release();
       "snoop_lines": runner.test_snoop_lines();
       default: fail($sformatf("unknown test %s", name));
