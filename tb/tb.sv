@@ -2204,13 +2204,14 @@ module tb;
       home_delay_max = 3;
     endtask
 
-    // Check every read that the home answered with CompData against the read return bound
-    task check_read_returns();
+    // Check every read that the home answered with CompData against the read return bound,
+    // from a first transaction on
+    task check_read_returns(int first_id = 0);
       int worst;
       int count;
       worst = 0;
       count = 0;
-      for (int id = 0; id < txn_count; id++) begin
+      for (int id = first_id; id < txn_count; id++) begin
         int latency;
         if (txns[id].cls != CLS_READ || txns[id].abandoned || !txns[id].fabric_done || txns[id].answer_at == 0) continue;
         latency = int'(txns[id].done_cycle - txns[id].answer_at);
@@ -4180,6 +4181,123 @@ module tb;
       final_checks(1);
     endtask
 
+    // Three CompData lines that the home sends in consecutive quarter_clk cycles, so that two
+    // wait in the replay receiver while it writes the first. The ports name the owner of each
+    // read, so one port, two or three can share the burst.
+    task compdata_three(int owners[3], int first_line);
+      int reads[3];
+      int per_port[PORTS];
+      longint sent[$];
+      int waited;
+      foreach (per_port[p]) per_port[p] = 0;
+      foreach (owners[k]) begin
+        home_hold_compdata[owners[k]] = 1;
+        home_compdata_release[owners[k]] = 0;
+        per_port[owners[k]]++;
+      end
+      foreach (owners[k]) reads[k] = push(owners[k], srcid_of(owners[k], 2 + k), REQ_READNOSNP, port_line(owners[k], first_line + k));
+      foreach (reads[k]) wait_departed(reads[k], 800);
+
+      // Wait for all three lines queued at the home and every response credit back
+      for (waited = 0; waited < 800; waited++) begin
+        bit ready;
+        ready = (u_home.rsp_credits == RPL_RX_RSP_MAX);
+        foreach (per_port[p]) if (per_port[p] > 0 && u_home.out_hdr[2 * p + 1].size() != per_port[p]) ready = 0;
+        if (ready) break;
+        @(posedge core_clk);
+      end
+      if (waited == 800) begin
+        fail($sformatf("CompData burst on ports %0d %0d %0d: lines not queued at the home or %0d of %0d response credits after 800 cycles",
+                       owners[0], owners[1], owners[2], u_home.rsp_credits, RPL_RX_RSP_MAX));
+        report_and_finish();
+      end
+
+      // Release the three lines together
+      foreach (per_port[p]) if (per_port[p] > 0) home_compdata_release[p] = per_port[p];
+      foreach (reads[k])
+        for (waited = 0; !txns[reads[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (reads[k]) begin
+        if (!txns[reads[k]].fabric_done) fail($sformatf("read of a CompData burst not complete 1000 cycles after its release: %s", txn_text(reads[k])));
+        sent.push_back(txns[reads[k]].answer_at);
+      end
+      sent.sort();
+      $display("ports %0d %0d %0d: CompData sent at cycles %0d %0d %0d, data in after %0d %0d %0d cycles",
+               owners[0], owners[1], owners[2], sent[0], sent[1], sent[2],
+               txns[reads[0]].done_cycle - txns[reads[0]].answer_at, txns[reads[1]].done_cycle - txns[reads[1]].answer_at,
+               txns[reads[2]].done_cycle - txns[reads[2]].answer_at);
+      if (sent[1] - sent[0] != 4 || sent[2] - sent[1] != 4)
+        fail($sformatf("ports %0d %0d %0d: the home could not send three CompData lines in consecutive quarter_clk cycles (cycles %0d %0d %0d)",
+                       owners[0], owners[1], owners[2], sent[0], sent[1], sent[2]));
+      foreach (owners[k]) home_hold_compdata[owners[k]] = 0;
+      if (errors > 0) report_and_finish();
+      quiesce(4000);
+    endtask
+
+    // One port's reads wait for DAT credits, which the requester holds back, so that their
+    // lines stay written and unread. The port may have 4 such lines. Each line past the first
+    // keeps its response credit, so with 4 lines the home holds none and the fifth CompData
+    // waits at the home. Then the credits return and every line must reach its requester.
+    task unread_lines(int port, int first_line);
+      int spend[$];
+      int waiting[5];
+      int sent_count;
+      int waited;
+      fab_dat_credit_hold[port] = 1;
+      fab_dat_credit_release[port] = 0;
+      for (int k = 0; k < TX_CREDITS_OUT / 2; k++) spend.push_back(push(port, srcid_of(port, 1), REQ_READNOSNP, port_line(port, first_line + k)));
+      foreach (spend[k])
+        for (waited = 0; !txns[spend[k]].fabric_done && waited < 800; waited++) @(posedge core_clk);
+      foreach (waiting[k]) waiting[k] = push(port, srcid_of(port, 2 + k), REQ_READNOSNP, port_line(port, first_line + 4 + k));
+      foreach (waiting[k]) wait_departed(waiting[k], 800);
+
+      // Let every line that can go reach the port
+      for (waited = 0; waited < 800 && txns[waiting[3]].answer_at == 0; waited++) @(posedge core_clk);
+      cycles(200);
+      sent_count = 0;
+      foreach (waiting[k]) if (txns[waiting[k]].answer_at != 0) sent_count++;
+      $display("port %0d: %0d of 5 CompData lines sent while the requester holds its DAT credits, %0d queued at the home, %0d response credits at the home",
+               port, sent_count, u_home.out_hdr[2 * port + 1].size(), u_home.rsp_credits);
+      if (sent_count != 4)
+        fail($sformatf("port %0d: %0d CompData lines reached the port while its reads were unserved, the port may hold 4", port, sent_count));
+      foreach (waiting[k])
+        if (txns[waiting[k]].got_half != 0) fail($sformatf("port %0d: a read was served without DAT credits: %s", port, txn_text(waiting[k])));
+      if (txns[waiting[4]].answer_at != 0 || u_home.out_hdr[2 * port + 1].size() != 1)
+        fail($sformatf("port %0d: the fifth CompData line does not wait at the home", port));
+      if (u_home.rsp_credits != 0)
+        fail($sformatf("port %0d: the home holds %0d response credits with 4 unread lines at the port, the adapter must keep all 3", port, u_home.rsp_credits));
+      if (errors > 0) report_and_finish();
+
+      // Return the DAT credits
+      fab_dat_credit_release[port] = 2 * 5;
+      foreach (waiting[k])
+        for (waited = 0; !txns[waiting[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (waiting[k])
+        if (!txns[waiting[k]].fabric_done) fail($sformatf("port %0d: read not complete 1000 cycles after the DAT credits returned: %s", port, txn_text(waiting[k])));
+      fab_dat_credit_hold[port] = 0;
+      fab_dat_credit_release[port] = 0;
+      if (errors > 0) report_and_finish();
+      quiesce(4000);
+    endtask
+
+    task test_compdata_burst();
+      int bursts[5][3] = '{'{0, 0, 0}, '{7, 7, 7}, '{1, 4, 6}, '{2, 5, 5}, '{3, 3, 0}};
+      int unread_ports[2] = '{0, 5};
+      int first_id;
+      first_id = txn_count;
+      foreach (bursts[b]) begin
+        $display("three CompData lines back to back to ports %0d %0d %0d", bursts[b][0], bursts[b][1], bursts[b][2]);
+        compdata_three(bursts[b], 1100 + 4 * b);
+      end
+      check_read_returns(first_id);
+
+      // These reads wait for DAT credits, which the read return bound leaves out
+      foreach (unread_ports[k]) begin
+        $display("unread CompData lines on port %0d", unread_ports[k]);
+        unread_lines(unread_ports[k], 1140);
+      end
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -4215,6 +4333,7 @@ module tb;
       "pair_drain_capped": runner.test_pair_drain(1);
       "held_release": runner.test_held_release();
       "snoop_lines": runner.test_snoop_lines();
+      "compdata_burst": runner.test_compdata_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
