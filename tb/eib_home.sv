@@ -42,6 +42,7 @@ module eib_home
   longint edges;
   longint tx_ack_low_edge;
   int  rsp_credits;
+  int  rsp_sent;
   int  snp_credits[PORTS];
   bit  lost;
 
@@ -157,6 +158,7 @@ module eib_home
     enabled = 0;
     cycle = 0;
     edges = 0;
+    rsp_sent = 0;
     mem.delete();
     sharers.delete();
     owner.delete();
@@ -951,6 +953,7 @@ module eib_home
           next_valid = 1;
           snp_turn = (slot + 1) % (3 * PORTS);
           rsp_credits--;
+          rsp_sent++;
           trace(9, $sformatf("home: message kind %0d to port %0d", message.kind, message.port));
           if (id < 0) begin
             reset_state_of[message.port] = 2;

@@ -4298,6 +4298,74 @@ module tb;
       final_checks(1);
     endtask
 
+    // Comps that the home streams to two ports in turn. Each port gets one message in every
+    // two quarter_clk cycles and takes it at once, so the adapter keeps no response credit and
+    // the home must send one message in every cycle. The window starts 4 cycles after the
+    // first message, so that the credits spent ahead of the stream are back.
+    localparam int RATE_COMPS = 24;
+    localparam int RATE_SKIP = 4;
+    localparam int RATE_WINDOW = 32;
+
+    task comp_stream(int first, int second, output real rate);
+      int ports[2];
+      int comps[$];
+      int start;
+      int counted;
+      int waited;
+      ports = '{first, second};
+      foreach (ports[k]) begin
+        home_hold_replies[ports[k]] = 1;
+        home_reply_release[ports[k]] = 0;
+        for (int c = 0; c < RATE_COMPS; c++)
+          comps.push_back(push(ports[k], srcid_of(ports[k], 2 + c % 6), REQ_CLEANSHARED, port_line(ports[k], 1200 + c)));
+      end
+      foreach (comps[k]) wait_departed(comps[k], 2000);
+      for (waited = 0; waited < 800; waited++) begin
+        if (u_home.out_hdr[2 * first].size() == RATE_COMPS && u_home.out_hdr[2 * second].size() == RATE_COMPS &&
+            u_home.rsp_credits == RPL_RX_RSP_MAX) break;
+        @(posedge core_clk);
+      end
+      if (waited == 800) begin
+        fail($sformatf("ports %0d and %0d: %0d and %0d Comps queued at the home, %0d response credits",
+                       first, second, u_home.out_hdr[2 * first].size(), u_home.out_hdr[2 * second].size(), u_home.rsp_credits));
+        report_and_finish();
+      end
+
+      // Count from the middle of a quarter_clk cycle, away from the home's edge
+      while ((now_cycle() - eib_rise_cycle) % 4 != 2) @(posedge core_clk);
+      start = u_home.rsp_sent;
+      foreach (ports[k]) home_reply_release[ports[k]] = RATE_COMPS;
+      for (waited = 0; waited < 40 && u_home.rsp_sent == start; waited++) cycles(4);
+      cycles(4 * RATE_SKIP);
+      start = u_home.rsp_sent;
+      cycles(4 * RATE_WINDOW);
+      counted = u_home.rsp_sent - start;
+      rate = real'(counted) / real'(RATE_WINDOW);
+      $display("ports %0d and %0d: %0d messages in %0d quarter_clk cycles, %0.2f per cycle", first, second, counted, RATE_WINDOW, rate);
+
+      foreach (comps[k])
+        for (waited = 0; !txns[comps[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (ports[k]) home_hold_replies[ports[k]] = 0;
+      quiesce(4000);
+    endtask
+
+    task test_inbound_rate();
+      int pairs[2][2] = '{'{2, 6}, '{0, 4}};
+      real rate;
+      real worst;
+      worst = 1.0e9;
+      foreach (pairs[k]) begin
+        $display("Comps streamed to ports %0d and %0d in turn", pairs[k][0], pairs[k][1]);
+        comp_stream(pairs[k][0], pairs[k][1], rate);
+        if (rate < 1.0)
+          fail($sformatf("the home sent %0.2f messages per quarter_clk cycle to ports %0d and %0d, it must be able to send 1.00",
+                         rate, pairs[k][0], pairs[k][1]));
+        if (rate < worst) worst = rate;
+      end
+      $display("FIGURE inbound_messages_per_quarter_cycle %0.2f", worst);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -4334,6 +4402,7 @@ module tb;
       "held_release": runner.test_held_release();
       "snoop_lines": runner.test_snoop_lines();
       "compdata_burst": runner.test_compdata_burst();
+      "inbound_rate": runner.test_inbound_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
