@@ -96,10 +96,10 @@
       "+test=header_wrap +next=reply_hold",
       "+test=reset_core +next=csr_held_reset",
       "+test=reset_csr +next=port_disable",
-      "+test=reset_min +next=compdata_backlog",
+      "+test=reset_min +next=compdata_backlog,compdata_burst",
       "+test=interleave +next=dat_credit_one,snoop_lines",
       "+test=read_starve +next=snoop_relink",
-      "+test=registers +next=retry_credit"
+      "+test=registers +next=retry_credit,inbound_rate"
     ],
     "timescale": "1ns/1ps"
   },
