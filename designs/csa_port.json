@@ -96,7 +96,7 @@
       "+test=header_wrap +next=reply_hold",
       "+test=reset_core +next=csr_held_reset",
       "+test=reset_csr +next=port_disable",
-      "+test=reset_min +next=compdata_backlog,compdata_burst",
+      "+test=reset_min +next=compdata_backlog,compdata_burst,unread_lines",
       "+test=interleave +next=dat_credit_one,snoop_lines",
       "+test=read_starve +next=snoop_relink",
       "+test=registers +next=retry_credit,inbound_rate"

@@ -11,7 +11,7 @@ BENCH_RUNS += partial_drain snoop_relink compdata_backlog read_hold
 BENCH_RUNS += pair_drain pair_drain_capped
 BENCH_RUNS += held_release
 BENCH_RUNS += snoop_lines
-BENCH_RUNS += compdata_burst inbound_rate
+BENCH_RUNS += compdata_burst unread_lines inbound_rate
 BENCH_PERIOD := 1.25
 
 .PHONY: bench bench-build

@@ -4281,7 +4281,6 @@ module tb;
 
     task test_compdata_burst();
       int bursts[5][3] = '{'{0, 0, 0}, '{7, 7, 7}, '{1, 4, 6}, '{2, 5, 5}, '{3, 3, 0}};
-      int unread_ports[2] = '{0, 5};
       int first_id;
       first_id = txn_count;
       foreach (bursts[b]) begin
@@ -4289,8 +4288,12 @@ module tb;
         compdata_three(bursts[b], 1100 + 4 * b);
       end
       check_read_returns(first_id);
+      final_checks(1);
+    endtask
 
-      // These reads wait for DAT credits, which the read return bound leaves out
+    // These reads wait for DAT credits, which the read return bound leaves out
+    task test_unread_lines();
+      int unread_ports[2] = '{0, 5};
       foreach (unread_ports[k]) begin
         $display("unread CompData lines on port %0d", unread_ports[k]);
         unread_lines(unread_ports[k], 1140);
@@ -4402,6 +4405,7 @@ module tb;
       "held_release": runner.test_held_release();
       "snoop_lines": runner.test_snoop_lines();
       "compdata_burst": runner.test_compdata_burst();
+      "unread_lines": runner.test_unread_lines();
       "inbound_rate": runner.test_inbound_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
