@@ -4304,7 +4304,7 @@ module tb;
     // Comps that the home streams to two ports in turn. Each port gets one message in every
     // two quarter_clk cycles and takes it at once, so the adapter keeps no response credit and
     // the home must send one message in every cycle. The window starts 4 cycles after the
-    // first message, so that the credits spent ahead of the stream are back.
+    // first message, to leave out the start of the stream.
     localparam int RATE_COMPS = 24;
     localparam int RATE_SKIP = 4;
     localparam int RATE_WINDOW = 32;
