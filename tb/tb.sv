@@ -472,7 +472,7 @@ module tb;
     if ($test$plusargs("next=partial_drain")) watchdog_ns = 60000;
     if ($test$plusargs("test=snoop_lines") || "snoop_lines" inside {later}) watchdog_ns = 60000;
     if ($test$plusargs("test=held_release") || "held_release" inside {later}) watchdog_ns = 80000;
-    if ("pair_drain" inside {later} || $test$plusargs("test=pair_drain")) watchdog_ns = 150000;
+    if ("pair_drain" inside {later} || "pair_drain_capped" inside {later} || $test$plusargs("test=pair_drain")) watchdog_ns = 150000;
     #(watchdog_ns * 1ns);
     fail($sformatf("watchdog: run still going after %0d ns", watchdog_ns));
     runner.report_and_finish();
@@ -2204,13 +2204,14 @@ module tb;
       home_delay_max = 3;
     endtask
 
-    // Check every read that the home answered with CompData against the read return bound
-    task check_read_returns();
+    // Check every read that the home answered with CompData against the read return bound,
+    // from a first transaction on
+    task check_read_returns(int first_id = 0);
       int worst;
       int count;
       worst = 0;
       count = 0;
-      for (int id = 0; id < txn_count; id++) begin
+      for (int id = first_id; id < txn_count; id++) begin
         int latency;
         if (txns[id].cls != CLS_READ || txns[id].abandoned || !txns[id].fabric_done || txns[id].answer_at == 0) continue;
         latency = int'(txns[id].done_cycle - txns[id].answer_at);
@@ -3756,7 +3757,10 @@ module tb;
     // groups hold one or both of them.
     localparam int PORTS_ALONE[2] = '{0, 4};
 
-    task test_pair_drain();
+    // The capped form keeps every requester at its default of 48 outstanding transactions, so
+    // that each write's Comp must come back before the requester can send another. The other
+    // form lifts that cap.
+    task test_pair_drain(bit capped = 0);
       port_group_t groups[$];
       int group[$];
       int next_line[PORTS];
@@ -3768,13 +3772,16 @@ module tb;
       real worst;
       string slow[$];
       bit short_form;
+      string form;
 
       // Fixed groups, then two pairs and a triple from the seed. The short form keeps the two
       // fixed pairs alone, because the scoreboard's final credit checks grow with the square of
       // the retried requests.
       groups.push_back('{4, 6});
       groups.push_back('{3, 4});
-      short_form = $test$plusargs("drain_short");
+      short_form = !capped && $test$plusargs("drain_short");
+      if (capped) $display("capped form: every requester keeps at most 48 writes outstanding");
+      else $display("cap-lifted form: requesters keep up to 1000 writes outstanding");
       if (short_form) begin
         $display("short form: fixed pairs only, no one-port figure");
       end else begin
@@ -3787,9 +3794,10 @@ module tb;
         end
       end
 
+      form = capped ? "capped at 48" : "cap lifted";
       warm_up = 1000;
       window = 4000;
-      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = 1000;
+      foreach (fab_max_outstanding[p]) fab_max_outstanding[p] = capped ? 48 : 1000;
       home_delay_min = 0;
       home_delay_max = 0;
       home_quick_credits = 1;
@@ -3801,14 +3809,16 @@ module tb;
         $display("full writes on ports %s from cycle %0d", group_text(groups[g]), now_cycle());
         group_drain(groups[g], warm_up, window, next_line, lines);
         figure = (lines > 0) ? real'(window) / real'(lines) : real'(window);
-        $display("ports %s: %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure);
-        if (figure > DRAIN_LIMIT) slow.push_back($sformatf("ports %s drain %0d lines in %0d cycles, %0.2f cycles per line", group_text(groups[g]), lines, window, figure));
+        $display("ports %s: %0d lines in %0d cycles, %0.2f cycles per line (%s)", group_text(groups[g]), lines, window, figure, form);
+        if (figure > DRAIN_LIMIT)
+          slow.push_back($sformatf("ports %s drain %0d lines in %0d cycles, %0.2f cycles per line (%s)", group_text(groups[g]), lines, window, figure, form));
         if (figure > worst) worst = figure;
       end
-      $display("FIGURE drain_group_cycles_per_line %0.2f", worst);
+      if (capped) $display("FIGURE drain_group_capped_cycles_per_line %0.2f", worst);
+      else $display("FIGURE drain_group_cycles_per_line %0.2f", worst);
 
       // Print the open one-port figure without judging it
-      if (!short_form) begin
+      if (!short_form && !capped) begin
         foreach (PORTS_ALONE[k]) begin
           group.delete();
           group.push_back(PORTS_ALONE[k]);
@@ -4171,6 +4181,194 @@ module tb;
       final_checks(1);
     endtask
 
+    // Three CompData lines that the home sends in consecutive quarter_clk cycles, so that two
+    // wait in the replay receiver while it writes the first. The ports name the owner of each
+    // read, so one port, two or three can share the burst.
+    task compdata_three(int owners[3], int first_line);
+      int reads[3];
+      int per_port[PORTS];
+      longint sent[$];
+      int waited;
+      foreach (per_port[p]) per_port[p] = 0;
+      foreach (owners[k]) begin
+        home_hold_compdata[owners[k]] = 1;
+        home_compdata_release[owners[k]] = 0;
+        per_port[owners[k]]++;
+      end
+      foreach (owners[k]) reads[k] = push(owners[k], srcid_of(owners[k], 2 + k), REQ_READNOSNP, port_line(owners[k], first_line + k));
+      foreach (reads[k]) wait_departed(reads[k], 800);
+
+      // Wait for all three lines queued at the home and every response credit back
+      for (waited = 0; waited < 800; waited++) begin
+        bit ready;
+        ready = (u_home.rsp_credits == RPL_RX_RSP_MAX);
+        foreach (per_port[p]) if (per_port[p] > 0 && u_home.out_hdr[2 * p + 1].size() != per_port[p]) ready = 0;
+        if (ready) break;
+        @(posedge core_clk);
+      end
+      if (waited == 800) begin
+        fail($sformatf("CompData burst on ports %0d %0d %0d: lines not queued at the home or %0d of %0d response credits after 800 cycles",
+                       owners[0], owners[1], owners[2], u_home.rsp_credits, RPL_RX_RSP_MAX));
+        report_and_finish();
+      end
+
+      // Release the three lines together
+      foreach (per_port[p]) if (per_port[p] > 0) home_compdata_release[p] = per_port[p];
+      foreach (reads[k])
+        for (waited = 0; !txns[reads[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (reads[k]) begin
+        if (!txns[reads[k]].fabric_done) fail($sformatf("read of a CompData burst not complete 1000 cycles after its release: %s", txn_text(reads[k])));
+        sent.push_back(txns[reads[k]].answer_at);
+      end
+      sent.sort();
+      $display("ports %0d %0d %0d: CompData sent at cycles %0d %0d %0d, data in after %0d %0d %0d cycles",
+               owners[0], owners[1], owners[2], sent[0], sent[1], sent[2],
+               txns[reads[0]].done_cycle - txns[reads[0]].answer_at, txns[reads[1]].done_cycle - txns[reads[1]].answer_at,
+               txns[reads[2]].done_cycle - txns[reads[2]].answer_at);
+      if (sent[1] - sent[0] != 4 || sent[2] - sent[1] != 4)
+        fail($sformatf("ports %0d %0d %0d: the home could not send three CompData lines in consecutive quarter_clk cycles (cycles %0d %0d %0d)",
+                       owners[0], owners[1], owners[2], sent[0], sent[1], sent[2]));
+      foreach (owners[k]) home_hold_compdata[owners[k]] = 0;
+      if (errors > 0) report_and_finish();
+      quiesce(4000);
+    endtask
+
+    // One port's reads wait for DAT credits, which the requester holds back, so that their
+    // lines stay written and unread. The port may have 4 such lines. Each line past the first
+    // keeps its response credit, so with 4 lines the home holds none and the fifth CompData
+    // waits at the home. Then the credits return and every line must reach its requester.
+    task unread_lines(int port, int first_line);
+      int spend[$];
+      int waiting[5];
+      int sent_count;
+      int waited;
+      fab_dat_credit_hold[port] = 1;
+      fab_dat_credit_release[port] = 0;
+      for (int k = 0; k < TX_CREDITS_OUT / 2; k++) spend.push_back(push(port, srcid_of(port, 1), REQ_READNOSNP, port_line(port, first_line + k)));
+      foreach (spend[k])
+        for (waited = 0; !txns[spend[k]].fabric_done && waited < 800; waited++) @(posedge core_clk);
+      foreach (waiting[k]) waiting[k] = push(port, srcid_of(port, 2 + k), REQ_READNOSNP, port_line(port, first_line + 4 + k));
+      foreach (waiting[k]) wait_departed(waiting[k], 800);
+
+      // Let every line that can go reach the port
+      for (waited = 0; waited < 800 && txns[waiting[3]].answer_at == 0; waited++) @(posedge core_clk);
+      cycles(200);
+      sent_count = 0;
+      foreach (waiting[k]) if (txns[waiting[k]].answer_at != 0) sent_count++;
+      $display("port %0d: %0d of 5 CompData lines sent while the requester holds its DAT credits, %0d queued at the home, %0d response credits at the home",
+               port, sent_count, u_home.out_hdr[2 * port + 1].size(), u_home.rsp_credits);
+      if (sent_count != 4)
+        fail($sformatf("port %0d: %0d CompData lines reached the port while its reads were unserved, the port may hold 4", port, sent_count));
+      foreach (waiting[k])
+        if (txns[waiting[k]].got_half != 0) fail($sformatf("port %0d: a read was served without DAT credits: %s", port, txn_text(waiting[k])));
+      if (txns[waiting[4]].answer_at != 0 || u_home.out_hdr[2 * port + 1].size() != 1)
+        fail($sformatf("port %0d: the fifth CompData line does not wait at the home", port));
+      if (u_home.rsp_credits != 0)
+        fail($sformatf("port %0d: the home holds %0d response credits with 4 unread lines at the port, the adapter must keep all 3", port, u_home.rsp_credits));
+      if (errors > 0) report_and_finish();
+
+      // Return the DAT credits
+      fab_dat_credit_release[port] = 2 * 5;
+      foreach (waiting[k])
+        for (waited = 0; !txns[waiting[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (waiting[k])
+        if (!txns[waiting[k]].fabric_done) fail($sformatf("port %0d: read not complete 1000 cycles after the DAT credits returned: %s", port, txn_text(waiting[k])));
+      fab_dat_credit_hold[port] = 0;
+      fab_dat_credit_release[port] = 0;
+      if (errors > 0) report_and_finish();
+      quiesce(4000);
+    endtask
+
+    task test_compdata_burst();
+      int bursts[5][3] = '{'{0, 0, 0}, '{7, 7, 7}, '{1, 4, 6}, '{2, 5, 5}, '{3, 3, 0}};
+      int first_id;
+      first_id = txn_count;
+      foreach (bursts[b]) begin
+        $display("three CompData lines back to back to ports %0d %0d %0d", bursts[b][0], bursts[b][1], bursts[b][2]);
+        compdata_three(bursts[b], 1100 + 4 * b);
+      end
+      check_read_returns(first_id);
+      final_checks(1);
+    endtask
+
+    // These reads wait for DAT credits, which the read return bound leaves out
+    task test_unread_lines();
+      int unread_ports[2] = '{0, 5};
+      foreach (unread_ports[k]) begin
+        $display("unread CompData lines on port %0d", unread_ports[k]);
+        unread_lines(unread_ports[k], 1140);
+      end
+      final_checks(1);
+    endtask
+
+    // Comps that the home streams to two ports in turn. Each port gets one message in every
+    // two quarter_clk cycles and takes it at once, so the adapter keeps no response credit and
+    // the home must send one message in every cycle. The window starts 4 cycles after the
+    // first message, to leave out the start of the stream.
+    localparam int RATE_COMPS = 24;
+    localparam int RATE_SKIP = 4;
+    localparam int RATE_WINDOW = 32;
+
+    task comp_stream(int first, int second, output real rate);
+      int ports[2];
+      int comps[$];
+      int start;
+      int counted;
+      int waited;
+      ports = '{first, second};
+      foreach (ports[k]) begin
+        home_hold_replies[ports[k]] = 1;
+        home_reply_release[ports[k]] = 0;
+        for (int c = 0; c < RATE_COMPS; c++)
+          comps.push_back(push(ports[k], srcid_of(ports[k], 2 + c % 6), REQ_CLEANSHARED, port_line(ports[k], 1200 + c)));
+      end
+      foreach (comps[k]) wait_departed(comps[k], 2000);
+      for (waited = 0; waited < 800; waited++) begin
+        if (u_home.out_hdr[2 * first].size() == RATE_COMPS && u_home.out_hdr[2 * second].size() == RATE_COMPS &&
+            u_home.rsp_credits == RPL_RX_RSP_MAX) break;
+        @(posedge core_clk);
+      end
+      if (waited == 800) begin
+        fail($sformatf("ports %0d and %0d: %0d and %0d Comps queued at the home, %0d response credits",
+                       first, second, u_home.out_hdr[2 * first].size(), u_home.out_hdr[2 * second].size(), u_home.rsp_credits));
+        report_and_finish();
+      end
+
+      // Count from the middle of a quarter_clk cycle, away from the home's edge
+      while ((now_cycle() - eib_rise_cycle) % 4 != 2) @(posedge core_clk);
+      start = u_home.rsp_sent;
+      foreach (ports[k]) home_reply_release[ports[k]] = RATE_COMPS;
+      for (waited = 0; waited < 40 && u_home.rsp_sent == start; waited++) cycles(4);
+      cycles(4 * RATE_SKIP);
+      start = u_home.rsp_sent;
+      cycles(4 * RATE_WINDOW);
+      counted = u_home.rsp_sent - start;
+      rate = real'(counted) / real'(RATE_WINDOW);
+      $display("ports %0d and %0d: %0d messages in %0d quarter_clk cycles, %0.2f per cycle", first, second, counted, RATE_WINDOW, rate);
+
+      foreach (comps[k])
+        for (waited = 0; !txns[comps[k]].fabric_done && waited < 1000; waited++) @(posedge core_clk);
+      foreach (ports[k]) home_hold_replies[ports[k]] = 0;
+      quiesce(4000);
+    endtask
+
+    task test_inbound_rate();
+      int pairs[2][2] = '{'{2, 6}, '{0, 4}};
+      real rate;
+      real worst;
+      worst = 1.0e9;
+      foreach (pairs[k]) begin
+        $display("Comps streamed to ports %0d and %0d in turn", pairs[k][0], pairs[k][1]);
+        comp_stream(pairs[k][0], pairs[k][1], rate);
+        if (rate < 1.0)
+          fail($sformatf("the home sent %0.2f messages per quarter_clk cycle to ports %0d and %0d, it must be able to send 1.00",
+                         rate, pairs[k][0], pairs[k][1]));
+        if (rate < worst) worst = rate;
+      end
+      $display("FIGURE inbound_messages_per_quarter_cycle %0.2f", worst);
+      final_checks(1);
+    endtask
+
   endclass
 
   test_runner runner;
@@ -4203,8 +4401,12 @@ module tb;
       "compdata_backlog": runner.test_compdata_backlog();
       "read_hold": runner.test_read_hold();
       "pair_drain": runner.test_pair_drain();
+      "pair_drain_capped": runner.test_pair_drain(1);
       "held_release": runner.test_held_release();
       "snoop_lines": runner.test_snoop_lines();
+      "compdata_burst": runner.test_compdata_burst();
+      "unread_lines": runner.test_unread_lines();
+      "inbound_rate": runner.test_inbound_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
