@@ -140,7 +140,7 @@ gds-top: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/4_cts,$(TOP_LAYOUT)/3_place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/csa_top/clock.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_PORT_VIEWS)/csa_port_ff.lib $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/5_route,$(TOP_LAYOUT)/4_cts.odb $(TOP_SDC) flow/csa_top/route.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_SETUP)))
-$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_eco,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/csa_top/extract.tcl flow/csa_top/eco.tcl $(TOP_SCENES) $(TOP_SETUP)))
+$(eval $(call stage_inputs,$(TOP_LAYOUT)/5_eco,$(TOP_LAYOUT)/5_route.odb $(TOP_SDC) $(TOP_SHIFT_SDC) flow/csa_top/extract.tcl flow/csa_top/eco.tcl flow/csa_top/clock_pads.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/final,$(TOP_LAYOUT)/5_eco.odb $(TOP_SDC) flow/csa_top/final.tcl $(TOP_SCENES) $(TOP_SETUP)))
 $(eval $(call stage_inputs,$(TOP_LAYOUT)/gds,$(TOP_LAYOUT)/final.def $(PORT_LAYOUT)/final.gds $(TOP_PORT_VIEWS)/csa_port.lef flow/lib/gds.py $(PORT_GDS_CELLS)))
 
