@@ -8,6 +8,7 @@ BENCH_FILES = $(shell cat tb/files.f)
 BENCH_RUNS := workload ordering snoop_race retry_storm snoop_data header_wrap reset_core reset_csr reset_min interleave read_starve registers reply_hold port_disable \
   retry_relink dat_credit_one csr_held_reset retry_credit entry_reuse
 BENCH_RUNS += partial_drain snoop_relink compdata_backlog read_hold
+BENCH_RUNS += compdata_relink
 BENCH_RUNS += pair_drain
 BENCH_RUNS += held_release
 BENCH_RUNS += snoop_lines

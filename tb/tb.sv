@@ -3693,6 +3693,189 @@ module tb;
       final_checks(1);
     endtask
 
+    // Three CompData lines of one port arrive back to back while a burst of the port's write
+    // data keeps its pair busy, so that the writer and the two waiting places of the replay
+    // receiver hold the 3 response credits. The EIB takes the inbound link down and up after
+    // 0, 1 or 2 of the lines have returned their credits. The home then sends nothing until
+    // the lines have reached their requester, so that every credit in play is back at the home
+    // and its check of a fourth credit is exact. Two other ports then take CompData up to the
+    // credit limit while their own write data streams.
+    task compdata_relink_case(int port, int others[2], int point, int lead, output int held, output int turned);
+      int ports[3];
+      int reads[$];
+      int later[$];
+      int drained[$];
+      int base_beats;
+      int base_turned;
+      int bounces;
+      int waited;
+      longint first;
+      longint last;
+      bit fell;
+
+      // Keep the CompData and replies of the three ports at the home
+      ports = '{port, others[0], others[1]};
+      foreach (ports[k]) begin
+        home_hold_compdata[ports[k]] = 1;
+        home_compdata_release[ports[k]] = 0;
+        home_hold_replies[ports[k]] = 1;
+        home_reply_release[ports[k]] = 0;
+      end
+
+      // Send three reads on each port
+      foreach (ports[k])
+        for (int i = 0; i < 3; i++) begin
+          int id;
+          id = push(ports[k], srcid_of(ports[k], i), REQ_READNOSNP, port_line(ports[k], 600 + 4 * i + point));
+          if (k == 0) reads.push_back(id);
+          else later.push_back(id);
+        end
+      foreach (reads[k]) wait_departed(reads[k], 2000);
+      foreach (later[k]) wait_departed(later[k], 2000);
+
+      // Spend the request credits and leave two written lines waiting to drain
+      home_hold_req_credits = 1;
+      for (int i = 0; i < RPL_REQ_GIVE + 2; i++)
+        drained.push_back(push(port, srcid_of(port, 3 + i % 5), REQ_WRITENOSNPFULL, port_line(port, 620 + i)));
+      foreach (drained[k]) wait_issued(drained[k], 2000);
+      cycles(200);
+
+      // Fill the entries with full writes whose data is held
+      foreach (ports[k]) fab_dat_quota[ports[k]] = 0;
+      for (int c = 0; c < 150; c++) begin
+        foreach (ports[k])
+          if (cmd_queue[ports[k]].size() < 4)
+            void'(push(ports[k], srcid_of(ports[k], 3 + c % 5), REQ_WRITENOSNPFULL, port_line(ports[k], 640 + c % 40)));
+        @(posedge core_clk);
+      end
+      if (u_home.rsp_credits != RPL_RX_RSP_MAX) begin
+        fail($sformatf("the home holds %0d response credits before the CompData lines, not %0d", u_home.rsp_credits, RPL_RX_RSP_MAX));
+        report_and_finish();
+      end
+
+      // Release the data, and the three lines lead cycles later. The two written lines drain
+      // from the first line on.
+      base_beats = pair_figures::beat_count[port];
+      base_turned = pair_figures::beat_turned_away[port];
+      fab_dat_quota[port] = -1;
+      cycles(lead);
+      home_compdata_release[port] = 3;
+      for (waited = 0; waited < 400 && (txns[reads[0]].answer_at == 0 || txns[reads[1]].answer_at == 0 || txns[reads[2]].answer_at == 0); waited++) begin
+        if (txns[reads[0]].answer_at != 0 || txns[reads[1]].answer_at != 0 || txns[reads[2]].answer_at != 0) home_hold_req_credits = 0;
+        @(posedge core_clk);
+      end
+      home_hold_req_credits = 0;
+      first = txns[reads[0]].answer_at;
+      last = txns[reads[0]].answer_at;
+      foreach (reads[k]) begin
+        if (txns[reads[k]].answer_at < first) first = txns[reads[k]].answer_at;
+        if (txns[reads[k]].answer_at > last) last = txns[reads[k]].answer_at;
+      end
+      if (first == 0 || last - first != 2 * 4) begin
+        fail($sformatf("port %0d: the home did not send the three CompData lines in consecutive cycles (sent at %0d, %0d and %0d)",
+                       port, txns[reads[0]].answer_at, txns[reads[1]].answer_at, txns[reads[2]].answer_at));
+        report_and_finish();
+      end
+
+      // Wait until the chosen number of lines is written
+      for (waited = 0; u_home.rsp_credits < point && waited < 400; waited++) @(posedge core_clk);
+      if (u_home.rsp_credits < point) begin
+        fail($sformatf("port %0d: only %0d of the three lines written 400 cycles after the home sent them", port, u_home.rsp_credits));
+        report_and_finish();
+      end
+
+      // Take the inbound link down and up, and count the lines still at the receiver
+      bounces = home_rx_bounces;
+      home_rx_bounce = 1;
+      fell = 0;
+      for (waited = 0; !(fell && rpl_rx_linkactiveack === 1'b1) && waited < 400; waited++) begin
+        if (rpl_rx_linkactiveack !== 1'b1) fell = 1;
+        @(posedge core_clk);
+      end
+      held = pair_figures::receivers_bound == 1 ? 3 - (pair_figures::beat_count[port] - base_beats) / 2 : -1;
+      for (waited = 0; (home_rx_bounces == bounces || u_home.rx_state != 2) && waited < 400; waited++) @(posedge core_clk);
+      if (u_home.rx_state != 2) begin
+        fail("the inbound replay link is not up again 400 cycles after the EIB lowered its request");
+        report_and_finish();
+      end
+
+      // Deliver the lines with nothing sent, and count the home's credits
+      foreach (reads[k])
+        for (waited = 0; !txns[reads[k]].fabric_done && waited < 2000; waited++) begin
+          @(posedge core_clk);
+          if (errors > 0) report_and_finish();
+        end
+      cycles(40);
+      turned = pair_figures::beat_turned_away[port] - base_turned;
+      foreach (reads[k])
+        if (!txns[reads[k]].fabric_done) fail($sformatf("port %0d: a line held across the reactivation did not reach its requester: %s", port, txn_text(reads[k])));
+      if (u_home.rsp_credits != RPL_RX_RSP_MAX)
+        fail($sformatf("port %0d: the home holds %0d response credits once the lines held across the reactivation are delivered, not %0d",
+                       port, u_home.rsp_credits, RPL_RX_RSP_MAX));
+      if (held >= 0)
+        $display("port %0d, link lowered after %0d lines written, data %0d cycles ahead: %0d lines at the receiver at the activation, %0d offers turned away, home holds %0d credits after",
+                 port, point, lead, held, turned, u_home.rsp_credits);
+      else
+        $display("port %0d, link lowered after %0d lines written, data %0d cycles ahead: home holds %0d credits after",
+                 port, point, lead, u_home.rsp_credits);
+      if (errors > 0) report_and_finish();
+
+      // Send the other ports' lines up to the credit limit while their data streams
+      fab_dat_quota[others[0]] = -1;
+      fab_dat_quota[others[1]] = -1;
+      cycles(lead);
+      home_compdata_release[others[0]] = 3;
+      home_compdata_release[others[1]] = 3;
+      foreach (later[k])
+        for (waited = 0; !txns[later[k]].fabric_done && waited < 2000; waited++) begin
+          @(posedge core_clk);
+          if (errors > 0) report_and_finish();
+        end
+      foreach (later[k])
+        if (!txns[later[k]].fabric_done) fail($sformatf("port %0d: a line sent after the reactivation did not reach its requester: %s", txns[later[k]].port, txn_text(later[k])));
+
+      // Let the writes finish
+      foreach (ports[k]) begin
+        home_hold_compdata[ports[k]] = 0;
+        home_hold_replies[ports[k]] = 0;
+        fab_dat_quota[ports[k]] = -1;
+      end
+      quiesce(20000);
+    endtask
+
+    task test_compdata_relink();
+      int ports[2] = '{0, 5};
+      int leads[2] = '{0, 8};
+      int seen[4] = '{default: 0};
+      int cases;
+      cases = 0;
+      for (int point = 0; point < 3; point++)
+        foreach (ports[k])
+          foreach (leads[j]) begin
+            int held;
+            int turned;
+            int others[2];
+            others = '{(ports[k] + 3) % PORTS, (ports[k] + 6) % PORTS};
+            $display("inbound replay link taken down after %0d of three lines of port %0d are written, write data %0d cycles ahead",
+                     point, ports[k], leads[j]);
+            compdata_relink_case(ports[k], others, point, leads[j], held, turned);
+            if (held >= 0) seen[held]++;
+            cases++;
+          end
+
+      // Summarize, and judge where the receiver can be seen
+      if (pair_figures::receivers_bound == 1) begin
+        $display("reactivations with 0, 1, 2 and 3 lines at the replay receiver: %0d %0d %0d %0d of %0d", seen[0], seen[1], seen[2], seen[3], cases);
+        for (int lines = 1; lines <= 2; lines++)
+          if (seen[lines] == 0) fail($sformatf("no reactivation found %0d lines at the replay receiver", lines));
+        if (seen[3] == 0) $display("not covered: no reactivation found a line in the spare register, which needs 3 lines at the receiver");
+      end else begin
+        $display("%0d reactivations, lines at the replay receiver not counted: this build has no return monitor", cases);
+      end
+      $display("replay link credits at the end: %s", u_home.credit_text());
+      final_checks(1);
+    endtask
+
     // Offer full writes on a group of ports, each on a line of its own
     task offer_group_writes(int group[$], ref int next_line[PORTS]);
       foreach (group[k]) begin
@@ -4201,6 +4384,7 @@ module tb;
       "partial_drain": runner.test_partial_drain();
       "snoop_relink": runner.test_snoop_relink();
       "compdata_backlog": runner.test_compdata_backlog();
+      "compdata_relink": runner.test_compdata_relink();
       "read_hold": runner.test_read_hold();
       "pair_drain": runner.test_pair_drain();
       "held_release": runner.test_held_release();
