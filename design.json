@@ -83,7 +83,7 @@
     "seconds": 25,
     "plusargs": [
       "+test=workload +next=pair_drain +drain_short",
-      "+test=ordering +next=entry_reuse,held_release",
+      "+test=ordering +next=entry_reuse,held_release,compdata_relink",
       "+test=snoop_race +next=read_hold",
       "+test=retry_storm +next=retry_relink",
       "+test=snoop_data +next=partial_drain",
