@@ -186,7 +186,7 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - high
      - A credit returned in a cycle is given in the same cycle, which shortens the loop to three edges, and the link has 3 response credits. The replay receiver holds a second waiting line in a spare register. A port may have 2 untaken replies with their credits returned, so a reply queue still holds at most 5, and up to 4 unread CompData lines, which the CompData queue of 4 holds. The read return bound is 315 core cycles. Rows K1 and K2 are the faults of the review of this change.
      - pair_drain with each requester held to 48 outstanding writes, and the inbound message rate with Comps for two ports in turn
-     - PENDING_W8
+     - closed in ``make bench`` and sign-off's bench by run B25: with 48 outstanding writes every pair and triple drains at 4.00 core cycles per line (8.00 and 7.74 on 7eeec76), and the home sends 1.00 message per ``quarter_clk`` cycle (0.50 before). Gate-level simulation, mutants and coverage with the new runs: run F19
    * - W9
      - Nothing found in the RTL keeps a port's snoop lines to 4. A snoop's credit returns when the snoop is issued, while a SnpRespData line stays held until it drains, so with the home's response credits held back more than 4 lines may hold snoop data. The request check counts only request lines against 60, and the snoop check asks for one free line, so a request could then be accepted with no line free.
      - high, not a fault
@@ -281,11 +281,11 @@ Before design work began, reviewers who had no part in the plan, and who had onl
      - The EIB sends 3 CompData lines in consecutive cycles while the pair turns beats away, so the writer, the spare register and the input register hold all 3 credits. The EIB then takes the inbound link down and up. The activation gives 3 credits, and each waiting line later returns its own, so 6 are in play, and lines sent on them are lost (seen on a scratch bench of the replay receiver alone). The 2-credit receiver lost a line in the same case.
      - high
      - The activation gives 3 less the lines that the receiver still holds, besides the credits kept for unread lines and untaken replies. The interface says so.
-     - PENDING_K1_COVER
-     - PENDING_K1
+     - compdata_relink: the inbound link taken down and up with 0, 1 and 2 lines at the replay receiver, then CompData to two other ports up to the credit limit, with the home failing a fourth credit
+     - closed for up to 2 lines at the receiver by run B26: the run fails on d609f6b with more than 3 response credits at the first reactivation and passes on 964f704. No reactivation caught a line in the spare register, so that term of the mend is not exercised
    * - K2
      - The specification said that the Comps keep up with the drain under bounded requesters, with no run to show it and no figure for the bound.
      - low
      - The bounded groups of pair_drain judge the drain with each requester held to 48 outstanding writes, which the fabric model takes as its default.
      - pair_drain with each requester held to 48 outstanding writes
-     - PENDING_K2
+     - closed by run B25
