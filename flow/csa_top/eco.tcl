@@ -50,26 +50,19 @@ proc clock_detours {limit} {
   return $detours
 }
 
-# Route again the clock nets that detailed routing took far round
-# A net with many pins runs some tens of um beyond its box on a Steiner tree,
-# so only a net more than 100 um beyond it counts as taken round.
-# In run F17 the router took the quarter_clk leaf nets of u_port0 and u_port2,
-# each 28 um along the crowded channel above the partitions to one pad, 209
-# and 231 um round over the SRAM row. That put those partitions about 45 ps
-# behind the others, and quarter_clk's skew at 102.1 ps in flat timing. A net
-# with one load goes back without its double-spacing rule, so that it fits
-# the channel's free tracks. Its load is joined again, so that global routing
-# gives it a new guide. The wires are extracted again before the pads.
-set detours [clock_detours 100]
-if {[llength $detours]} {
+# Route a list of nets again, from global routing on
+# A net whose loads are joined again gets a new guide from global routing,
+# which otherwise keeps the old one.
+proc route_nets_again {nets drc_report rejoin} {
+  global layout_dir min_layer max_layer
   global_route -start_incremental
-  foreach detour $detours {
-    lassign $detour net box length
-    if {[llength [$net getITerms]] == 2} {
-      $net setNonDefaultRule NULL
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts [format "eco: clock net %s routed %.1f um for a %.1f um box, routed again" [$net getName] $length $box]
-    odb::dbWire_destroy [$net getWire]
+    if {!$rejoin} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set inst [$iterm getInst]
@@ -82,8 +75,33 @@ if {[llength $detours]} {
     }
   }
   global_route -end_incremental
+  check_placement
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $layout_dir/5_eco_detour_drc.rpt -droute_end_iter 64 -verbose 1
+    -output_drc $layout_dir/$drc_report -droute_end_iter 64 -verbose 1
+}
+
+# Route again the clock nets that detailed routing took far round
+# A net with many pins runs some tens of um beyond its box on a Steiner tree,
+# so only a net more than 100 um beyond it counts as taken round.
+# In run F17 the router took the quarter_clk leaf nets of u_port0 and u_port2,
+# each 28 um along the crowded channel above the partitions to one pad, 209
+# and 231 um round over the SRAM row. That put those partitions about 45 ps
+# behind the others, and quarter_clk's skew at 102.1 ps in flat timing. A net
+# with one load goes back without its double-spacing rule, so that it fits
+# the channel's free tracks. Its load is joined again, so that global routing
+# gives it a new guide. The wires are extracted again before the pads.
+set detours [clock_detours 100]
+if {[llength $detours]} {
+  set nets {}
+  foreach detour $detours {
+    lassign $detour net box length
+    if {[llength [$net getITerms]] == 2} {
+      $net setNonDefaultRule NULL
+    }
+    puts [format "eco: clock net %s routed %.1f um for a %.1f um box, routed again" [$net getName] $length $box]
+    lappend nets $net
+  }
+  route_nets_again $nets 5_eco_detour_drc.rpt 1
   foreach detour $detours {
     set net [lindex $detour 0]
     puts [format "eco: clock net %s now routed %.1f um" [$net getName] [expr {[[$net getWire] getLength] / 1000.0}]]
@@ -286,7 +304,6 @@ report_worst_slack -min
 # Legalize the new and changed cells alone, and route again every net of a
 # new, sized or moved cell
 proc route_changed {before} {
-  global layout_dir min_layer max_layer
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -325,17 +342,8 @@ proc route_changed {before} {
     dict set nets $name $net
   }
   set ::unpadded_nets {}
-  global_route -start_incremental
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
   puts "eco: $changed cells new or changed, [dict size $nets] nets routed again"
-  check_placement
-  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
-    -output_drc $layout_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_nets_again [dict values $nets] 5_eco_drc.rpt 0
 }
 route_changed $before
 
