@@ -43,21 +43,51 @@ proc pad_partition_pins {partition buffer} {
 }
 
 
-# Pad each partition's earlier clock pins to its latest once more, on the
-# global routes. The routed tree reaches the pins up to 30 ps apart from the
-# placement estimate. The pads go in at once, at the step that the clock
-# stage measured, since the wires of new pads are routed only later.
-proc pad_partition_pins_routed {partition buffer step {stage route}} {
+# Balance each partition's clock pins on the routes, at global route and
+# again on the extracted wires of the ECO. The routed tree reaches the pins up
+# to 30 ps apart from the placement estimate, and pads that went in at global
+# route can overshoot where the estimate put a partition's other clock late:
+# in run F19 u_port0's half_clk and quarter_clk pins had two pads each for a
+# core_clk that detailed routing took 49 ps earlier, which put u_port0 40 ps
+# behind the other partitions. The pins are brought to the lowest arrival that
+# they can all reach, by taking out pads of an earlier call or putting in new
+# ones. The pads go in at once, at the step that the clock stage measured,
+# since the wires of new pads are routed only later. The nets of removed pads
+# are kept in unpadded_nets, so that the ECO routes them again.
+proc pin_pads {partition clock} {
+  set pads {}
+  set pin [get_pins $partition/$clock]
+  while 1 {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    if {![string match "${clock}_route_pad*" [get_full_name $cell]]} {
+      return $pads
+    }
+    lappend pads [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+proc rebalance_partition_pins {partition buffer step stage} {
   set clocks {core_clk half_clk quarter_clk}
   set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
-  set target [tcl::mathfunc::max {*}$arrivals]
+  set floors [lmap clock $clocks latency $arrivals {expr {$latency - [llength [pin_pads $partition $clock]] * $step}}]
+  set target [tcl::mathfunc::max {*}$floors]
   set report {}
   foreach clock $clocks latency $arrivals {
-    set pads [expr {int(($target - $latency) / $step + 0.5)}]
-    for {set pad 0} {$pad < $pads} {incr pad} {
+    set change [expr {int(round(($target - $latency) / $step))}]
+    for {set pad 0} {$pad < -$change} {incr pad} {
+      set name [lindex [pin_pads $partition $clock] 0]
+      unset_dont_touch [get_cells $name]
+      remove_buffers $name
+    }
+    if {$change < 0} {
+      lappend ::unpadded_nets [get_full_name [get_nets -of_objects [get_pins $partition/$clock]]]
+    }
+    for {set pad 0} {$pad < $change} {incr pad} {
       set_dont_touch [insert_buffer -load_pins $partition/$clock -buffer_cell $buffer -buffer_name ${clock}_route_pad]
     }
-    lappend report [format "%s %.1f ps (%d pads)" $clock $latency $pads]
+    lappend report [format "%s %.1f ps (%+d pads)" $clock $latency $change]
   }
-  puts "$stage: $partition pins at [join $report {, }]"
+  puts [format "%s: %s pins at %s, brought to %.1f ps" $stage $partition [join $report {, }] $target]
 }

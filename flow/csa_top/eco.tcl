@@ -113,59 +113,12 @@ if {[llength $detours]} {
 puts "eco: [llength [clock_detours 100]] clock nets routed more than 100 um round"
 set before [cell_states]
 
-# Balance each partition's clock pins again, taking out pads where they overshoot
-# Pads that went in at global route can overshoot where the estimate put a
-# partition's other clock late: in run F19 u_port0's half_clk and quarter_clk
-# pins had two pads each for a core_clk that detailed routing took 49 ps
-# earlier, which put u_port0 40 ps behind the other partitions. The pins
-# are brought to the lowest arrival that they can all reach, by taking out
-# pads of the route stage or putting in new ones, at the step that the clock
-# stage measured. The nets of removed pads are kept in unpadded_nets, so that
-# the ECO routes them again.
-proc pin_pads {partition clock} {
-  set pads {}
-  set pin [get_pins $partition/$clock]
-  while 1 {
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set cell [get_cells -of_objects $driver]
-    if {![string match "${clock}_route_pad*" [get_full_name $cell]]} {
-      return $pads
-    }
-    lappend pads [get_full_name $cell]
-    set pin [get_pins -of_objects $cell -filter "direction == input"]
-  }
-}
-
-proc rebalance_partition_pins {partition buffer step} {
-  set clocks {core_clk half_clk quarter_clk}
-  set arrivals [lmap clock $clocks {pin_arrival [get_pins $partition/$clock] $clock}]
-  set floors [lmap clock $clocks latency $arrivals {expr {$latency - [llength [pin_pads $partition $clock]] * $step}}]
-  set target [tcl::mathfunc::max {*}$floors]
-  set report {}
-  foreach clock $clocks latency $arrivals {
-    set change [expr {int(round(($target - $latency) / $step))}]
-    for {set pad 0} {$pad < -$change} {incr pad} {
-      set name [lindex [pin_pads $partition $clock] 0]
-      unset_dont_touch [get_cells $name]
-      remove_buffers $name
-    }
-    if {$change < 0} {
-      lappend ::unpadded_nets [get_full_name [get_nets -of_objects [get_pins $partition/$clock]]]
-    }
-    for {set pad 0} {$pad < $change} {incr pad} {
-      set_dont_touch [insert_buffer -load_pins $partition/$clock -buffer_cell $buffer -buffer_name ${clock}_route_pad]
-    }
-    lappend report [format "%s %.1f ps (%+d pads)" $clock $latency $change]
-  }
-  puts [format "eco: %s pins at %s, brought to %.1f ps" $partition [join $report {, }] $target]
-}
-
 # Balance each partition's clock pins again on the extracted wires
 # The pads at global route rest on estimated wires, which left a partition's
 # three clocks up to 24 ps apart at its pins after detailed routing.
 set unpadded_nets {}
 foreach partition [concat $long_arm $short_arm] {
-  rebalance_partition_pins $partition BUFx2_ASAP7_75t_SL 18.0
+  rebalance_partition_pins $partition BUFx2_ASAP7_75t_SL 18.0 eco
 }
 
 # List the nets with a pin or port over the slew limit, kept 40 ps below

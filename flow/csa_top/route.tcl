@@ -24,7 +24,7 @@ report_worst_slack -min
 # cap comes from the environment, and any other error ends the run.
 global_route -start_incremental
 foreach partition [concat $long_arm $short_arm] {
-  pad_partition_pins_routed $partition BUFx2_ASAP7_75t_SL 18.0
+  rebalance_partition_pins $partition BUFx2_ASAP7_75t_SL 18.0 route
 }
 repair_timing -setup -setup_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
